@@ -19,11 +19,29 @@ SDC_dsr_lane := constraints/dsr_lane.sdc constraints/partition.sdc
 SDC_dsr_encoder := constraints/dsr_encoder.sdc constraints/partition.sdc
 SDC_dsr_top := constraints/dsr_top.sdc
 
+# Count a committed file as changed only when its content changes, so that a
+# fresh checkout over an old build folder redoes only what differs. A stamp
+# keeps the file's hash and is rewritten only when the hash changes.
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.sha
+FORCE:
+
 # Synthesis and equivalence rules
 include tools/tools.mk
 
 # Layout rules
 -include flow/flow.mk
+
+# The project's own checks: four-state reset, SLVT share, scan shift and
+# flat timing across the hierarchy
+include scripts/checks.mk
 
 # Synthesis
 synth: $(LEVELS:%=synth-%)

@@ -9,8 +9,8 @@ OPENROAD ?= openroad
 
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 layout_netlist = $(or $($(1)_NETLIST),$(LAYOUT_ROOT)/$(1)/synth/$(1).v)
-layout_inputs = $(call layout_netlist,$(1)) constraints/$(1).sdc $(wildcard constraints/partition.sdc) \
-	flow/load.tcl flow/settings/$(1).tcl $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1))
+layout_inputs = $(call layout_netlist,$(1)) $(call stamp,constraints/$(1).sdc $(wildcard constraints/partition.sdc) \
+	flow/load.tcl flow/settings/$(1).tcl $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))
 
 # Read the partitions' views at the top
 TOP_BLOCK_LEFS ?= $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block).lef)
@@ -39,48 +39,48 @@ layout_run = $(call layout_env,$(1)) $(PNR) -threads $(LAYOUT_THREADS) -no_splas
 
 # Make one database a stage from the one before; a failed check leaves no report
 define layout_stages
-$(call layout_dir,$(1))/floorplan.odb: flow/floorplan.tcl $(call layout_inputs,$(1)) $(call layout_blocks,$(1))
+$(call layout_dir,$(1))/floorplan.odb: $(call stamp,flow/floorplan.tcl) $(call layout_inputs,$(1)) $(call layout_blocks,$(1))
 	@mkdir -p $$(@D)
 	$(call layout_run,$(1),floorplan,flow/floorplan.tcl)
 
-$(call layout_dir,$(1))/pdn.odb: flow/pdn.tcl $(call layout_dir,$(1))/floorplan.odb
+$(call layout_dir,$(1))/pdn.odb: $(call stamp,flow/pdn.tcl) $(call layout_dir,$(1))/floorplan.odb
 	$(call layout_run,$(1),pdn,flow/pdn.tcl)
 
-$(call layout_dir,$(1))/scan_swap.odb: flow/scan_swap.tcl $(call layout_dir,$(1))/pdn.odb
+$(call layout_dir,$(1))/scan_swap.odb: $(call stamp,flow/scan_swap.tcl) $(call layout_dir,$(1))/pdn.odb
 	$(call layout_run,$(1),scan_swap,flow/scan_swap.tcl)
 
-$(call layout_dir,$(1))/global_place.odb: flow/global_place.tcl $(call layout_dir,$(1))/scan_swap.odb
+$(call layout_dir,$(1))/global_place.odb: $(call stamp,flow/global_place.tcl) $(call layout_dir,$(1))/scan_swap.odb
 	$(call layout_run,$(1),global_place,flow/global_place.tcl)
 
-$(call layout_dir,$(1))/scan_stitch.odb: flow/scan_stitch.tcl $(call layout_dir,$(1))/global_place.odb
+$(call layout_dir,$(1))/scan_stitch.odb: $(call stamp,flow/scan_stitch.tcl) $(call layout_dir,$(1))/global_place.odb
 	$(call layout_run,$(1),scan_stitch,flow/scan_stitch.tcl)
 
-$(call layout_dir,$(1))/placed.odb: flow/place.tcl $(call layout_dir,$(1))/scan_stitch.odb
+$(call layout_dir,$(1))/placed.odb: $(call stamp,flow/place.tcl) $(call layout_dir,$(1))/scan_stitch.odb
 	$(call layout_run,$(1),place,flow/place.tcl)
 
-$(call layout_dir,$(1))/placed_report.txt: flow/report_place.tcl $(call layout_dir,$(1))/placed.odb
+$(call layout_dir,$(1))/placed_report.txt: $(call stamp,flow/report_place.tcl) $(call layout_dir,$(1))/placed.odb
 	$(call layout_run,$(1),report_place,flow/report_place.tcl)
 
-$(call layout_dir,$(1))/placed.png: flow/picture.tcl $(call layout_dir,$(1))/placed.odb
+$(call layout_dir,$(1))/placed.png: $(call stamp,flow/picture.tcl) $(call layout_dir,$(1))/placed.odb
 	$(call layout_env,$(1)) FLOW_PICTURE_DEF=$(call layout_dir,$(1))/placed.def \
 		FLOW_PICTURE=$$@ FLOW_PICTURE_RESOLUTION=$(if $(filter dsr_top,$(1)),0.25,0.1) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 
-$(call layout_dir,$(1))/check_placed.txt: scripts/check_floorplan.tcl $(call layout_dir,$(1))/placed.odb
+$(call layout_dir,$(1))/check_placed.txt: $(call stamp,scripts/check_floorplan.tcl) $(call layout_dir,$(1))/placed.odb
 	$(call layout_env,$(1)) CHECK_DB=placed $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 		-log $(call layout_dir,$(1))/check_placed.log -exit scripts/check_floorplan.tcl || { rm -f $$@; exit 1; }
 
-$(call layout_dir,$(1))/cts.odb: flow/cts.tcl flow/corners.tcl flow/settings/$(1).tcl $(call layout_dir,$(1))/placed.odb
+$(call layout_dir,$(1))/cts.odb: $(call stamp,flow/cts.tcl) $(call stamp,flow/corners.tcl flow/settings/$(1).tcl) $(call layout_dir,$(1))/placed.odb
 	$(call layout_run,$(1),cts,flow/cts.tcl)
 
-$(call layout_dir,$(1))/routed.odb: flow/route.tcl flow/corners.tcl $(call layout_dir,$(1))/cts.odb
+$(call layout_dir,$(1))/routed.odb: $(call stamp,flow/route.tcl) $(call stamp,flow/corners.tcl) $(call layout_dir,$(1))/cts.odb
 	$(call layout_run,$(1),route,flow/route.tcl)
 
-$(call layout_dir,$(1))/eco.odb: flow/eco.tcl flow/corners.tcl $(call layout_dir,$(1))/routed.odb
+$(call layout_dir,$(1))/eco.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/corners.tcl) $(call layout_dir,$(1))/routed.odb
 	$(call layout_run,$(1),eco,flow/eco.tcl)
 
 $(call layout_dir,$(1))/final.odb $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v &: \
-		flow/finish.tcl flow/corners.tcl $(call layout_dir,$(1))/eco.odb
+		$(call stamp,flow/finish.tcl) $(call stamp,flow/corners.tcl) $(call layout_dir,$(1))/eco.odb
 	$(call layout_run,$(1),finish,flow/finish.tcl)
 
 $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(call layout_blocks_gds,$(1))
@@ -94,7 +94,7 @@ $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(call layo
 		-r $(FLOW_HOME)/util/def2stream.py > $(call layout_dir,$(1))/final_gds.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$(1))/final_gds.log; rm -f $$@; exit 1; }
 
-$(call layout_dir,$(1))/final.png: flow/picture.tcl $(call layout_dir,$(1))/final.def
+$(call layout_dir,$(1))/final.png: $(call stamp,flow/picture.tcl) $(call layout_dir,$(1))/final.def
 	$(call layout_env,$(1)) FLOW_PICTURE_DEF=$(call layout_dir,$(1))/final.def \
 		FLOW_PICTURE=$$@ FLOW_PICTURE_RESOLUTION=$(if $(filter dsr_top,$(1)),0.25,0.1) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
@@ -123,13 +123,13 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
 # Write each partition's views for the top from its final database, one
 # corner a session
 define layout_views
-$(call layout_dir,$(1))/$(1).lef $(call layout_dir,$(1))/$(1)_ss.lib &: flow/write_views.tcl $(call layout_dir,$(1))/final.odb
+$(call layout_dir,$(1))/$(1).lef $(call layout_dir,$(1))/$(1)_ss.lib &: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
 	FLOW_CORNER=ss $(call layout_run,$(1),write_views_ss,flow/write_views.tcl)
 
-$(call layout_dir,$(1))/$(1)_tt.lib: flow/write_views.tcl $(call layout_dir,$(1))/final.odb
+$(call layout_dir,$(1))/$(1)_tt.lib: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
 	FLOW_CORNER=tt $(call layout_run,$(1),write_views_tt,flow/write_views.tcl)
 
-$(call layout_dir,$(1))/$(1)_ff.lib: flow/write_views.tcl $(call layout_dir,$(1))/final.odb
+$(call layout_dir,$(1))/$(1)_ff.lib: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
 	FLOW_CORNER=ff $(call layout_run,$(1),write_views_ff,flow/write_views.tcl)
 
 views-$(1): $(call layout_dir,$(1))/$(1).lef $(foreach corner,ss tt ff,$(call layout_dir,$(1))/$(1)_$(corner).lib)
@@ -146,15 +146,15 @@ views: $(LAYOUT_PARTITIONS:%=views-%)
 # the slack run and the picture for the run records
 TOP_LAYOUT := $(call layout_dir,dsr_top)
 
-$(TOP_LAYOUT)/floorplan.odb: flow/top_central_rows.tcl
+$(TOP_LAYOUT)/floorplan.odb: $(call stamp,flow/top_central_rows.tcl)
 
-$(TOP_LAYOUT)/cts.odb: flow/top_clock_levels.tcl flow/top_port_buffers.tcl \
+$(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow/top_port_buffers.tcl) \
 	$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ff.lib)
 
 signoff-slack-dsr_top: $(SIGNOFF_INPUTS_dsr_top)
 	signoff run signoff/dsr_top.toml -j $(LAYOUT_THREADS) --only slack,electrical,clocks --out $(LAYOUT_ROOT)/signoff/top_slack
 
-runs/img/dsr_top_routed.png: flow/picture.tcl $(TOP_LAYOUT)/final.def
+runs/img/dsr_top_routed.png: $(call stamp,flow/picture.tcl) $(TOP_LAYOUT)/final.def
 	$(call layout_env,dsr_top) FLOW_PICTURE_DEF=$(TOP_LAYOUT)/final.def \
 		FLOW_PICTURE=$(TOP_LAYOUT)/final_small.png FLOW_PICTURE_RESOLUTION=0.5 \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
@@ -163,7 +163,7 @@ runs/img/dsr_top_routed.png: flow/picture.tcl $(TOP_LAYOUT)/final.def
 .PHONY: signoff-slack-dsr_top
 
 # Derive the partition outlines and the die from the synthesized netlists
-outline: $(call layout_netlist,dsr_lane) $(call layout_netlist,dsr_encoder) flow/outline.tcl
+outline: $(call layout_netlist,dsr_lane) $(call layout_netlist,dsr_encoder) $(call stamp,flow/outline.tcl)
 	PLATFORM_DIR=$(PLATFORM_DIR) LANE_NETLIST=$(call layout_netlist,dsr_lane) \
 		ENCODER_NETLIST=$(call layout_netlist,dsr_encoder) $(PNR) -no_splash -exit flow/outline.tcl
 
@@ -171,7 +171,7 @@ outline: $(call layout_netlist,dsr_lane) $(call layout_netlist,dsr_encoder) flow
 
 # Show that the floorplan check fails on a lane with a turned SRAM, a cell
 # in a halo and an open chain
-check-floorplan-fault: scripts/floorplan_fault.tcl $(call layout_dir,dsr_lane)/placed.odb
+check-floorplan-fault: $(call stamp,scripts/floorplan_fault.tcl) $(call layout_dir,dsr_lane)/placed.odb
 	$(call layout_run,dsr_lane,floorplan_fault,scripts/floorplan_fault.tcl)
 	! $(call layout_env,dsr_lane) CHECK_DB=placed_fault $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 		-log $(call layout_dir,dsr_lane)/check_placed_fault.log -exit scripts/check_floorplan.tcl

@@ -10,7 +10,7 @@ LAYOUT_TOOL_SETUP_dsr_top := tools/layout_setup.tcl
 
 # Synthesis of one level
 define synthesis_rule
-$(BUILD)/$(1)/synth/$(1).v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl
+$(BUILD)/$(1)/synth/$(1).v: $$(call stamp,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl)
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synth: $(1)"
 	@gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $(THREADS) $$(RTL_$(1)) \
@@ -29,8 +29,12 @@ equiv-$(1): $(BUILD)/$(1)/synth/$(1).v
 equiv-placed-$(1): $(BUILD)/$(1)/layout/placed.v $(BUILD)/$(1)/synth/$(1).v
 	@tools/equiv.sh $(1) $$< $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/placed $(THREADS) $$(RTL_$(1))
 
-$(BUILD)/$(1)/layout/placed.v: $(BUILD)/$(1)/layout/placed.odb tools/write_netlist.tcl
+$(BUILD)/$(1)/layout/placed.v: $(BUILD)/$(1)/layout/placed.odb $$(call stamp,tools/write_netlist.tcl)
 	@NETLIST_DB=$$< NETLIST_OUT=$$@ $(PNR) -threads $(THREADS) -no_splash -exit tools/write_netlist.tcl \
 	    > $(BUILD)/$(1)/layout/write_netlist.log 2>&1 || { cat $(BUILD)/$(1)/layout/write_netlist.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level))))
+
+# Simulation command of the project's own checks, with {files} for the file
+# list and {top} for the top module: four states, no cell timing
+SIM := poppy sim --threads 2 -nospecify --seed 1 -f {files} --top {top}

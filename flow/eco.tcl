@@ -43,6 +43,54 @@ if {$mean - $clock_insertion_target > $clock_insertion_tolerance} {
     puts "eco: the tree arrives [format %.1f [expr {$mean - $clock_insertion_target}]] ps after the target"
 }
 
+# Clock an SRAM earlier where its read paths bind and its write paths have
+# room: its clock buffer takes the faster flavor of the same footprint,
+# which needs no new wire. The swap stands only if it raises the worse of
+# the two sides, at the slow corner, and leaves hold at the fast one met.
+proc worst_slack_of {args} {
+    set path [find_timing_paths {*}$args]
+    if {$path eq ""} {
+        error "eco: no timing path for $args"
+    }
+    return [get_property $path slack]
+}
+
+if {[info exists sram_clock_fast_buffer]} {
+    set fast_master [[ord::get_db] findMaster $sram_clock_fast_buffer]
+    foreach inst [$block getInsts] {
+        if {![regexp {^sram_clock_buffer_} [$inst getName]]} {
+            continue
+        }
+        set sram_pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[$iterm getInst] isBlock]} {
+                lappend sram_pins [[$iterm getInst] getName]
+            }
+        }
+        foreach sram $sram_pins {
+            set out [worst_slack_of -from [get_cells $sram] -path_delay max -scene slow]
+            set in [worst_slack_of -to [get_pins $sram/*] -path_delay max -scene slow]
+            puts "eco: $sram read slack [format %.1f $out], write slack [format %.1f $in]"
+            if {$in - $out < 2 * $sram_clock_skew_least} {
+                continue
+            }
+            set old_master [$inst getMaster]
+            $inst swapMaster $fast_master
+            flow_extract_for_timing {*}$extract_args
+            set new_out [worst_slack_of -from [get_cells $sram] -path_delay max -scene slow]
+            set new_in [worst_slack_of -to [get_pins $sram/*] -path_delay max -scene slow]
+            set new_hold [worst_slack_of -to [get_pins $sram/*] -path_delay min -scene fast]
+            if {min($new_out, $new_in) > min($out, $in) && $new_hold > 0} {
+                puts "eco: [$inst getName] made $sram_clock_fast_buffer: read slack [format %.1f $new_out], write slack [format %.1f $new_in]"
+            } else {
+                $inst swapMaster $old_master
+                flow_extract_for_timing {*}$extract_args
+                puts "eco: [$inst getName] kept, the faster flavor gained nothing"
+            }
+        }
+    }
+}
+
 # Repair what extraction still shows, routing each round again. Rounds of
 # small gains count, and late registers may get a later clock.
 flow_repair_routed $routed_setup_margin $routed_hold_margin $extract_args $eco_rounds

@@ -68,6 +68,13 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_early_limit 12
 set sram_clock_delay_buffer BUFx4_ASAP7_75t_L
 
+# On the routed tree, the upper SRAM's read paths into the shift network
+# bind while its write paths keep some 9 ps: clock it up to 8 ps earlier by
+# the SLVT flavor of its clock buffer where the read side is at least 2 ps
+# worse than the write side
+set sram_clock_fast_buffer BUFx8_ASAP7_75t_SL
+set sram_clock_skew_least 1
+
 # Repair with margins for extraction and for the flat timing of the top,
 # which reads hold inside a block a few ps worse than the block alone
 set setup_margin 10

@@ -42,6 +42,7 @@ include tools/tools.mk
 # The project's own checks: four-state reset, SLVT share, scan shift and
 # flat timing across the hierarchy
 include scripts/checks.mk
+include scripts/flat.mk
 
 # Synthesis
 synth: $(LEVELS:%=synth-%)
@@ -65,7 +66,19 @@ early-$(1): $(EARLY_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top
+# Whole sign-off: every level to GDS with the partitions' views, the
+# command on each level, and the project's own checks on the final layouts.
+# Run it as make -k signoff to see every verdict.
+SIGNOFF_INPUTS_dsr_top += views
+FINAL_CHECK_VARS := $(foreach level,$(LEVELS),CHECK_NETLIST_$(level)=$(BUILD)/$(level)/layout/final.v \
+	CHECK_LAYOUT_$(level)=$(BUILD)/$(level)/layout/final.def)
+
+signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-checks
+
+.PHONY: signoff-checks
+signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
+	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) $(LEVELS:%=check-floorplan-%) checks check-faults \
+	    check-flat check-flat-fault check-floorplan-fault
 
 # Bench and mutants on the RTL
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage

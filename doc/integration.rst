@@ -92,3 +92,46 @@ Views
 from constraints without the slow driving cell. The top reads those views.
 Views written from a placed partition carry no clock tree and no routing,
 so timing figures that rest on them are estimates.
+
+Flat timing
+-----------
+
+The partitions' views hide the registers behind their pins, so the skew
+between levels and the paths that cross a partition pin are timed once
+more with every level's routed netlist and extraction loaded as one
+design. You run it with ``make check-flat`` (``make -j2`` runs two
+corners side by side). Each run reads the kit's Liberty at one corner and
+the top's and each of the five partition instances' parasitics, and
+writes ``build/flat/<mode>_<corner>/summary.txt`` (one figure per line)
+with the ten worst paths of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - constraints
+     - fails on
+   * - ``func`` at SS and FF
+     - the sign-off functional mode
+     - a setup or hold miss between registers, across partition pins too
+   * - ``shift`` at SS and FF
+     - the sign-off shift mode
+     - as ``func``
+   * - ``shift_free`` at SS and FF
+     - the shift mode with ``scan_en`` and ``test_mode`` free
+     - as ``func``, or a scan flop without a clock
+   * - ``skew`` at SS and FF
+     - the functional mode
+     - a spread of more than 100 ps in the core clock's late arrival over
+       every register of all levels
+
+A run also fails on an unannotated net (the extraction writes no net for
+some full-adder outputs that drive a neighbouring cell; those are listed
+in ``unannotated.txt`` and allowed) and on any message while it reads the
+netlists, parasitics or constraints. Port paths are reported but not
+judged here: the constraints count port budgets from the mean register
+arrival, which flat timing takes over all levels and sign-off over the
+top's own registers. The SRAMs keep the partitions' doubled derate, since
+their Liberty is a typical view at every corner. ``make check-flat-fault``
+shows each check failing on a bad input (a lane whose clock wires are
+three times slower, and a top scan flop with an open clock pin).

@@ -1,0 +1,57 @@
+# Flat timing of the top with its partitions
+
+FLAT_OUT := $(BUILD)/flat
+FLAT_THREADS ?= 4
+FLAT_SKEW_LIMIT ?= 100
+FLAT_PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+FLAT_NETLIST_TOP ?= $(BUILD)/dsr_top/layout/final.v
+FLAT_NETLIST_ENCODER ?= $(BUILD)/dsr_encoder/layout/final.v
+FLAT_NETLIST_LANE ?= $(BUILD)/dsr_lane/layout/final.v
+FLAT_SPEF_TOP ?= $(BUILD)/dsr_top/layout/final.spef
+FLAT_SPEF_ENCODER ?= $(BUILD)/dsr_encoder/layout/final.spef
+FLAT_SPEF_LANE ?= $(BUILD)/dsr_lane/layout/final.spef
+
+FLAT_MODES := func shift shift_free skew
+FLAT_CORNERS := ss ff
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# One run of the router's timer: mode, corner, output folder, extra environment
+flat_run = mkdir -p $(3) && { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLAT_CONSTRAINTS=constraints FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	FLAT_NETLIST_TOP=$(FLAT_NETLIST_TOP) FLAT_NETLIST_ENCODER=$(FLAT_NETLIST_ENCODER) \
+	FLAT_NETLIST_LANE=$(FLAT_NETLIST_LANE) FLAT_SPEF_TOP=$(FLAT_SPEF_TOP) \
+	FLAT_SPEF_ENCODER=$(FLAT_SPEF_ENCODER) FLAT_SPEF_LANE=$(FLAT_SPEF_LANE) $(4) \
+	$(PNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl; echo $$? > $(3)/status; } 2>&1 \
+	| tee $(3)/run.log; exit $$(cat $(3)/status)
+
+.PHONY: check-flat check-flat-fault $(FLAT_RUNS:%=flat-%)
+
+# Every mode at both corners; make -j2 runs two side by side
+check-flat: $(FLAT_RUNS:%=flat-%)
+
+$(FLAT_RUNS:%=flat-%): flat-%:
+	@$(call flat_run,$(patsubst %_ss,%,$(patsubst %_ff,%,$*)),$(lastword $(subst _, ,$*)),$(FLAT_OUT)/$*)
+
+# Each check must fail on a bad input
+FLAT_FAULT := $(FLAT_OUT)/fault
+FLAT_SLOW_SPEF := $(FLAT_FAULT)/dsr_lane_slow_clock.spef
+FLAT_OPEN_NETLIST := $(FLAT_FAULT)/dsr_top_open_clock.v
+
+# Expect a run to fail with a given message: mode, corner, extra environment, message
+flat_expect_fail = echo "check-flat-fault: $(1) $(2) on $(5)"; \
+	if ( $(call flat_run,$(1),$(2),$(FLAT_FAULT)/$(1)_$(2),$(3)) ) > $(FLAT_FAULT)/$(1)_$(2).log 2>&1; then \
+	    cat $(FLAT_FAULT)/$(1)_$(2).log; echo "check-flat-fault: FAIL, the $(1) $(2) run passed on $(5)"; exit 1; fi; \
+	grep -E "FAIL|$(4)" $(FLAT_FAULT)/$(1)_$(2)/run.log; \
+	grep -q "$(4)" $(FLAT_FAULT)/$(1)_$(2)/run.log \
+	    || { echo "check-flat-fault: FAIL, the $(1) $(2) run failed without naming $(4)"; exit 1; }
+
+check-flat-fault:
+	@mkdir -p $(FLAT_FAULT)
+	@$(FLAT_PYTHON) scripts/flat_fault.py slow-clock $(FLAT_SPEF_LANE) $(FLAT_SLOW_SPEF) --factor 3
+	@$(FLAT_PYTHON) scripts/flat_fault.py open-clock $(FLAT_NETLIST_TOP) $(FLAT_OPEN_NETLIST)
+	@$(call flat_expect_fail,skew,ss,FLAT_SPEF_u_lane2=$(FLAT_SLOW_SPEF),skew across the levels,lane 2 with its clock wires three times slower)
+	@$(call flat_expect_fail,func,ff,FLAT_SPEF_u_lane2=$(FLAT_SLOW_SPEF),hold slack,lane 2 with its clock wires three times slower)
+	@$(call flat_expect_fail,shift_free,ff,FLAT_NETLIST_TOP=$(FLAT_OPEN_NETLIST),scan flops without a clock,a top scan flop with an open clock pin)
+	@echo "check-flat-fault: PASS, every flat check fails on its bad input"

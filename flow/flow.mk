@@ -9,7 +9,7 @@ OPENROAD ?= openroad
 
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 layout_netlist = $(or $($(1)_NETLIST),$(LAYOUT_ROOT)/$(1)/synth/$(1).v)
-layout_inputs = $(call layout_netlist,$(1)) $(call stamp,constraints/$(1).sdc $(wildcard constraints/partition.sdc) \
+layout_inputs = $(call layout_netlist,$(1)) $(call stamp,constraints/$(1).sdc $(wildcard constraints/partition.sdc constraints/$(1)_flow.sdc) \
 	flow/load.tcl flow/settings/$(1).tcl $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))
 
 # Read the partitions' views at the top

@@ -48,6 +48,11 @@ proc read_constraints {} {
     set sdc_log $results/read_sdc.log
     log_begin $sdc_log
     read_sdc $::env(FLOW_SDC)
+    # Then the flow's own additions, where the level has them
+    set flow_sdc [file rootname $::env(FLOW_SDC)]_flow.sdc
+    if {[file exists $flow_sdc]} {
+        read_sdc $flow_sdc
+    }
     log_end
     set channel [open $sdc_log]
     set complaints [regexp -all -inline -line {^.*(WARNING|ERROR).*$} [read $channel]]

@@ -10,9 +10,36 @@ set cut_west [expr {[$north_box xMin] + round($central_free_from * ([$north_box 
 set cut_east [$north_box xMax]
 set removed_sites 0
 
+# West of that stretch, where the lanes' inputs sit, a band in the middle
+# of the channel's height is taken out too, and rows stay only along the
+# lane edges
+set band_low [expr {[$south_box yMax] + round([lindex $central_band_free 0] * ([$north_box yMin] - [$south_box yMax]))}]
+set band_high [expr {[$south_box yMax] + round([lindex $central_band_free 1] * ([$north_box yMin] - [$south_box yMax]))}]
+set band_sites 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < [$south_box yMax] || [$box yMax] > [$north_box yMin]} {
+        continue
+    }
+    set row_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$row_middle > $band_low && $row_middle < $band_high && [$box xMin] < $cut_east && [$box xMax] > [$north_box xMin]} {
+        set name [$row getName]
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set sites [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set west_sites [expr {max(0, ([$north_box xMin] - $origin_x) / $site_width)}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_first [expr {min($sites, ($cut_east - $origin_x + $site_width - 1) / $site_width)}]
+        if {$east_first < $sites} {
+            odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_first * $site_width}] $origin_y \
+                $orient HORIZONTAL [expr {$sites - $east_first}] $site_width
+        }
+        incr band_sites [expr {$east_first - $west_sites}]
         continue
     }
     if {[$box xMax] <= $cut_west || [$box xMin] >= $cut_east} {
@@ -41,3 +68,5 @@ foreach row [$block getRows] {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts [format "floorplan: no rows in the central channel from x %.2f to %.2f um (%d sites)" \
     [expr {double($cut_west) / $dbu}] [expr {double($cut_east) / $dbu}] $removed_sites]
+puts [format "floorplan: no rows from y %.2f to %.2f um west of there (%d sites)" \
+    [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}] $band_sites]

@@ -69,6 +69,13 @@ set place_density 0.80
 set floorplan_before_taps top_central_rows.tcl
 set central_free_from 0.45
 
+# West of that stretch, beside the lanes' inputs, leave rows only along the
+# lane edges and take out the middle three fifths of the channel's height.
+# With rows across the whole height, cells filled 70% of that stretch and
+# global routing overflowed 69 gcell edges there (136% of what detailed
+# routing can fill at the worst spot); with the band it ends at none.
+set central_band_free {0.2 0.8}
+
 # Stitch seven core chains and the ring chain; keep the reset synchronizers
 # off the chains and shift each crossing synchronizer stage to stage
 set scan_chains {{core_clk 0 6} {ring_clk 7 7}}

@@ -57,8 +57,8 @@ that does not exist yet is marked as planned.
      - Clock, reset, ``scan_en``, ``test_mode`` and scan ports are exempt
        from the registered-port rule, buffered from the pin and kept off
        the chains.
-     - scan shift simulation through every chain (planned with the first
-       routed layouts)
+     - scan shift simulation through every chain of the final netlists
+       (``make check-scan``, run 07)
    * - R5
      - high
      - The strobe named no symbol. After a core reset alone in mid-slot the
@@ -74,8 +74,8 @@ that does not exist yet is marked as planned.
        there and misses appear only at sign-off.
      - The flow's constraints leave both free; only the sign-off shift
        mode holds them.
-     - sign-off hold in ``shift`` at FF on every level (planned with the
-       first routed layouts)
+     - sign-off hold in ``shift`` at FF on every level (runs 04, 05 and
+       07)
    * - R7
      - high
      - A lane of about 154 x 96 um could not hold its 84-um macros with
@@ -97,7 +97,7 @@ that does not exist yet is marked as planned.
        most 91 tracks in the edge gaps.
      - A 12-um south channel under the encoder joins the west channel to
        the lane bus and carries the ring, scan and clock nets.
-     - top global route without overflow in the south channel (planned)
+     - top global route without overflow in the south channel (run 07)
    * - R10
      - medium
      - The 268 ``ref_`` nets climbing the east channel took about 80% of
@@ -105,8 +105,8 @@ that does not exist yet is marked as planned.
        reserved tracks.
      - Output register and echo timing between lanes 1 and 3 in the
        central channel; the ECO routes north on M7 over lane 1.
-     - top global route of the base revision and the ECO's sign-off
-       (planned)
+     - top global route of the base revision (run 07) and the ECO's
+       sign-off (planned)
    * - R11
      - medium
      - At a circulant width of 192 on base graph 1 with Z = 384 a block
@@ -158,7 +158,8 @@ that does not exist yet is marked as planned.
      - The project's flat timing script also runs the shift mode with
        ``scan_en`` and ``test_mode`` free at SS and FF on both final
        layouts, and fails on a violation or an unclocked scan flop.
-     - flat timing script (planned with the first routed layouts)
+     - flat timing, shift mode with both ports free (``make check-flat``,
+       run 07)
    * - S6
      - high
      - A core reset at beat 30 of a 66-beat segment made the ingress take
@@ -177,8 +178,8 @@ that does not exist yet is marked as planned.
      - A second 11.88-um channel runs north of the encoder, which is
        shortened to match, and the top places at a density of 0.8:
        overflow 209.
-     - top placement, run 03; top global route of the routed revision
-       (planned)
+     - top placement, run 03; top global route of the routed revision,
+       run 07
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

@@ -97,3 +97,14 @@ did not reach that figure.
      - 0
      - 2,878
      - 06_dsr_top_routing
+   * - 07
+     - 5047bd5
+     - dsr_top
+     - routing from a clean floorplan, sign-off slack, flat timing
+     - +73.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,828
+     - 07_top_clean_rebuild

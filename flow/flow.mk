@@ -170,15 +170,24 @@ outline: $(call layout_netlist,dsr_lane) $(call layout_netlist,dsr_encoder) $(ca
 .PHONY: outline
 
 # Show that the floorplan check fails on a lane with a turned SRAM, a cell
-# in a halo and an open chain
-check-floorplan-fault: $(call stamp,scripts/floorplan_fault.tcl) $(call layout_dir,dsr_lane)/placed.odb
+# in a halo, an open chain and a core too small for its cells, and on a top
+# with a channel too wide and too little of M7 reserved
+check-floorplan-fault: $(call stamp,scripts/floorplan_fault.tcl scripts/floorplan_fault_top.tcl) \
+		$(call layout_dir,dsr_lane)/placed.odb $(call layout_dir,dsr_top)/placed.odb
 	$(call layout_run,dsr_lane,floorplan_fault,scripts/floorplan_fault.tcl)
 	! $(call layout_env,dsr_lane) CHECK_DB=placed_fault $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 		-log $(call layout_dir,dsr_lane)/check_placed_fault.log -exit scripts/check_floorplan.tcl
 	grep -q "^FAIL: macro .* is upright (R90)" $(call layout_dir,dsr_lane)/check_placed_fault.txt
 	grep -q "^FAIL: macro .* halo hold no other cell" $(call layout_dir,dsr_lane)/check_placed_fault.txt
 	grep -q "^FAIL: chain 3 runs from" $(call layout_dir,dsr_lane)/check_placed_fault.txt
+	grep -q "^FAIL: starting utilization" $(call layout_dir,dsr_lane)/check_placed_fault.txt
 	@echo "check-floorplan-fault: the check fails on the faulty lane as it must"
+	$(call layout_run,dsr_top,floorplan_fault_top,scripts/floorplan_fault_top.tcl)
+	! $(call layout_env,dsr_top) CHECK_DB=placed_fault $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+		-log $(call layout_dir,dsr_top)/check_placed_fault.log -exit scripts/check_floorplan.tcl
+	grep -q "^FAIL: every channel is at most" $(call layout_dir,dsr_top)/check_placed_fault.txt
+	grep -q "^FAIL: M7 reserved over" $(call layout_dir,dsr_top)/check_placed_fault.txt
+	@echo "check-floorplan-fault: the check fails on the faulty top as it must"
 
 .PHONY: check-floorplan-fault
 

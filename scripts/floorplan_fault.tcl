@@ -41,5 +41,13 @@ foreach iterm [$net getITerms] {
     }
 }
 
+# Take a tenth off the core's height, which raises the starting
+# utilization over its target
+set core [$block getCoreArea]
+set smaller [odb::Rect]
+$smaller init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - ([$core yMax] - [$core yMin]) / 10}]
+$block setCoreArea $smaller
+puts "fault: core area cut to nine tenths of its height"
+
 # Save the faulty copy
 write_db $results/placed_fault.odb

@@ -375,7 +375,10 @@ Every data port of a partition is registered inside the partition with no
 logic between pin and flop. ``core_clk``, ``core_rst_n``, ``scan_en``,
 ``test_mode``, ``scan_in`` and ``scan_out`` are exempt. The top passes a
 registered copy of its synchronized core reset to each partition's
-``core_rst_n``, which the partition uses as a synchronous reset.
+``core_rst_n``, which the partition uses as a synchronous reset. After
+every rising edge of ``core_clk`` at which a partition's ``core_rst_n`` is
+low, and after the first edge at which it is high again, the partition's
+one-bit outputs are 0.
 
 dsr_encoder
 ~~~~~~~~~~~

@@ -25,42 +25,15 @@
     "sync": true
   },
   "bench": {
-    "top": "dsr_top_tb",
+    "top": "dsr_encoder_tb",
     "files": [
-      "rtl/common/dsr_reset_sync.v",
-      "rtl/common/dsr_sram_256x128.v",
-      "rtl/common/dsr_sram_256x64.v",
-      "rtl/common/dsr_sync_bit.v",
-      "rtl/lane/dsr_lane.v",
-      "rtl/lane/lane_cbuf.v",
-      "rtl/lane/lane_map.v",
-      "rtl/lane/lane_order.v",
-      "rtl/lane/lane_precode.v",
-      "rtl/lane/lane_readout.v",
-      "rtl/lane/lane_records.v",
-      "rtl/lane/lane_scramble.v",
-      "rtl/lane/lane_select.v",
-      "rtl/lane/lane_window.v",
-      "rtl/top/dsr_axis_ingress.v",
-      "rtl/top/dsr_desc_queue.v",
-      "rtl/top/dsr_divider.v",
-      "rtl/top/dsr_echo_timing.v",
-      "rtl/top/dsr_lane_bus.v",
-      "rtl/top/dsr_ref_out.v",
-      "rtl/top/dsr_ring_node.v",
-      "rtl/top/dsr_sat_counter.v",
-      "rtl/top/dsr_status.v",
-      "rtl/top/dsr_top.v",
-      "tb/dsr_top_tb.sv"
+      "tb/dsr_encoder_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/encoder_cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_encoder",
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=basic",
@@ -68,12 +41,11 @@
       "+test=ptrs_dmrs",
       "+test=lbrm",
       "+test=small_alloc",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=resets_min",
-      "+test=late_symbol",
-      "+test=backpressure",
-      "+test=misc"
+      "+test=misc",
+      "+test=edges",
+      "+test=gaps +seed=2",
+      "+test=reset",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,15 +50,6 @@ input_ns = [0.0, 0.556]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
-# The lanes' SRAMs, for the top's bench in which the encoder is tested
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
 # The job's payload_bits field is read only for the bytes of the last beat
 [[allow]]
 what = "unread_input"

@@ -154,11 +154,20 @@ $(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow
 signoff-slack-dsr_top: $(SIGNOFF_INPUTS_dsr_top)
 	signoff run signoff/dsr_top.toml -j $(LAYOUT_THREADS) --only slack,electrical,clocks --out $(LAYOUT_ROOT)/signoff/top_slack
 
-runs/img/dsr_top_routed.png: $(call stamp,flow/picture.tcl) $(TOP_LAYOUT)/final.def
-	$(call layout_env,dsr_top) FLOW_PICTURE_DEF=$(TOP_LAYOUT)/final.def \
-		FLOW_PICTURE=$(TOP_LAYOUT)/final_small.png FLOW_PICTURE_RESOLUTION=0.5 \
+# Pictures of each routed level for the run records
+define layout_picture
+runs/img/$(1)_routed.png: $(call stamp,flow/picture.tcl) $(call layout_dir,$(1))/final.def
+	$(call layout_env,$(1)) FLOW_PICTURE_DEF=$(call layout_dir,$(1))/final.def \
+		FLOW_PICTURE=$(call layout_dir,$(1))/final_small.png \
+		FLOW_PICTURE_RESOLUTION=$(if $(filter dsr_top,$(1)),0.5,0.15) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
-	convert $(TOP_LAYOUT)/final_small.png -colors 64 $@
+	convert $(call layout_dir,$(1))/final_small.png -colors 64 $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture,$(level))))
+
+pictures: $(LAYOUT_LEVELS:%=runs/img/%_routed.png)
+
+.PHONY: pictures
 
 .PHONY: signoff-slack-dsr_top
 

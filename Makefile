@@ -80,16 +80,20 @@ signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) $(LEVELS:%=check-floorplan-%) checks check-faults \
 	    check-flat check-flat-fault check-floorplan-fault
 
-# Bench and mutants on the RTL
+# Bench and mutants on the RTL: the top's bench, which tests the lanes where
+# they stand, and the encoder's own bench
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
-.PHONY: bench
+.PHONY: bench bench-dsr_encoder
 bench:
 	signoff run signoff/dsr_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+
+bench-dsr_encoder:
+	signoff run signoff/dsr_encoder.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_dsr_encoder
 
 # Continuous integration: each check runs on its own. A failure fails the run
 # unless signoff/pending lists it, by the check's name for the project's own
 # checks, or by its sign-off key (the run then says OPEN).
-CI_CHECKS := bench synth-dsr_lane synth-dsr_encoder synth-dsr_top \
+CI_CHECKS := bench bench-dsr_encoder synth-dsr_lane synth-dsr_encoder synth-dsr_top \
 	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane
 
 ci:

@@ -6,6 +6,11 @@ and TNS are at SS in the ``func`` mode, hold at FF, overflow is the global
 router's, and area is the standard-cell area in um2. A dash means the run
 did not reach that figure.
 
+RTL freeze is declared at commit e5b7b20, the last change of ``rtl/``,
+after the whole sign-off runs of run 08 asked for no RTL change. A later
+change of ``rtl/`` needs a reason from a report, a review or a failing
+test, and gets a row here.
+
 .. list-table::
    :header-rows: 1
 
@@ -108,3 +113,36 @@ did not reach that figure.
      - 0
      - 2,828
      - 07_top_clean_rebuild
+   * - 08
+     - 14ccc43
+     - dsr_lane
+     - whole sign-off
+     - +16.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3,724
+     - 08_whole_signoff
+   * - 08
+     - 14ccc43
+     - dsr_encoder
+     - whole sign-off, own bench
+     - +3.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,692
+     - 08_whole_signoff
+   * - 08
+     - fe004af
+     - dsr_top
+     - whole sign-off
+     - +73.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,828
+     - 08_whole_signoff

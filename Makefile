@@ -75,6 +75,12 @@ FINAL_CHECK_VARS := $(foreach level,$(LEVELS),CHECK_NETLIST_$(level)=$(BUILD)/$(
 
 signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-checks
 
+# The top's levels check reads the partitions' own runs, so under make
+# signoff the top runs after both
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-dsr_top: | signoff-dsr_lane signoff-dsr_encoder
+endif
+
 .PHONY: signoff-checks
 signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) $(LEVELS:%=check-floorplan-%) checks check-faults \

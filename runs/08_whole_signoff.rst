@@ -143,7 +143,11 @@ Not done or not met
 -------------------
 
 The encoder's setup margin is 3.9 ps at SS, and the top's minimum period
-keeps 1.7 ps over the encoder's view. SRAM power and IR drop rest on the
+keeps 1.7 ps over the encoder's view. The flow's eleven-period budget for
+``scan_en`` and ``test_mode`` at the top rests on the test protocol, which
+changes them only between shift bursts: the flat shift run times their
+paths at the shift clock (+7.3 ns at SS), but no testbench toggles
+``scan_en`` around a capture cycle. SRAM power and IR drop rest on the
 typical-only SRAM views and are estimates. The encoder's power figure
 (30.3 mW) comes from its own bench's workload run, which keeps it busier
 than the top's workload does.

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze, from the starting utilization of 46%
+[[goal]]
+figure = "die_area_um2"
+max = 9830

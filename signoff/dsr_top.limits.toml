@@ -72,3 +72,8 @@ min = 1.0
 [[goal]]
 figure = "bench_encoder_bits_per_cycle"
 min = 36.0
+
+# Outline at RTL freeze: partitions at their starting utilization, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 82800

@@ -154,16 +154,18 @@ $(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow
 signoff-slack-dsr_top: $(SIGNOFF_INPUTS_dsr_top)
 	signoff run signoff/dsr_top.toml -j $(LAYOUT_THREADS) --only slack,electrical,clocks --out $(LAYOUT_ROOT)/signoff/top_slack
 
-# Pictures of each routed level for the run records
+# Pictures of each routed level for the run records and the README, from
+# a final DEF: level, DEF, picture. The viewer writes full color, and 32
+# colors keep a picture small enough for the README.
 define layout_picture
-runs/img/$(1)_routed.png: $(call stamp,flow/picture.tcl) $(call layout_dir,$(1))/final.def
-	$(call layout_env,$(1)) FLOW_PICTURE_DEF=$(call layout_dir,$(1))/final.def \
-		FLOW_PICTURE=$(call layout_dir,$(1))/final_small.png \
-		FLOW_PICTURE_RESOLUTION=$(if $(filter dsr_top,$(1)),0.5,0.15) \
+$(3): $(call stamp,flow/picture.tcl) $(2)
+	@mkdir -p $(LAYOUT_ROOT)/pictures
+	$(call layout_env,$(1)) FLOW_PICTURE_DEF=$(2) FLOW_PICTURE=$(LAYOUT_ROOT)/pictures/$(notdir $(3)) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
-	convert $(call layout_dir,$(1))/final_small.png -colors 64 $$@
+	convert $(LAYOUT_ROOT)/pictures/$(notdir $(3)) -colors 32 $$@
 endef
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_picture,$(level),$(call layout_dir,$(level))/final.def,runs/img/$(level)_routed.png)))
+$(eval $(call layout_picture,dsr_top,$(LAYOUT_ROOT)/dsr_top_eco/layout/final.def,runs/img/dsr_top_eco_routed.png))
 
 pictures: $(LAYOUT_LEVELS:%=runs/img/%_routed.png)
 

@@ -691,3 +691,14 @@ bits                 chains
 
 Each partition declares ``scan_in[7:0]`` and ``scan_out[7:0]``. The
 reset synchronizers are on no chain.
+
+A test pattern shifts with ``scan_en`` and ``test_mode`` at 1, then sets
+``scan_en`` (and ``test_mode``, for a functional capture) to 0, gives one
+capture edge and sets them back to 1 before it shifts out. The flops read
+both controls only after a fan-out tree that is timed for eleven core
+periods, so no edge of ``core_clk`` or ``ring_clk`` may come within
+9.779 ns (11 x 889 ps) after either control changes. At the 100 MHz shift
+clock this means one idle shift period around each change. The scan
+capture check (``make check-scan``) asserts this rule in its testbench and
+compares each unloaded chain with the capture of the synthesized netlist
+from the same loaded state.

@@ -15,13 +15,16 @@ checks_layout = $(or $(CHECK_LAYOUT_$(1)),$(call checks_newest,$(addprefix $(BUI
 # Newest stitched netlist of a level
 checks_stitched = $(or $(CHECK_NETLIST_$(1)),$(call checks_newest,$(addprefix $(BUILD)/$(1)/layout/,final.v placed.v scan_stitch.v)),$(BUILD)/$(1)/layout/placed.v)
 
+# Synthesized netlist of a level, before scan insertion
+checks_synthesized = $(or $(CHECK_SYNTH_$(1)),$(BUILD)/$(1)/synth/$(1).v)
+
 # Say so when the placed database has changed since the netlist was written
 checks_stale = netlist=$(call checks_stitched,$(1)); database=$(BUILD)/$(1)/layout/placed.odb; \
 	if [ -e $$database ] && [ $$database -nt $$netlist ]; then \
 	    echo "check-scan: note: $$netlist is older than $$database"; fi
 
-.PHONY: checks check-xcheck check-slvt check-scan $(CHECK_LEVELS:%=check-scan-%)
-.PHONY: check-faults check-xcheck-fault check-slvt-fault check-scan-fault
+.PHONY: checks check-xcheck check-slvt check-scan $(CHECK_LEVELS:%=check-scan-%) $(CHECK_LEVELS:%=check-scan-capture-%)
+.PHONY: check-faults check-xcheck-fault check-slvt-fault check-scan-fault check-scan-capture-fault
 
 checks: check-xcheck check-slvt check-scan
 
@@ -34,8 +37,9 @@ check-xcheck:
 check-slvt:
 	$(CHECKS_PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(call checks_layout,$(level)))
 
-# Shift through every chain of each level; the top runs with its partitions
-check-scan: $(CHECK_LEVELS:%=check-scan-%)
+# Shift through every chain of each level, then load, capture once and
+# unload; the top runs with its partitions
+check-scan: $(CHECK_LEVELS:%=check-scan-%) $(CHECK_LEVELS:%=check-scan-capture-%)
 
 check-scan-dsr_lane check-scan-dsr_encoder: check-scan-%:
 	@$(call checks_stale,$*)
@@ -46,8 +50,19 @@ check-scan-dsr_top:
 	$(CHECKS_PYTHON) scripts/scan_shift.py dsr_top $(call checks_stitched,dsr_top) --out $(CHECKS_OUT)/scan \
 	    --block dsr_encoder=$(call checks_stitched,dsr_encoder) --block dsr_lane=$(call checks_stitched,dsr_lane)
 
+# Compare the unloaded capture with the synthesized netlist's
+check-scan-capture-dsr_lane check-scan-capture-dsr_encoder: check-scan-capture-%:
+	$(CHECKS_PYTHON) scripts/scan_capture.py $* $(call checks_stitched,$*) $(call checks_synthesized,$*) \
+	    --out $(CHECKS_OUT)/scan_capture
+
+check-scan-capture-dsr_top:
+	$(CHECKS_PYTHON) scripts/scan_capture.py dsr_top $(call checks_stitched,dsr_top) $(call checks_synthesized,dsr_top) \
+	    --block dsr_encoder=$(call checks_stitched,dsr_encoder) --block dsr_lane=$(call checks_stitched,dsr_lane) \
+	    --reference-block dsr_encoder=$(call checks_synthesized,dsr_encoder) \
+	    --reference-block dsr_lane=$(call checks_synthesized,dsr_lane) --out $(CHECKS_OUT)/scan_capture
+
 # Each check must fail on a bad input
-check-faults: check-xcheck-fault check-slvt-fault check-scan-fault
+check-faults: check-xcheck-fault check-slvt-fault check-scan-fault check-scan-capture-fault
 
 check-xcheck-fault:
 	@mkdir -p $(CHECKS_OUT)/faults
@@ -94,3 +109,53 @@ check-scan-fault:
 	    && grep -q "FAIL chain 0: no pattern came out" $(CHECKS_OUT)/faults/scan_dsr_top.log \
 	    || { echo "check-scan-fault: FAIL, the mixed chain went unreported"; exit 1; }
 	@echo "check-scan-fault: PASS, the check fails on each faulty netlist"
+
+# A capture edge 3 ns after scan_en falls, test_mode falling 5 ns after
+# scan_en, a lane flop whose D input is inverted and one renamed
+CAPTURE_FAULTS := $(CHECKS_OUT)/scan_capture/faults
+check-scan-capture-fault:
+	@mkdir -p $(CAPTURE_FAULTS)
+	@echo "check-scan-capture-fault: the capture edge 3 ns after scan_en falls"
+	@! $(CHECKS_PYTHON) scripts/scan_capture.py dsr_lane $(call checks_stitched,dsr_lane) \
+	    $(call checks_synthesized,dsr_lane) --capture-test-mode 0 --capture-delay-ps 3000 \
+	    --out $(CAPTURE_FAULTS)/early > $(CAPTURE_FAULTS)/early.log 2>&1 \
+	    || { cat $(CAPTURE_FAULTS)/early.log; echo "check-scan-capture-fault: FAIL, the early edge passed"; exit 1; }
+	@grep "stitched run: .*core_clk edge 3.000 ns after scan_en changed" $(CAPTURE_FAULTS)/early.log \
+	    || { echo "check-scan-capture-fault: FAIL, the early edge went unreported"; exit 1; }
+	@echo "check-scan-capture-fault: test_mode falling 5 ns after scan_en"
+	@! $(CHECKS_PYTHON) scripts/scan_capture.py dsr_lane $(call checks_stitched,dsr_lane) \
+	    $(call checks_synthesized,dsr_lane) --capture-test-mode 0 --test-mode-delay-ps 5000 \
+	    --out $(CAPTURE_FAULTS)/late > $(CAPTURE_FAULTS)/late.log 2>&1 \
+	    || { cat $(CAPTURE_FAULTS)/late.log; echo "check-scan-capture-fault: FAIL, the late test_mode passed"; exit 1; }
+	@grep "stitched run: .*core_clk edge 5.000 ns after test_mode changed" $(CAPTURE_FAULTS)/late.log \
+	    || { echo "check-scan-capture-fault: FAIL, the late test_mode went unreported"; exit 1; }
+	@$(CHECKS_PYTHON) scripts/scan_fault.py dsr_lane $(call checks_stitched,dsr_lane) \
+	    $(CAPTURE_FAULTS)/dsr_lane_data.v --invert-data 3 > $(CAPTURE_FAULTS)/data_fault.log \
+	    || { cat $(CAPTURE_FAULTS)/data_fault.log; exit 1; }
+	@cat $(CAPTURE_FAULTS)/data_fault.log
+	@! $(CHECKS_PYTHON) scripts/scan_capture.py dsr_lane $(CAPTURE_FAULTS)/dsr_lane_data.v \
+	    $(call checks_synthesized,dsr_lane) --out $(CAPTURE_FAULTS)/data > $(CAPTURE_FAULTS)/data.log 2>&1 \
+	    || { cat $(CAPTURE_FAULTS)/data.log; echo "check-scan-capture-fault: FAIL, the inverted D input passed"; exit 1; }
+	@grep "scan: FAIL" $(CAPTURE_FAULTS)/data.log
+	@flop=$$(sed -n 's/^scan fault: D input of \(.*\) on chain 3 inverted$$/\1/p' $(CAPTURE_FAULTS)/data_fault.log); \
+	    found=$$(grep "scan: FAIL test_mode [01]: chain 3: 1 of" $(CAPTURE_FAULTS)/data.log | grep -cF "$$flop"); \
+	    test -n "$$flop" && test $$found -ge 1 && test $$found -eq $$(grep -c "scan: FAIL" $(CAPTURE_FAULTS)/data.log) \
+	    || { echo "check-scan-capture-fault: FAIL, the inverted D input went unreported"; exit 1; }
+	@$(CHECKS_PYTHON) scripts/scan_fault.py dsr_lane $(call checks_stitched,dsr_lane) \
+	    $(CAPTURE_FAULTS)/dsr_lane_renamed.v --rename-flop 5 > $(CAPTURE_FAULTS)/renamed_fault.log \
+	    || { cat $(CAPTURE_FAULTS)/renamed_fault.log; exit 1; }
+	@cat $(CAPTURE_FAULTS)/renamed_fault.log
+	@! $(CHECKS_PYTHON) scripts/scan_capture.py dsr_lane $(CAPTURE_FAULTS)/dsr_lane_renamed.v \
+	    $(call checks_synthesized,dsr_lane) --capture-test-mode 0 --out $(CAPTURE_FAULTS)/renamed \
+	    > $(CAPTURE_FAULTS)/renamed.log 2>&1 \
+	    || { cat $(CAPTURE_FAULTS)/renamed.log; echo "check-scan-capture-fault: FAIL, the renamed flop passed"; exit 1; }
+	@grep -E "FAIL register .* is not in the (synthesized|stitched) netlist" $(CAPTURE_FAULTS)/renamed.log
+	@test $$(grep -cE "FAIL register .* is not in the (synthesized|stitched) netlist" $(CAPTURE_FAULTS)/renamed.log) -eq 2 \
+	    || { echo "check-scan-capture-fault: FAIL, the renamed flop went unreported"; exit 1; }
+	@echo "check-scan-capture-fault: PASS, the check fails on each broken protocol and each faulty netlist"
+
+# Placed cells of each level by class, and their growth from synthesis
+.PHONY: cell-classes
+cell-classes:
+	$(CHECKS_PYTHON) scripts/cell_classes.py --build $(BUILD) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS) $(TOP_BLOCK_LEFS)) $(CHECK_LEVELS)

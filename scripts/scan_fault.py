@@ -23,6 +23,25 @@ def rewire(text, instance, pin, connection):
     return text[:header.end()] + changed + text[end:]
 
 
+def invert_pin(text, module, instance, pin, net):
+    """Drive one pin of one instance through a new inverter from its old net"""
+    name = re.escape(instance.name)
+    header = re.search(rf"\s{re.escape(instance.cell)}\s+\\?{name}\s*\(", text)
+    if header is None:
+        raise RuntimeError(f"no instance {instance.name} in the text")
+    end = text.index(";", header.end())
+    connection = re.search(rf"\.{pin}\s*\(([^()]*)\)", text[header.end():end])
+    if connection is None:
+        raise RuntimeError(f"no pin {pin} on {instance.name}")
+    text = rewire(text, instance, pin, net)
+    body = re.search(rf"^\s*module\s+{re.escape(module)}\b[^;]*;\n(.*?)^\s*endmodule", text, re.M | re.S)
+    if body is None:
+        raise RuntimeError(f"no module {module} in the text")
+    inverter = f" INVx1_ASAP7_75t_R {net}_inverter (.A({connection.group(1).strip()} ),\n    .Y({net}));\n"
+    return (text[:body.start(1)] + f" wire {net};\n" + text[body.start(1):body.end(1)] + inverter
+            + text[body.end(1):])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
@@ -31,6 +50,9 @@ def main():
     parser.add_argument("--break-chain", type=int, metavar="CHAIN", help="tie the SI of the chain's middle flop low")
     parser.add_argument("--swap", type=int, nargs=2, metavar="CHAIN", help="exchange the drivers of two scan outputs")
     parser.add_argument("--ring-flop", type=int, metavar="CHAIN", help="clock the chain's middle flop from ring_clk")
+    parser.add_argument("--invert-data", type=int, metavar="CHAIN",
+                        help="put an inverter before the D input of the chain's middle flop")
+    parser.add_argument("--rename-flop", type=int, metavar="CHAIN", help="rename the chain's middle flop")
     arguments = parser.parse_args()
 
     modules = netlist.read_netlists([arguments.netlist])
@@ -59,6 +81,20 @@ def main():
         flop = middle_flop(arguments.ring_flop)
         text = rewire(text, flop, "CLK", "ring_clk")
         print(f"scan fault: {flop.name} on chain {arguments.ring_flop} clocked from ring_clk")
+
+    if arguments.invert_data is not None:
+        flop = middle_flop(arguments.invert_data)
+        text = invert_pin(text, arguments.level, flop, "D", "scan_fault_data")
+        print(f"scan fault: D input of {flop.name} on chain {arguments.invert_data} inverted")
+
+    if arguments.rename_flop is not None:
+        flop = middle_flop(arguments.rename_flop)
+        pattern = rf"(\s{re.escape(flop.cell)}\s+)\\?{re.escape(flop.name)}(\s*\()"
+        text, count = re.subn(pattern, lambda match: f"{match.group(1)}\\{flop.name}_renamed {match.group(2)}",
+                              text, count=1)
+        if count != 1:
+            raise RuntimeError(f"no instance {flop.name} in the text")
+        print(f"scan fault: {flop.name} on chain {arguments.rename_flop} renamed {flop.name}_renamed")
 
     with open(arguments.output, "w") as handle:
         handle.write(text)

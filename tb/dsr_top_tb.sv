@@ -486,6 +486,9 @@ module dsr_top_tb;
     bit control_core [Lanes];
     longint control_uncertain_until [Lanes];
 
+    // Times of the ref_miss answers since the last core reset, which bound a MISS_COUNT read
+    realtime miss_times [Lanes][$];
+
     // Figures
     int latency_max = -1;
     int latency_count = 0;
@@ -679,6 +682,8 @@ module dsr_top_tb;
         end
         if (answer_kind[l] == KindMiss && t == answer_cycle[l])
             exp_miss_bit = 1;
+        if (miss)
+            miss_times[l].push_back($realtime);
 
         // Measure the latency of every answer
         if (latency_pending[l] && (valid || miss)) begin
@@ -1310,6 +1315,7 @@ module dsr_top_tb;
             lane_base_set[l] = 0;
             exp_miss[l] = 0;
             exp_overrun[l] = 0;
+            miss_times[l].delete();
             has_descriptor[l] = 0;
             segment_header_cycle[l] = -10;
             weight_header_cycle[l] = -10;
@@ -1536,7 +1542,47 @@ module dsr_top_tb;
             plans[lane][i].symbol = i % SymbolsPerSlot;
         end
         $display("lane %0d: 260 strobes for slot %0d, older than every record", lane, old_tag(lane));
+        read_misses_in_flight(lane);
         wait_quiet();
+    endtask
+
+    // Answers counted by time t, as the saturating counter holds them
+    function automatic int misses_by(int l, realtime t);
+        int count;
+        count = 0;
+        foreach (miss_times[l][i])
+            if (miss_times[l][i] <= t)
+                count++;
+        return count > 255 ? 255 : count;
+    endfunction
+
+    // Read MISS_COUNT back to back while the answers arrive, so that reads meet every phase of the copy rounds
+    task automatic read_misses_in_flight(int lane);
+        realtime start;
+        realtime stop;
+        logic [31:0] value;
+        int low;
+        int high;
+        int reads;
+        wait_preamble();
+        reads = 0;
+        while (plans[lane].size() > 0 || answer_kind[lane] != KindNone) begin
+            start = $realtime;
+            ring_read(RegMiss, value);
+            stop = $realtime;
+            reads++;
+
+            // Accept any count from 64 ring cycles before the frame up to its end
+            // The counter takes an answer a cycle after the port shows it, so the lower bound starts two cycles earlier.
+            for (int l = 0; l < Lanes; l++) begin
+                low = misses_by(l, start - 64 * RingPeriod - 2 * core_period);
+                high = misses_by(l, stop);
+                if (int'(value[8 * l +: 8]) < low || int'(value[8 * l +: 8]) > high)
+                    report_error($sformatf("ring: MISS_COUNT lane %0d reads %0d during the misses, expected %0d to %0d",
+                        l, value[8 * l +: 8], low, high));
+            end
+        end
+        $display("cycle %0d: %0d MISS_COUNT reads during the misses, last %08h", cyc, reads, value);
     endtask
 
     task automatic run_reset_core();
@@ -1613,6 +1659,32 @@ module dsr_top_tb;
         strobe_after_reset(lane, old_tag(lane), 0);
         plan_after_replay();
         wait_quiet();
+
+        reset_across_miss();
+    endtask
+
+    // Start a core reset in each cycle of a ref_miss answer on every lane, from the strobe to two cycles after the answer
+    task automatic reset_across_miss();
+        int issued;
+        int lane;
+        replay_after_reset = 0;
+        wait_preamble();
+        for (int step = 0; step <= AnswerCycle + 2; step++) begin
+            wait_quiet();
+            issued = strobes_issued[0];
+            for (int l = 0; l < Lanes; l++)
+                plan_exact(l, KindMiss, 0, old_tag(l), step % SymbolsPerSlot, cyc + 2);
+            while (strobes_issued[0] == issued)
+                core_step(1);
+            core_step(step);
+            core_reset(CoreResetMin);
+
+            // Answer a miss in the first cycle after the reset, then count it alone
+            lane = step % Lanes;
+            strobe_after_reset(lane, old_tag(lane), 0);
+            wait_quiet();
+            check_counters($sformatf("after a core reset from cycle %0d of the answers", step + 1));
+        end
     endtask
 
     // A core reset leaves the ring's registers as they were, so a read inside the reset gives the counts from before it

@@ -36,13 +36,16 @@ FORCE:
 # Synthesis and equivalence rules
 include tools/tools.mk
 
-# Layout rules
+# Layout rules, and the I/O ECO revision on the base's routed top
 -include flow/flow.mk
+-include eco/eco.mk
 
 # The project's own checks: four-state reset, SLVT share, scan shift and
 # flat timing across the hierarchy
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/eco_checks.mk
+include scripts/handoff.mk
 
 # Synthesis
 synth: $(LEVELS:%=synth-%)
@@ -59,7 +62,7 @@ EARLY_dsr_top := $(BUILD)/dsr_top/synth/dsr_top.v
 define signoff_rules
 .PHONY: signoff-$(1) early-$(1)
 signoff-$(1): $(BUILD)/$(1)/synth/$(1).v $$(SIGNOFF_INPUTS_$(1))
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
 early-$(1): $(EARLY_$(1))
 	signoff run signoff/$(1).toml --early $(EARLY_$(1)) --out $(BUILD)/signoff/early_$(1)
@@ -73,18 +76,25 @@ SIGNOFF_INPUTS_dsr_top += views
 FINAL_CHECK_VARS := $(foreach level,$(LEVELS),CHECK_NETLIST_$(level)=$(BUILD)/$(level)/layout/final.v \
 	CHECK_LAYOUT_$(level)=$(BUILD)/$(level)/layout/final.def)
 
-signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-checks
+signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_eco signoff-checks signoff-checks-eco
+
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 # The top's levels check reads the partitions' own runs, so under make
-# signoff the top runs after both
+# signoff both revisions of the top run after both partitions
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-dsr_top: | signoff-dsr_lane signoff-dsr_encoder
+signoff-dsr_top signoff-dsr_top_eco: | signoff-dsr_lane signoff-dsr_encoder
 endif
 
-.PHONY: signoff-checks
+.PHONY: signoff-checks signoff-checks-eco
 signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) $(LEVELS:%=check-floorplan-%) checks check-faults \
 	    check-flat check-flat-fault check-floorplan-fault
+
+# The same checks on the ECO revision
+signoff-checks-eco: $(SIGNOFF_INPUTS_dsr_top_eco)
+	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) checks-eco check-faults-eco
 
 # Bench and mutants on the RTL: the top's bench, which tests the lanes where
 # they stand, and the encoder's own bench

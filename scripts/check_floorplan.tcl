@@ -43,10 +43,27 @@ set targets {
             {{ring_* scan_* core_clk ring_clk core_rst_n ring_rst_n test_mode sector_id*} south 0.0 1.0}
         }
     }
+    dsr_top_eco {
+        top_layer M7
+        supply_layer M7
+        channel 12.0
+        reserved_m7 0.333
+        pin_rules {
+            {s_axis_* west 0.0 1.0}
+            {{ref_* echo_*} north 0.6 1.0}
+            {{ring_* scan_* core_clk ring_clk core_rst_n ring_rst_n test_mode sector_id*} south 0.0 1.0}
+        }
+        moved_ports {ref_* echo_*}
+        moved_pin_layer M7
+    }
 }
 set utilization_tolerance 2.0
 set chain_limit 1000
-set target [dict get $targets $level]
+set target_name [expr {[info exists ::env(CHECK_TARGET)] ? $::env(CHECK_TARGET) : $level}]
+set target [dict get $targets $target_name]
+set report_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : $results}]
+file mkdir $report_dir
+puts "floorplan check: $results/$::env(CHECK_DB).odb against the $target_name targets"
 
 proc check {ok message} {
     global failures report
@@ -383,6 +400,121 @@ foreach rule [dict get $target pin_rules] {
         "$count ports of $selector on the $edge edge within $from to $to of its length [lrange $misplaced 0 4]"
 }
 
+# Check that moved pins stand on their layer clear of the reserved M7
+# stripes, and that every other pin stays where the base DEF has it
+if {[dict exists $target moved_ports]} {
+    set moved_patterns [dict get $target moved_ports]
+    set moved {}
+    set unmoved {}
+    foreach bterm $signal_ports {
+        set hit 0
+        foreach pattern $moved_patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set hit 1
+            }
+        }
+        if {$hit} {
+            lappend moved $bterm
+        } else {
+            lappend unmoved $bterm
+        }
+    }
+
+    if {![info exists reserved]} {
+        set reserved {}
+    }
+    set pin_layer [dict get $target moved_pin_layer]
+    set off_layer {}
+    set on_stripe {}
+    foreach bterm $moved {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [expr {[$box getTechLayer] eq "NULL" ? "none" : [[$box getTechLayer] getName]}]
+                if {$layer ne $pin_layer} {
+                    lappend off_layer [$bterm getName]
+                }
+                if {$layer ne "M7"} {
+                    continue
+                }
+                foreach span $reserved {
+                    lassign $span low high
+                    if {[$box xMin] < $high && $low < [$box xMax]} {
+                        lappend on_stripe [$bterm getName]
+                    }
+                }
+            }
+        }
+    }
+    check [expr {[llength $moved] > 0 && [llength $off_layer] == 0}] \
+        "[llength $moved] moved ports of $moved_patterns have their pins on $pin_layer [lrange [lsort -unique $off_layer] 0 4]"
+    check [expr {[llength $reserved] > 0 && [llength $on_stripe] == 0}] \
+        "no moved pin overlaps one of the [llength $reserved] reserved M7 stripes [lrange [lsort -unique $on_stripe] 0 4]"
+
+    # Read layer, box and placement of each base pin
+    set base_pins {}
+    set base_def ""
+    if {[info exists ::env(CHECK_BASE_DEF)]} {
+        set base_def $::env(CHECK_BASE_DEF)
+    }
+    if {$base_def eq "" || ![file readable $base_def]} {
+        check 0 "base revision DEF readable (CHECK_BASE_DEF '$base_def')"
+    } else {
+        set channel [open $base_def]
+        set text [read $channel]
+        close $channel
+        set def_units 0
+        regexp -line {^UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+        set start [string first "\nPINS " $text]
+        set end [string first "\nEND PINS" $text]
+        set unread {}
+        if {$def_units > 0 && $start >= 0 && $end > $start} {
+            set section [string range $text [string first ";" $text $start]+1 $end]
+            foreach entry [lrange [split $section ";"] 0 end-1] {
+                if {![regexp {^\s*-\s+(\S+)\s} $entry -> name]} {
+                    lappend unread [string range [string trim $entry] 0 40]
+                    continue
+                }
+                if {[regexp {\+ USE (POWER|GROUND)} $entry]} {
+                    continue
+                }
+                set layers [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+                if {![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orient]} {
+                    lappend unread $name
+                    continue
+                }
+                if {[llength $layers] != 6 || $orient ne "N"} {
+                    lappend unread $name
+                    continue
+                }
+                lassign $layers shape layer x1 y1 x2 y2
+                set scale [expr {double($dbu) / $def_units}]
+                dict set base_pins $name [list $layer [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+                    [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]]
+            }
+        }
+        check [expr {[dict size $base_pins] > 0 && [llength $unread] == 0}] \
+            "[dict size $base_pins] signal pins read from the base DEF [file tail $base_def], none unread [lrange $unread 0 3]"
+
+        # Compare each unmoved pin, a single box, with the base
+        set displaced {}
+        foreach bterm $unmoved {
+            set name [$bterm getName]
+            set boxes {}
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    set layer [expr {[$box getTechLayer] eq "NULL" ? "none" : [[$box getTechLayer] getName]}]
+                    lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            if {![dict exists $base_pins $name] || $boxes ne [list [dict get $base_pins $name]]} {
+                lappend displaced $name
+            }
+        }
+        check [expr {[llength $unmoved] > 0 && [llength $displaced] == 0}] \
+            "[llength $unmoved] other ports keep their pins as in the base DEF [lrange $displaced 0 4]"
+    }
+}
+
 # Check the routing layers and supply pins
 set top_layer [dict get $target top_layer]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
@@ -602,7 +734,7 @@ check [expr {$reached == [dict size $scan_flops] && $inverted == 0}] "scan_en re
 check [expr {$widest <= 64}] "scan_en tree drives at most 64 loads a net ($widest)"
 
 # Write the chain order as placed, for the shift simulation
-set channel [open $results/scan_chains_$::env(CHECK_DB).txt w]
+set channel [open $report_dir/scan_chains_$::env(CHECK_DB).txt w]
 puts $channel "# chain clock flops inversions: then the flops from scan_in to scan_out"
 foreach chain $chain_lists {
     lassign $chain index port length inversions order
@@ -614,7 +746,7 @@ foreach chain $chain_lists {
 close $channel
 
 # Report and fail on any miss
-set channel [open $results/check_$::env(CHECK_DB).txt w]
+set channel [open $report_dir/check_$::env(CHECK_DB).txt w]
 foreach line $report {
     puts $channel $line
     puts $line

@@ -40,12 +40,12 @@ FLAT_SLOW_SPEF := $(FLAT_FAULT)/dsr_lane_slow_clock.spef
 FLAT_OPEN_NETLIST := $(FLAT_FAULT)/dsr_top_open_clock.v
 
 # Expect a run to fail with a given message: mode, corner, extra environment, message
-flat_expect_fail = echo "check-flat-fault: $(1) $(2) on $(5)"; \
+flat_expect_fail = echo "$@: $(1) $(2) on $(5)"; \
 	if ( $(call flat_run,$(1),$(2),$(FLAT_FAULT)/$(1)_$(2),$(3)) ) > $(FLAT_FAULT)/$(1)_$(2).log 2>&1; then \
-	    cat $(FLAT_FAULT)/$(1)_$(2).log; echo "check-flat-fault: FAIL, the $(1) $(2) run passed on $(5)"; exit 1; fi; \
+	    cat $(FLAT_FAULT)/$(1)_$(2).log; echo "$@: FAIL, the $(1) $(2) run passed on $(5)"; exit 1; fi; \
 	grep -E "FAIL|$(4)" $(FLAT_FAULT)/$(1)_$(2)/run.log; \
 	grep -q "$(4)" $(FLAT_FAULT)/$(1)_$(2)/run.log \
-	    || { echo "check-flat-fault: FAIL, the $(1) $(2) run failed without naming $(4)"; exit 1; }
+	    || { echo "$@: FAIL, the $(1) $(2) run failed without naming $(4)"; exit 1; }
 
 check-flat-fault:
 	@mkdir -p $(FLAT_FAULT)

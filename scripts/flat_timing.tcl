@@ -5,6 +5,7 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set platform $::env(PLATFORM_DIR)
 set constraints_dir $::env(FLAT_CONSTRAINTS)
+set sdc_prefix [expr {[info exists ::env(FLAT_SDC_PREFIX)] ? $::env(FLAT_SDC_PREFIX) : "dsr_top"}]
 set skew_limit $::env(FLAT_SKEW_LIMIT)
 set tag [string toupper $corner]
 set run "flat $mode $corner"
@@ -172,10 +173,10 @@ guarded {
 guarded {
     switch $mode {
         func - skew {
-            set sdc_files [list $constraints_dir/dsr_top.sdc $constraints_dir/dsr_top_func.sdc]
+            set sdc_files [list $constraints_dir/$sdc_prefix.sdc $constraints_dir/dsr_top_func.sdc]
         }
         shift {
-            set sdc_files [list $constraints_dir/dsr_top_shift.sdc]
+            set sdc_files [list $constraints_dir/${sdc_prefix}_shift.sdc]
         }
         shift_free {
             # Copy the constraints without the case analysis on the scan controls
@@ -199,7 +200,7 @@ guarded {
                     fail "no case analysis on $port found to remove"
                 }
             }
-            set sdc_files [list $copy_dir/dsr_top_shift.sdc]
+            set sdc_files [list $copy_dir/${sdc_prefix}_shift.sdc]
         }
     }
 }

@@ -107,7 +107,9 @@ module dsr_top_xcheck;
         end
     endtask
 
-    // Sample the core outputs in the middle of each core cycle
+    // Sample the core outputs in the middle of each core cycle. scan_out is
+    // left out: on a stitched netlist it carries the last flop of each chain,
+    // which no reset clears, and it is scan data, not a control output.
     always @(negedge core_clk) begin
         if (watching) begin
             checked_cycles++;
@@ -115,7 +117,6 @@ module dsr_top_xcheck;
             if ($isunknown(s_axis_carrier_ready)) report_unknown("s_axis_carrier_ready", s_axis_carrier_ready);
             if ($isunknown(s_axis_weight_ready)) report_unknown("s_axis_weight_ready", s_axis_weight_ready);
             if ($isunknown(ref_controls)) report_unknown("ref_ flags", ref_controls);
-            if ($isunknown(scan_out)) report_unknown("scan_out", scan_out);
             if ($isunknown(encoder_controls)) report_unknown("encoder control outputs", encoder_controls);
             for (int lane = 0; lane < 4; lane++) begin
                 if ($isunknown(lane_controls[lane])) begin

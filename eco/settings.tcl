@@ -1,0 +1,31 @@
+# ECO settings
+
+# Move the output bus and the echo strobes to the eastern 40% of the north edge
+set eco_moved_ports {ref_* echo_*}
+set eco_span_share 0.4
+
+# Put the pins on M7, the top's only layer that runs north over a lane
+set eco_pin_layer M7
+set eco_pin_length 0.384
+
+# Clear fillers this far either side of a moved buffer's place, and this
+# many rows down; a buffer that lands further than the reach stops the ECO
+set eco_filler_window 2.0
+set eco_filler_rows 2
+set eco_buffer_reach 12.0
+
+# Strengthen a moved output's driver when its slack at SS is below the
+# margin or its slew above the limit, one step of this list a round
+set eco_setup_margin 10
+set eco_slew_limit 250
+set eco_resize_rounds 2
+set eco_stronger {
+    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8
+    BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
+}
+
+# Add a hold buffer at a moved input's register while its hold slack at FF
+# is below the base flow's routed hold margin at the top
+set eco_hold_margin 20
+set eco_hold_rounds 3
+set eco_hold_cell BUFx2_ASAP7_75t_R

@@ -1,0 +1,122 @@
+# Hand-off views of both revisions of the top
+
+HANDOFF := $(LAYOUT_ROOT)/handoff
+HANDOFF_REVISIONS := base eco
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_THREADS ?= $(LAYOUT_THREADS)
+
+# Layout, constraints of the flow and sign-off configuration of each revision.
+# Set HANDOFF_LAYOUT_eco to write the views of a trial layout.
+HANDOFF_LAYOUT_base ?= $(call layout_dir,dsr_top)
+HANDOFF_LAYOUT_eco ?= $(LAYOUT_ROOT)/dsr_top_eco/layout
+HANDOFF_SDC_base := constraints/dsr_top.sdc
+HANDOFF_SDC_eco := constraints/dsr_top_eco.sdc
+HANDOFF_CONFIG_base := signoff/dsr_top.toml
+HANDOFF_CONFIG_eco := signoff/dsr_top_eco.toml
+
+HANDOFF_INPUTS := $(call stamp,scripts/write_handoff.tcl flow/load.tcl flow/settings/dsr_top.tcl \
+	$(wildcard constraints/dsr_top*.sdc) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
+
+# One session of the router at one corner: run name, corner, constraints,
+# database, extraction, output folder
+handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
+	FLOW_SDC=$(3) HANDOFF_CORNER=$(2) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) \
+	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff.tcl \
+	> $(HANDOFF)/work/$(1)_$(2).log 2>&1
+
+# The flow writes each level's extraction beside its final database
+define handoff_extraction
+$(1)/final.spef: $(1)/final.odb ;
+endef
+$(foreach layout,$(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_LAYOUT_$(revision))) \
+	$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block)))),$(eval $(call handoff_extraction,$(layout))))
+
+# Views of one revision: revision, layout. A note of the layout folder
+# changes when another layout is named, so that its views are written anew.
+define handoff_revision
+$(HANDOFF)/work/$(1)_layout.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(2)" > $$@.new && { cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; }
+
+$(HANDOFF)/$(1)/dsr_top.gds: $(2)/final.gds $(HANDOFF)/work/$(1)_layout.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/dsr_top.v: $(2)/final.v $(HANDOFF)/work/$(1)_layout.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dsr_top_$(corner).spef): $(HANDOFF)/$(1)/dsr_top_%.spef: $(2)/final.spef \
+		$(HANDOFF)/work/$(1)_layout.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib &: $(HANDOFF_INPUTS) $(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt \
+		$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ss.lib)
+	@mkdir -p $$(@D)
+	@echo "handoff: $(1) abstract and SS model"
+	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D)) \
+		|| { tail -20 $(HANDOFF)/work/$(1)_ss.log; rm -f $(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib; exit 1; }
+	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_ss.log
+
+$(foreach corner,tt ff,$(HANDOFF)/$(1)/dsr_top_$(corner).lib): $(HANDOFF)/$(1)/dsr_top_%.lib: $(HANDOFF_INPUTS) \
+		$(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_%.lib)
+	@mkdir -p $$(@D)
+	@echo "handoff: $(1) $$* model"
+	@$(call handoff_run,$(1),$$*,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D)) \
+		|| { tail -20 $(HANDOFF)/work/$(1)_$$*.log; rm -f $$@; exit 1; }
+	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_$$*.log
+
+$(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block).v): $(HANDOFF)/$(1)/partitions/%.v: \
+		$(LAYOUT_ROOT)/%/layout/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block).spef): $(HANDOFF)/$(1)/partitions/%.spef: \
+		$(LAYOUT_ROOT)/%/layout/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/sdc/modes.txt: $(call stamp,scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(wildcard constraints/dsr_top*.sdc))
+	python3 scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(HANDOFF)/$(1)/sdc
+
+HANDOFF_FILES_$(1) := dsr_top.gds dsr_top.v dsr_top.lef $(foreach corner,$(HANDOFF_CORNERS),dsr_top_$(corner).lib \
+	dsr_top_$(corner).spef) $(foreach block,$(LAYOUT_PARTITIONS),partitions/$(block).v partitions/$(block).spef) \
+	sdc/modes.txt
+
+# List every file with its checksum, the constraints too
+$(HANDOFF)/$(1)/SHA256SUMS: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1)))
+	cd $(HANDOFF)/$(1) && sha256sum $$(HANDOFF_FILES_$(1)) $$$$(ls sdc/*.sdc) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "handoff: $(1) from $(2) in $(HANDOFF)/$(1)"
+	@cd $(HANDOFF)/$(1) && ls -l $$(HANDOFF_FILES_$(1)) sdc/*.sdc
+
+handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
+
+.PHONY: handoff-$(1)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_LAYOUT_$(revision)))))
+
+handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+
+# Show that the checks fail on constraints that source an unknown file and
+# on a top whose M7 metal lies in a reserved stripe
+HANDOFF_FAULT := $(HANDOFF)/fault
+
+handoff-fault: $(call stamp,scripts/handoff_fault.tcl) $(HANDOFF_INPUTS) $(HANDOFF_LAYOUT_base)/final.odb \
+		$(HANDOFF_LAYOUT_base)/final.spef $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ss.lib)
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/constraints $(HANDOFF_FAULT)/out
+	@cp constraints/dsr_top.sdc $(HANDOFF_FAULT)/constraints/
+	@echo "source /tmp/extra.sdc" >> $(HANDOFF_FAULT)/constraints/dsr_top.sdc
+	@printf '[[mode]]\nname = "func"\nsdc = ["$(HANDOFF_FAULT)/constraints/dsr_top.sdc"]\n' > $(HANDOFF_FAULT)/fault.toml
+	@echo "handoff-fault: constraints that source /tmp/extra.sdc"
+	@! python3 scripts/handoff_sdc.py $(HANDOFF_FAULT)/fault.toml $(HANDOFF_FAULT)/sdc > $(HANDOFF_FAULT)/sdc.log 2>&1
+	grep "neither a sibling nor the sign-off helper" $(HANDOFF_FAULT)/sdc.log
+	@echo "handoff-fault: a top with an M7 strap in a reserved stripe"
+	@HANDOFF_DB=$(HANDOFF_LAYOUT_base)/final.odb HANDOFF_FAULT_DB=$(HANDOFF_FAULT)/final_fault.odb \
+		$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_fault.tcl > $(HANDOFF_FAULT)/fault_db.log 2>&1 \
+		|| { tail -20 $(HANDOFF_FAULT)/fault_db.log; exit 1; }
+	@! { $(call handoff_run,fault,ss,$(HANDOFF_SDC_base),$(HANDOFF_FAULT)/final_fault.odb,$(HANDOFF_LAYOUT_base)/final.spef,$(HANDOFF_FAULT)/out); }
+	grep "in a reserved stripe" $(HANDOFF)/work/fault_ss.log
+	@echo "handoff-fault: PASS, both checks fail on their bad input"
+
+.PHONY: handoff handoff-fault

@@ -91,6 +91,52 @@ if {[info exists sram_clock_fast_buffer]} {
     }
 }
 
+# Give the logic of the near-critical paths its SLVT flavor, of the same
+# footprint, where the level asks for it: the router's extraction reads
+# these wires faster than sign-off's, so the margin is set above the one
+# that repair keeps. Registers, clock cells and hold buffers keep their
+# flavor, and the hold repair below takes back what the swap costs at FF.
+if {[info exists slvt_swap_margin]} {
+    flow_extract_for_timing {*}$extract_args
+    set swapped {}
+    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count $slvt_swap_paths \
+            -endpoint_path_count 1 -slack_max $slvt_swap_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock] || [regexp {^(ICG|hold)} [$master getName]]
+                    || [regexp {^hold} [$inst getName]] || [lsearch -exact $swapped [$inst getName]] >= 0} {
+                continue
+            }
+            set clock_cell 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    set clock_cell 1
+                }
+            }
+            set fast_master [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [$master getName] _ASAP7_75t_SL]]
+            if {$clock_cell || $fast_master eq "NULL" || $fast_master eq $master} {
+                continue
+            }
+            $inst swapMaster $fast_master
+            lappend swapped [$inst getName]
+        }
+    }
+    flow_extract_for_timing {*}$extract_args
+    puts "eco: [llength $swapped] cells on paths under [format %.0f $slvt_swap_margin] ps made SLVT"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Repair what extraction still shows, routing each round again. Rounds of
 # small gains count, and late registers may get a later clock.
 flow_repair_routed $routed_setup_margin $routed_hold_margin $extract_args $eco_rounds

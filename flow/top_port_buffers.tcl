@@ -2,7 +2,8 @@
 
 # Put a buffer between each port and the partition pin or register that it
 # meets with no cell between: the scan outputs leave the partitions' pins
-# straight for their ports, and the resets enter their synchronizers.
+# straight for their ports, and the resets enter their synchronizers. An
+# output driven by a gate gets one as well.
 set clock_sources {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -19,6 +20,11 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock] || [$master isSequential]} {
+            set bare 1
+        }
+        # An output that a gate drives gets a buffer too, so that repair
+        # can rebuild the gate without leaving it on the port
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [$master getName]]} {
             set bare 1
         }
     }

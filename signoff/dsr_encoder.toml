@@ -8,7 +8,7 @@ gds = "build/dsr_encoder/layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dsr_encoder.sdc"]
+sdc = ["constraints/dsr_encoder.sdc", "constraints/partition_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -27,15 +27,15 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "enc_job_*"
-input_ns = [0.0, 0.667]
+input_ns = [0.0, 0.622]
 
 [[timing.port]]
 name = "enc_tb_*"
-input_ns = [0.0, 0.667]
+input_ns = [0.0, 0.622]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.667]
+input_ns = [0.0, 0.622]
 
 [[timing.port]]
 name = "scan_en"

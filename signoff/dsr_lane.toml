@@ -8,7 +8,7 @@ gds = "build/dsr_lane/layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dsr_lane.sdc"]
+sdc = ["constraints/dsr_lane.sdc", "constraints/partition_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -89,6 +89,13 @@ set routed_setup_margin 5
 set routed_hold_margin 8
 set eco_rounds 4
 
+# Make the logic of the paths under 25 ps SLVT before the last repair. The
+# scan enable tree into the clock gates and the SRAM write and read cones
+# left 3.9 ps at sign-off, where the router read 1.7, and SLVT stood at
+# 0.8% of the cells.
+set slvt_swap_margin 25
+set slvt_swap_paths 5000
+
 # Fill with plain filler cells of each threshold flavor, since the rows
 # keep the implant of their neighbours
 set fill_cells {}

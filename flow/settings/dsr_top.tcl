@@ -106,8 +106,12 @@ set cts_after_tree {top_port_buffers.tcl top_clock_levels.tcl}
 set setup_margin 10
 set hold_margin 12
 set routed_setup_margin 5
-set routed_hold_margin 8
 set eco_rounds 4
+
+# Keep 20 ps of hold in hand on extracted wires: the router reads the long
+# M6 and M7 clock wires of the gated lane bus registers up to 13.7 ps
+# faster than sign-off does, which left a scan hop with 3.7 ps at FF
+set routed_hold_margin 20
 
 # Repair slew on global routes with 10% of the limit in hand: a lane bus
 # register's input came out at 323 ps against 320 once extracted

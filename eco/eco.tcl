@@ -22,13 +22,14 @@ proc microns {value} {
     return [expr {double($value) / $dbu}]
 }
 
-# Note the clock tree as the base has it
+# Note the clock tree and the registers as the base has them
 proc clock_tree_cells {} {
     global block
     set cells {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
+        if {[$master isSequential] || [$master isBlock]} {
+            lappend cells [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -42,7 +43,7 @@ proc clock_tree_cells {} {
     return [lsort $cells]
 }
 set base_clock_cells [clock_tree_cells]
-puts "eco: [llength $base_clock_cells] clock tree cells in the base"
+puts "eco: [llength $base_clock_cells] clock tree cells, registers and partitions in the base"
 
 # Find the moved ports and the top-level cell that each serves
 set moved {}
@@ -132,14 +133,15 @@ foreach net [$block getNets] {
 }
 
 # List the free tracks in the eastern span of the north edge. A track is free
-# when its wire keeps the layer's spacing to every reserved stripe and strap.
+# when its wire keeps the spacing of a wide wire to every reserved stripe
+# and strap.
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_top [microns [$die yMax]]
 set span_from [expr {$die_width * (1.0 - $eco_span_share)}]
 set pitch [microns [$pin_layer getPitch]]
 set half_width [expr {[microns [$pin_layer getWidth]] / 2.0}]
-set clearance [expr {$half_width + [microns [$pin_layer getSpacing]]}]
+set clearance [expr {$half_width + $eco_wide_spacing}]
 set track_grid [$block findTrackGrid $pin_layer]
 set track_origin [microns [lindex [$track_grid getGridX] 0]]
 set free_tracks {}
@@ -492,9 +494,9 @@ report_tns -digits 1
 # Stop where the clock tree differs from the base
 set eco_clock_cells [clock_tree_cells]
 if {$eco_clock_cells ne $base_clock_cells} {
-    error "eco: the clock tree differs from the base"
+    error "eco: the clock tree, a register or a partition differs from the base"
 }
-puts "eco: clock tree unchanged, [llength $eco_clock_cells] cells"
+puts "eco: clock tree, registers and partitions unchanged, [llength $eco_clock_cells] cells"
 
 # Check antennas and the router's rules
 set antenna_count [check_antennas -report_file $results/eco_antenna.rpt]

@@ -8,6 +8,10 @@ set eco_span_share 0.4
 set eco_pin_layer M7
 set eco_pin_length 0.384
 
+# Keep the M7 spacing of a wire wider than 0.033 um, 0.072 um, to the
+# reserved stripes and the straps
+set eco_wide_spacing 0.072
+
 # Clear fillers this far either side of a moved buffer's place, and this
 # many rows down; a buffer that lands further than the reach stops the ECO
 set eco_filler_window 2.0

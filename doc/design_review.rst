@@ -6,7 +6,9 @@ it and were given only the requirements and the plan. Each finding below
 was shown with a concrete failing case, and the plan was changed as the fix
 column says. A second reading of the plan added the cases S1 to S6, and
 the first top placement added R12, a change to the floorplan that was
-worked through the same way. The
+worked through the same way. The I/O ECO plan was reviewed the same way,
+by one reviewer given only the requirements and the specification with
+the plan, and added E1 to E7. The
 last column names the bench run or layout run that covers the case; a run
 that does not exist yet is marked as planned.
 
@@ -180,6 +182,72 @@ that does not exist yet is marked as planned.
        overflow 209.
      - top placement, run 03; top global route of the routed revision,
        run 07
+
+   * - E1
+     - high
+     - The plan left filler cells out of the changed-instance count. A
+       moved buffer whose hole no filler fits takes three filler changes,
+       and a resized cell pushes its neighbours, which at the plan's own
+       bounds gave 1,400 to 2,050 changes against 1,500.
+     - The count is the sign-off frozen check's (cells added, removed,
+       resized and moved, fillers apart, since they carry no logic). The
+       ECO locks every other instance while it legalizes, and its log
+       gives the fillers removed.
+     - ECO sign-off, goal on the changed instances, run 09
+   * - E2
+     - medium
+     - Upsizing a driver beside the output register's clock gate would
+       make legalization shift the gate or a flop by a site, which the
+       frozen tree forbids, and nothing in the plan held them.
+     - Every instance but the moved, resized and added ones is locked
+       during legalization, and the script stops if a clock tree cell, a
+       register or a partition differs from the base.
+     - ECO stage log, and the sign-off frozen check (clock tree, logic),
+       run 09
+   * - E3
+     - medium
+     - The ``ref_`` estimate did not follow from its own figures: the
+       listed delays left 7 ps for the base wire, which its capacitance
+       puts near 32 ps, and a driver 60 um from its pin's track misses the
+       445 ps budget by 3 ps.
+     - Pins follow the order of their registers, and after the first
+       route every moved output with less than 10 ps of setup or more
+       than 250 ps of slew gets a stronger driver, for two rounds.
+     - ECO stage log and ECO sign-off slack, run 09
+   * - E4
+     - low
+     - Hold on the moved nets was said to only grow. A stronger driver on
+       M7 is faster than the old route, and an input whose buffer moves
+       next to its register loses the wire behind the buffer: one input
+       at +9.7 ps fell to about +5.5 ps.
+     - The argument is dropped. The ECO adds a hold buffer at each moved
+       input's register below 20 ps at FF, and sign-off times hold at SS
+       and FF in both modes.
+     - ECO stage log and ECO sign-off slack, run 09
+   * - E5
+     - low
+     - The count of 1,177 free M7 tracks assumed one free gap a stripe
+       period, where a strap apart from the stripe leaves two gaps and
+       four spacing tracks.
+     - The script counts the free tracks on the database, with each gap's
+       spacing; the plan quotes no fixed figure.
+     - ECO stage log, run 09
+   * - E6
+     - low
+     - One track of spacing gives 0.065 to 0.071 um to a strap or stripe
+       edge that falls off the track grid, where a wire wider than
+       0.033 um needs 0.072 um.
+     - A pin's track keeps 0.072 um from its wire to every stripe and
+       strap.
+     - ECO floorplan check and sign-off DRC, run 09
+   * - E7
+     - low
+     - A reserved stripe whose edge fell on an M7 track centre would hold
+       19 whole tracks, 31.7% of the outline.
+     - No change: the stripes start on multiples of 3.84 um, off the
+       track centres, and hold 20 tracks each. The floorplan check
+       measures the reservation.
+     - floorplan check of both revisions (33.4%), run 09
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

@@ -176,8 +176,12 @@ Every flop except the reset synchronizers is on a scan chain. Chains keep
 to one clock domain and hold at most 1,000 flops. The clock gates are
 ``dsr_clock_gate`` instances with their test enable tied to
 ``scan_en | test_mode``. The sign-off ``shift`` mode holds ``scan_en`` and
-``test_mode`` at 1 by case analysis, but the flow's own constraints leave
-both free, so that the flow repairs shift hold behind the clock gates.
+``test_mode`` at 1 by case analysis and the ``func`` mode holds both at 0,
+at every level. The flow's own constraints leave both free, so that the
+flow repairs shift hold behind the clock gates, and give their paths
+eleven core periods (9.78 ns), because both change only between shift
+bursts with no clock edge within that time. The scan capture testbench
+asserts that rule.
 Because the sign-off shift mode then sees no clock behind a gate, the
 project's flat timing run also times the shift mode with ``scan_en`` and
 ``test_mode`` free, at SS and FF on the final layout of both revisions,
@@ -238,6 +242,12 @@ partition. A path between two partitions through the top therefore has
 889 - 2 x 222 - 27 = 418 ps for the top's wire and buffers. The
 partitions' constraints set input and output delays of 75% of the period
 (667 ps) against the mean clock arrival at their registers.
+
+The encoder's job, payload and scan inputs are the exception and keep 30%
+(267 ps) inside. Hold at FF, with no delay outside, needs three or four
+buffers behind each of these pins, which left only 4 ps of the 25% at SS.
+The top reaches these pins in 220 to 330 ps, well inside the 622 ps that
+it keeps.
 
 The top's own budgets are the specification's:
 
@@ -323,7 +333,214 @@ Sizes
 -----
 
 The specification's estimates are 20,000 cells for the encoder, 20,000
-for each lane and 12,000 for the top's own logic, 52,000 unique and about
-112,000 as placed. The encoder's circulant width moves its size most; it
-is set within 192 to 384 bits to come nearest 20,000 cells. Measured
-counts are in the README with the run that gave them.
+for each lane and 12,000 for the top's own logic, 52,000 unique. With four
+lanes they add up to the 112,000 cells that it gives as placed, so the
+estimate holds only the logic that synthesis makes. The layout adds hold
+buffers at the fast corner, setup and slew repair at 889 ps, the clock
+trees and the port buffers, and the estimate has no allowance for them.
+The planned size is therefore about 122,000 cells after synthesis and
+144,000 as placed, with 34 SRAM macros.
+
+A placed cell is any standard cell of a level's final layout other than a
+tap, an end cap or a filler. SRAMs and partitions are counted apart. You
+can class every cell of the final layouts with ``make cell-classes``. The
+figures below come from the layouts that run 08 signed off, with the
+partitions built on commit 14ccc43 and the top on commit fe004af.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+     - growth
+   * - encoder
+     - 20,000
+     - 23,114
+     - 27,910
+     - 20.7%
+   * - lane, each of four
+     - 20,000
+     - 21,437
+     - 24,504
+     - 14.3%
+   * - top, own cells
+     - 12,000
+     - 12,914
+     - 17,865
+     - 38.3%
+   * - whole design
+     - 112,000
+     - 121,776
+     - 143,791
+     - 18.1%
+
+Synthesis lies 8.7% above the estimates. A third of that is the encoder,
+which stays 16% above its own estimate at a circulant width of 192 bits,
+the narrowest width accepted. The width stays at 192, and no logic is
+added or removed to reach a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added in layout, whole design
+     - count
+   * - setup repair buffers
+     - 12,238
+   * - hold buffers
+     - 7,263
+   * - logic rebuilt by setup repair
+     - 6,766
+   * - synthesized cells removed or merged
+     - -6,026
+   * - clock tree, SRAM clock and root delay buffers
+     - 1,186
+   * - port buffers
+     - 296
+   * - slew and load repair buffers
+     - 280
+   * - tie cells
+     - 12
+
+Scan adds no cell, because each flop is swapped in place for its scan
+version and the chains reuse the output buffers of ``scan_out``. Only the
+six flops of the reset synchronizers stay without scan. The top grows
+most, mainly by setup repair and hold buffers (2,715 and 1,365) and by
+271 port buffers. In the encoder, 4,228 synthesized cells, 3,347 of them
+AO32 gates, gave way to 5,028 cells of rebuilt logic.
+
+I/O ECO revision
+----------------
+
+After base sign-off the chip floorplan moves the echo divider above the
+block, so a second revision moves the output bus (``ref_data``,
+``ref_valid``, ``ref_first``, ``ref_last``, ``ref_miss``) and the echo
+strobe inputs (``echo_strobe``, ``echo_slot``, ``echo_symbol``) to the
+eastern 40% of the north edge, x from 242.06 um to 403.434 um. Both
+revisions are delivered. The ECO is a script on the base revision's
+routed top database, and its rules are those of the specification:
+
+* The clock tree is frozen. No clock buffer, inverter or gate is added,
+  removed, resized or moved, and no register moves.
+* The partitions are untouched: the same GDS, abstract and timing views
+  in the same places.
+* At most 1,500 top-level instances are added, resized or moved. The
+  sign-off configuration counts removals too. Filler cells are physical
+  only and are counted apart.
+* No register stage is added, so the latency table above holds unchanged
+  (10 of 13 cycles).
+* The ECO netlist is equivalent to the frozen RTL and to the base
+  netlist.
+
+Pin map
+~~~~~~~
+
+The 324 moved ports (272 outputs, 52 inputs) are placed on M7, the only
+top layer that runs north-south over lane 1. A pin stands on an M7 track
+(0.064-um pitch) whose wire keeps 0.072 um, the spacing of a wide M7
+wire, to the reserved stripes (1.28 um every 3.84 um) and to the M7
+supply straps (0.544 um every 3.84 um, alternating VDD and VSS). The ECO
+script counts these tracks on the base database; the pins are spread
+evenly over them, at least three tracks (0.192 um) apart, and each pin is
+0.032 um wide and 0.384 um long, above the layer's minimum area.
+
+The order follows the logic that each pin serves: the ports are sorted by
+the x position of the register that they meet (through the output's
+driver, or through the buffers behind an input), so that no two routes
+cross on their way north. Every other port stays where the base revision
+has it.
+
+Routes
+~~~~~~
+
+The output register and echo timing stand in the central channel between
+lanes 1 and 3 (y from 96.7 um to 108.5 um). From there each moved net
+climbs to M7 and runs north over lane 1, about 97 um, to its pin. Lane 1
+uses M1 to M6 only, so its abstract leaves M7 free, and every M7 track
+that is free at the north edge is free down to the central channel,
+because the stripes and straps run the whole height.
+
+Outputs keep their drivers, which stand in the central channel, and only
+their nets from driver to pin are routed again. No cell can stand next to
+the new pins, because lane 1 reaches to within 0.6 um of the north edge,
+so the buffers behind each moved input move from the east edge to the
+channel row under its pin (the top of the east channel for pins east of
+lane 1). Buffers stand only in the top's channels. During legalization
+every other instance is locked, and the script stops if a clock tree
+cell, a register or a partition differs from the base afterwards.
+
+Budgets at SS
+~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, with
+27 ps of setup uncertainty. The base figures below are the top's sign-off
+timing of run 08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside
+     - base slack at SS
+     - ECO effect
+   * - ``ref_`` outputs
+     - 356 ps, 445 ps after the ECO
+     - +116.9 ps at 356 ps, +27.9 ps at 445 ps
+     - each driver now drives about 100 um of M7 (0.147 fF and 12.5 ohm a
+       micron) plus a jog on M4 to M6 from the driver to the pin's track,
+       about 20 fF and 15 to 25 ps of wire
+   * - ``echo_`` inputs
+     - 400 ps
+     - +94.3 ps
+     - the external driver drives about 100 um of M7 to the moved buffer,
+       which then stands next to the register
+   * - ``s_axis_`` inputs
+     - 445 ps, 489 ps after the ECO
+     - +132.1 ps at 445 ps, +88.1 ps at 489 ps
+     - none: pins and input flops stay
+
+The worst ``ref_`` path at 445 ps runs from a register of the output bus,
+which its clock gate clocks 60 ps after the mean arrival, through its
+scan flop's QN (139 ps), an inverter (91 ps) and the port driver, a BUFx2
+(92 ps), which leaves only a few picoseconds for the longer wire. Some
+outputs are driven straight by an INVx1, whose slew on 20 fF exceeds
+250 ps. After the first route the ECO therefore strengthens the driver of
+every moved output that has less than 10 ps of setup slack at SS or more
+than 250 ps of slew (INVx1 to INVx3, BUFx2 to BUFx4 and so on, one step a
+round, two rounds), which gains about 40 to 60 ps on such a path.
+
+Hold at FF
+~~~~~~~~~~
+
+With a minimum delay of 0 outside, the base revision's hold slack at FF
+is +42.5 ps on ``ref_`` and +9.7 ps on ``echo_``. Hold can fall on both.
+A stronger output driver on M7 is faster than the old one on M4 and M5.
+An input's buffers move next to its register, so the wire that delayed
+the input now lies ahead of the first buffer, where it adds little. The
+ECO's timing step therefore adds a BUFx2 at the register of every moved
+input whose hold slack at FF is below 20 ps, the base flow's routed hold
+margin at the top, for up to three rounds, and sign-off times hold at SS
+and FF in both modes on every path.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - expected count
+   * - buffers behind the moved inputs, moved to the channels
+     - 150 to 200 (one to four for each of the 52 inputs)
+   * - output drivers strengthened
+     - up to 272 a round
+   * - hold buffers added at the moved inputs' registers
+     - up to 52 a round, three rounds
+   * - clock tree cells, registers, partitions
+     - 0
+
+At most about 900 of the 1,500 allowed, all outside the clock tree. The
+fillers under the new places are removed and the gaps filled again by the
+base flow's last stage; they carry no logic, the sign-off frozen check
+counts no filler, and the ECO's log gives their count.

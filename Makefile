@@ -109,7 +109,7 @@ bench-dsr_encoder:
 # Continuous integration: each check runs on its own. A failure fails the run
 # unless signoff/pending lists it, by the check's name for the project's own
 # checks, or by its sign-off key (the run then says OPEN).
-CI_CHECKS := bench bench-dsr_encoder synth-dsr_lane synth-dsr_encoder synth-dsr_top \
+CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder synth-dsr_top \
 	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane
 
 ci:

@@ -519,9 +519,11 @@ A stronger output driver on M7 is faster than the old one on M4 and M5.
 An input's buffers move next to its register, so the wire that delayed
 the input now lies ahead of the first buffer, where it adds little. The
 ECO's timing step therefore adds a BUFx2 at the register of every moved
-input whose hold slack at FF is below 20 ps, the base flow's routed hold
-margin at the top, for up to three rounds, and sign-off times hold at SS
-and FF in both modes on every path.
+input whose hold slack at FF is below 32 ps, for up to five rounds. That
+is the base flow's routed hold margin of 20 ps at the top plus the 17 ps
+by which sign-off read the echo registers' hold below the router's
+reading, rounded down. Sign-off times hold at SS and FF in both modes on
+every path.
 
 Changed instances
 ~~~~~~~~~~~~~~~~~
@@ -536,11 +538,11 @@ Changed instances
    * - output drivers strengthened
      - up to 272 a round
    * - hold buffers added at the moved inputs' registers
-     - up to 52 a round, three rounds
+     - up to 52 a round, five rounds
    * - clock tree cells, registers, partitions
      - 0
 
-At most about 900 of the 1,500 allowed, all outside the clock tree. The
+At most about 1,000 of the 1,500 allowed, all outside the clock tree. The
 fillers under the new places are removed and the gaps filled again by the
 base flow's last stage; they carry no logic, the sign-off frozen check
 counts no filler, and the ECO's log gives their count.

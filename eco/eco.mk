@@ -72,3 +72,13 @@ check-eco-budgets-fault: $(ECO_LAYOUT)/final.odb
 	    && grep -q "FAIL output ref_\*" $(BUILD)/checks_eco/faults/budgets.log \
 	    || { echo "check-eco-budgets-fault: FAIL, a base budget went unreported"; exit 1; }
 	@echo "check-eco-budgets-fault: PASS, the check fails on the base revision's budgets"
+
+# The ECO configuration against the locked limits, for CI
+.PHONY: lock-eco
+lock-eco:
+	signoff run signoff/dsr_top_eco.toml --only lock,design --out $(BUILD)/signoff/lock_eco
+
+# Equivalence of the ECO netlist with the frozen RTL, partitions as boxes
+.PHONY: equiv-eco
+equiv-eco: $(ECO_LAYOUT)/final.v $(BUILD)/dsr_top/synth/dsr_top.v
+	@tools/equiv.sh dsr_top $< $(BUILD)/dsr_top/synth/stages $(BUILD)/dsr_top_eco/equiv $(THREADS) $(RTL_dsr_top)

@@ -341,17 +341,10 @@ proc weak_outputs {} {
     return $weak
 }
 
-route_again $rerouted
-puts "eco: [llength $rerouted] nets routed again"
-flow_extract_for_timing {*}$extract_args
-report_ports
-
-set resized {}
-for {set round 1} {$round <= $eco_resize_rounds} {incr round} {
-    set weak [weak_outputs]
-    if {[llength $weak] == 0} {
-        break
-    }
+# Give each driver the next stronger cell of its footprint family,
+# legalize it alone and return the nets that it touches
+proc strengthen {drivers} {
+    global block resized fillers_removed
     set status {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -360,13 +353,12 @@ for {set round 1} {$round <= $eco_resize_rounds} {incr round} {
         }
     }
     set nets {}
-    foreach entry $weak {
-        lassign $entry driver slack slew
+    foreach driver $drivers {
         set master [stronger [$driver getMaster]]
         if {$master eq "NULL"} {
             error "eco: no stronger cell for [$driver getName] ([[$driver getMaster] getName])"
         }
-        puts "eco: [$driver getName] [[$driver getMaster] getName] -> [$master getName], slack [format %.1f $slack], slew [format %.1f $slew]"
+        puts "eco: [$driver getName] [[$driver getMaster] getName] -> [$master getName]"
         $driver swapMaster $master
         $driver setPlacementStatus PLACED
         if {[lsearch -exact $resized [$driver getName]] < 0} {
@@ -382,8 +374,8 @@ for {set round 1} {$round <= $eco_resize_rounds} {incr round} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isFiller]} {
             set box [$inst getBBox]
-            foreach entry $weak {
-                set driver_box [[lindex $entry 0] getBBox]
+            foreach driver $drivers {
+                set driver_box [$driver getBBox]
                 if {[$box xMax] > [$driver_box xMin] - 2000 && [$box xMin] < [$driver_box xMax] + 2000
                         && [$box yMin] == [$driver_box yMin]} {
                     odb::dbInst_destroy $inst
@@ -401,11 +393,34 @@ for {set round 1} {$round <= $eco_resize_rounds} {incr round} {
         }
     }
     check_placement -verbose
-    route_again $nets
-    flow_extract_for_timing {*}$extract_args
-    puts "eco: round $round, [llength $weak] drivers strengthened"
-    report_ports
+    return $nets
 }
+
+# Strengthen the weakest drivers of the moved outputs before the route:
+# each now drives about 100 um of M7 besides the port's load
+set resized {}
+set early {}
+foreach bterm $moved {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [lindex [net_cells [$bterm getNet] NULL] 0]
+        regexp {^([A-Za-z0-9]+)_ASAP7} [[$driver getMaster] getName] -> size
+        if {[lsearch -exact $eco_weak_drivers $size] >= 0} {
+            lappend early $driver
+        }
+    }
+}
+foreach net [strengthen $early] {
+    if {[lsearch -exact $rerouted $net] < 0} {
+        lappend rerouted $net
+    }
+}
+puts "eco: [llength $early] weak output drivers strengthened before the route"
+
+route_again $rerouted
+puts "eco: [llength $rerouted] nets routed again"
+flow_extract_for_timing {*}$extract_args
+report_ports
+
 # Delay the moved inputs whose hold at FF falls below the margin. Their
 # buffers moved from the east edge to their register, so the wire that
 # delayed them now lies ahead of the first buffer, where it counts less.
@@ -477,6 +492,28 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     route_again $nets
     flow_extract_for_timing {*}$extract_args
     puts "eco: round $round, [llength $short] hold buffers added"
+    report_ports
+}
+
+# Strengthen, a step a round, the drivers of moved outputs that still miss
+# the setup margin or the slew limit, last, so that no later route moves
+# their wires again
+for {set round 1} {$round <= $eco_resize_rounds} {incr round} {
+    set weak [weak_outputs]
+    if {[llength $weak] == 0} {
+        break
+    }
+    set drivers {}
+    foreach entry $weak {
+        lassign $entry driver slack slew
+        puts "eco: [$driver getName] slack [format %.1f $slack], slew [format %.1f $slew]"
+        if {[lsearch -exact $drivers $driver] < 0} {
+            lappend drivers $driver
+        }
+    }
+    route_again [strengthen $drivers]
+    flow_extract_for_timing {*}$extract_args
+    puts "eco: round $round, [llength $drivers] drivers strengthened"
     report_ports
 }
 

@@ -22,14 +22,19 @@ set eco_buffer_reach 12.0
 # margin or its slew above the limit, one step of this list a round
 set eco_setup_margin 10
 set eco_slew_limit 250
-set eco_resize_rounds 2
+set eco_resize_rounds 3
 set eco_stronger {
     INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8
     BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
 }
 
 # Add a hold buffer at a moved input's register while its hold slack at FF
-# is below the base flow's routed hold margin at the top
-set eco_hold_margin 20
-set eco_hold_rounds 3
+# is below 32 ps: the base flow keeps 20 ps in hand, and sign-off read the
+# echo registers' hold 17 ps below the router's reading
+set eco_hold_margin 32
+set eco_hold_rounds 5
 set eco_hold_cell BUFx2_ASAP7_75t_R
+
+# Strengthen these output drivers before the route, since each moved output
+# now drives about 100 um of M7
+set eco_weak_drivers {INVx1 INVx2 BUFx2 BUFx3}

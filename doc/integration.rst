@@ -54,24 +54,140 @@ strip has a channel to its north as well as to its south (run 03).
 Pins
 ----
 
-.. list-table::
+The die is 403.434 um by 205.2 um. Positions are given along each edge,
+from the west end of the south and north edges and from the south end of
+the west and east edges. ``dsr_top.lef`` gives the exact position of every
+pin.
+
+.. list-table:: Base revision
    :header-rows: 1
 
    * - edge
      - ports
+     - count
+     - layer
+     - span (um)
    * - west
-     - ``s_axis_`` (data, valid, ready, last, keep and both ready outputs)
+     - ``s_axis_`` inputs and ready outputs
+     - 155
+     - M4
+     - 10.26 to 194.94
    * - east
-     - ``ref_`` and ``echo_``
+     - ``ref_`` outputs and ``echo_`` inputs
+     - 324
+     - M4
+     - 4.10 to 201.10
    * - south
-     - ``ring_in_``, ``ring_out_``, scan ports, ``scan_en``, ``test_mode``,
-       both clocks and both resets, ``sector_id``
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - M5
+     - 4.03 to 68.58
+   * - south
+     - ``ring_clk``, ``ring_rst_n``, ``sector_id``, ``ring_in_``,
+       ``ring_out_``
+     - 22
+     - M5
+     - 229.96 to 240.04
+   * - south
+     - ``scan_in`` and ``scan_out`` of the 48 chains, with the top's own
+       chains 0 to 7 spread evenly from 4.03 to 68.58 um
+     - 96
+     - M5
+     - 4.03 to 399.40
+
+In the ECO revision the 324 ``ref_`` and ``echo_`` ports move to the
+eastern 40% of the north edge, x from 242.06 um to the north-east corner,
+on M7. Each pin stands on an M7 track clear of the reserved stripes and
+the supply straps, at least 0.192 um from the next. Every other port
+stays where the base revision has it.
+
+.. list-table:: ECO revision
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - layer
+     - span (um)
+   * - west
+     - ``s_axis_`` inputs and ready outputs
+     - 155
+     - M4
+     - 10.26 to 194.94
+   * - north
+     - ``ref_`` outputs and ``echo_`` inputs
+     - 324
+     - M7
+     - 242.06 to 403.434
+   * - south
+     - as in the base revision
+     - 122
+     - M5
+     - as in the base revision
 
 In each lane the pins sit on the edge that faces the central channel, with
 the write bus and readout requests towards its west end and the RE outputs
 towards its east end; lanes 0 and 1 are mirrored about the x axis. The
 encoder takes its job and payload pins on its west edge and drives its
 coded words from its east edge.
+
+I/O ECO revision
+----------------
+
+The ECO revision differs from the base revision only in the places of the
+324 ``ref_`` and ``echo_`` pins and in top-level cells outside the clock
+tree. Its budgets outside the block are tighter, because the chip
+floorplan puts the echo divider north of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base revision
+     - ECO revision
+   * - ``s_axis_`` inputs and ready outputs
+     - 445 ps
+     - 489 ps inputs, 445 ps outputs
+   * - ``echo_`` inputs
+     - 400 ps
+     - 400 ps
+   * - ``ref_`` outputs
+     - 356 ps
+     - 445 ps
+   * - ``ring_in_``, ``ring_out_``
+     - 2.0 ns
+     - 2.0 ns
+   * - other ports
+     - 356 ps
+     - 356 ps
+
+The changed top-level instances, as the sign-off frozen check counts them
+against the base revision's routed layout (run 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+   * - buffers behind the 52 moved inputs, moved to the channel row under
+       their pins
+     - 185
+   * - output drivers strengthened for the longer route (269), of which
+       the legalizer shifted 112 by a few sites
+     - 269 resized, 112 of them also moved
+   * - hold buffers added at the moved inputs' registers
+     - 68
+   * - removed
+     - 0
+   * - cells added, removed, resized and moved, as the sign-off goal
+       counts them
+     - 634 of 1,500
+
+No clock buffer, clock gate, register or partition changed, which the ECO
+script and the frozen check both test. Filler cells carry no logic and
+are not counted: the ECO removed 1,675 and added 1,276 around the moved
+and resized cells. The revision is equivalent to the frozen RTL
+(``make equiv-eco`` and the sign-off command's equivalence checks).
 
 Routing layers and reservation
 ------------------------------
@@ -81,8 +197,9 @@ The top routes up to M7, north-south only on M7, and keeps routing
 obstructions 1.28 um wide every 3.84 um over the whole die, which reserves
 33.3% of the M7 tracks for the baseband fabric. Supply straps of 0.544 um
 on M7 stand between them. Over lane 1 this leaves about 1,150 of its 2,357
-M7 tracks for the top's own nets and the ECO's routes to the north edge,
-which need about 300.
+M7 tracks for the top's own nets and the ECO revision's 324 routes to the
+north edge. The ECO revision's pins keep 0.072 um to every stripe and
+strap, and the fabric's stripes stay open in both revisions' abstracts.
 
 Views
 -----
@@ -92,6 +209,114 @@ Views
 from constraints without the slow driving cell. The top reads those views.
 Views written from a placed partition carry no clock tree and no routing,
 so timing figures that rest on them are estimates.
+
+Hand-off views
+--------------
+
+Both revisions of the top are handed over as the same set of views. You
+write them with ``make handoff``, which puts the base revision's views in
+``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``.
+``make handoff-base`` and ``make handoff-eco`` write one revision each.
+The views are made from each revision's final layout
+(``build/dsr_top/layout`` and ``build/dsr_top_eco/layout``), which make
+builds first where it is missing or out of date. A missing input stops the
+rule. The cell name is ``dsr_top`` in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``dsr_top.gds``
+     - the layout, with both partitions' GDS merged in
+   * - ``dsr_top.lef``
+     - the abstract: outline, pins, supply pins and obstructions
+   * - ``dsr_top_ss.lib``, ``dsr_top_tt.lib``, ``dsr_top_ff.lib``
+     - timing models at SS, TT and FF
+   * - ``dsr_top.v``
+     - the top's routed netlist, in which the partitions are instances
+   * - ``dsr_top_ss.spef``, ``dsr_top_tt.spef``, ``dsr_top_ff.spef``
+     - the top's extracted parasitics, one file for each corner
+   * - ``partitions/dsr_lane.v``, ``partitions/dsr_encoder.v``
+     - the partitions' routed netlists
+   * - ``partitions/dsr_lane.spef``, ``partitions/dsr_encoder.spef``
+     - the partitions' extracted parasitics
+   * - ``sdc/``
+     - the constraints of each mode, with ``modes.txt``
+   * - ``SHA256SUMS``
+     - a checksum of every file above
+
+The kit has no layout for its fakeram SRAMs, so the 34 SRAM instances are
+empty cells in the GDS. You must replace them with the memories of the
+chip before tape-out.
+
+The abstract closes M1 to M6 over the whole die, because the top and its
+partitions route there. M7 is closed as well, except for the stripes that
+are reserved for the baseband fabric (1.28 um wide every 3.84 um, starting
+at the west edge), which stay open so that your nets can cross the block
+on them. Before it opens the stripes, make checks that no M7 wire, via,
+strap or pin of the top lies in one, and stops if any does.
+``make handoff-fault`` shows that check failing on a copy of the top with
+an M7 strap inside a stripe. The supply pins ``VDD`` and ``VSS`` are the
+M7 straps.
+
+Each timing model is written in a session of its own, with the kit's cells
+and the partitions' views of that corner loaded and the top's own
+extraction read. The models are written from the constraints that the
+flow uses, with the ``set_driving_cell`` lines taken out so that the
+driving cell is not counted into every arc. In those constraints
+``scan_en`` and ``test_mode`` are free and reach their registers in
+eleven core periods. The model writer leaves out path exceptions that end
+on a clock (``-to``). At this top that is the 9.78 ns bound from ``scan_en``
+and ``test_mode`` into the ring clock's scan flops, which the sign-off
+shift mode and the flat timing run time instead. Each model holds the
+clock tree delay from ``core_clk`` and ``ring_clk`` to the registers, so
+that your tree can balance the block against its neighbours.
+
+The kit has one set of extraction rules, so the flow extracts each layout
+once and times every corner with the same parasitics.
+``dsr_top_ss.spef``, ``dsr_top_tt.spef`` and ``dsr_top_ff.spef`` are
+copies of that one extraction, named by corner. The partitions' SPEF
+files serve every corner in the same way. To time the block flat, read
+the three netlists, link ``dsr_top`` and read each partition's SPEF with
+``-path`` for each of its instances.
+
+The constraints are copies of the committed files that sign-off times,
+one set for each revision. ``modes.txt`` lists the files of each mode in
+the order in which you read them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - base revision
+     - ECO revision
+   * - ``func``
+     - ``dsr_top.sdc``, then ``dsr_top_func.sdc``
+     - ``dsr_top_eco.sdc``, then ``dsr_top_func.sdc``
+   * - ``shift``
+     - ``dsr_top_shift.sdc``
+     - ``dsr_top_eco_shift.sdc``
+
+A file may source another from its own folder, which make copies with it.
+Every mode also sources the sign-off environment's ``sdc.tcl`` for
+``at_mean_arrival``, which sets each port budget against the register whose
+clock arrival is nearest the mean. You need that file, or your own
+``at_mean_arrival``, to read the constraints.
+
+Typical-only SRAM views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives each fakeram SRAM one Liberty view, at typical. The flow
+reads that view at every corner, and the partitions' constraints derate
+the SRAMs' cell delays by 10% (0.90 early and 1.10 late) in place of the
+5% of every other cell. Every SS and FF figure of a path that starts or
+ends at an SRAM is therefore an estimate. That covers the partitions'
+setup and hold slack at both corners, in sign-off and in flat timing, and
+the partitions' SS and FF views in so far as they contain such paths.
+The top's own models are affected only through those views. Every data
+port of a partition is registered beside its pin, so no port arc of the
+top's models passes through an SRAM.
 
 Flat timing
 -----------

@@ -40,7 +40,8 @@ close $channel
 set applied [dict create]
 set lines 0
 foreach line [split [regsub -all {\\\n} $text { }] \n] {
-    if {![regexp {^set_(input|output)_delay\s+([-0-9.e]+)\s.*-max.*\[get_ports\s+\{?([^\]\}]*)\}?\]} $line -> kind value ports]} {
+    if {![regexp {^set_(input|output)_delay\s+([-0-9.e]+)\s.*-max.*\[get_ports\s+\{([^\}]*)\}\]\s*$} $line -> kind value ports]
+            && ![regexp {^set_(input|output)_delay\s+([-0-9.e]+)\s.*-max.*\[get_ports\s+([^\]\{\}]*)\]\s*$} $line -> kind value ports]} {
         continue
     }
     incr lines

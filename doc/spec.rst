@@ -339,13 +339,12 @@ estimate holds only the logic that synthesis makes. The layout adds hold
 buffers at the fast corner, setup and slew repair at 889 ps, the clock
 trees and the port buffers, and the estimate has no allowance for them.
 The planned size is therefore about 122,000 cells after synthesis and
-144,000 as placed, with 34 SRAM macros.
+145,000 as placed, with 34 SRAM macros.
 
 A placed cell is any standard cell of a level's final layout other than a
 tap, an end cap or a filler. SRAMs and partitions are counted apart. You
 can class every cell of the final layouts with ``make cell-classes``. The
-figures below come from the layouts that run 08 signed off, with the
-partitions built on commit 14ccc43 and the top on commit fe004af.
+figures below come from the base revision's layouts of run 10.
 
 .. list-table::
    :header-rows: 1
@@ -357,27 +356,27 @@ partitions built on commit 14ccc43 and the top on commit fe004af.
      - growth
    * - encoder
      - 20,000
-     - 23,114
-     - 27,910
-     - 20.7%
+     - 23,079
+     - 27,732
+     - 20.2%
    * - lane, each of four
      - 20,000
      - 21,437
-     - 24,504
-     - 14.3%
+     - 24,538
+     - 14.5%
    * - top, own cells
      - 12,000
      - 12,914
-     - 17,865
-     - 38.3%
+     - 19,469
+     - 50.8%
    * - whole design
      - 112,000
-     - 121,776
-     - 143,791
-     - 18.1%
+     - 121,741
+     - 145,353
+     - 19.4%
 
 Synthesis lies 8.7% above the estimates. A third of that is the encoder,
-which stays 16% above its own estimate at a circulant width of 192 bits,
+which stays 15% above its own estimate at a circulant width of 192 bits,
 the narrowest width accepted. The width stays at 192, and no logic is
 added or removed to reach a count.
 
@@ -387,28 +386,29 @@ added or removed to reach a count.
    * - cells added in layout, whole design
      - count
    * - setup repair buffers
-     - 12,238
+     - 10,846
    * - hold buffers
-     - 7,263
+     - 9,339
    * - logic rebuilt by setup repair
-     - 6,766
+     - 8,563
    * - synthesized cells removed or merged
-     - -6,026
+     - -7,050
    * - clock tree, SRAM clock and root delay buffers
-     - 1,186
-   * - port buffers
-     - 296
+     - 1,200
    * - slew and load repair buffers
-     - 280
+     - 424
+   * - port buffers
+     - 277
    * - tie cells
-     - 12
+     - 13
 
 Scan adds no cell, because each flop is swapped in place for its scan
 version and the chains reuse the output buffers of ``scan_out``. Only the
 six flops of the reset synchronizers stay without scan. The top grows
-most, mainly by setup repair and hold buffers (2,715 and 1,365) and by
-271 port buffers. In the encoder, 4,228 synthesized cells, 3,347 of them
-AO32 gates, gave way to 5,028 cells of rebuilt logic.
+most, by hold buffers (3,251) and setup repair (2,478): the router reads
+its long clock wires faster than sign-off, so it keeps 20 ps of hold in
+hand on extracted wires. In the encoder, 4,700 synthesized cells gave way
+to 5,917 cells of rebuilt logic.
 
 I/O ECO revision
 ----------------

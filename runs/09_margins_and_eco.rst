@@ -1,5 +1,5 @@
 Run 09: thin margins, scan capture, survivors and the I/O ECO
-===========================================================
+=============================================================
 
 Run 08 signed off every level, but with three thin margins, a flow
 multicycle on the scan controls that had no testbench assertion, three

@@ -146,3 +146,80 @@ test, and gets a row here.
      - 0
      - 2,828
      - 08_whole_signoff
+   * - 09
+     - 3ccece1
+     - dsr_encoder
+     - routed, slack and electrical only
+     - +26.3
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,679
+     - 09_margins_and_eco
+   * - 09
+     - 3ccece1
+     - dsr_top
+     - routed, slack and electrical only
+     - +81.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,946
+     - 09_margins_and_eco
+   * - 09
+     - 3ccece1
+     - dsr_top_eco
+     - ECO trials, slack, electrical and frozen only
+     - +58.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,958
+     - 09_margins_and_eco
+   * - 10
+     - 58b9b33
+     - dsr_lane
+     - whole sign-off, clean checkout
+     - +15.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,709
+     - 10_clean_signoff
+   * - 10
+     - 58b9b33
+     - dsr_encoder
+     - whole sign-off, clean checkout
+     - +26.3
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,679
+     - 10_clean_signoff
+   * - 10
+     - 58b9b33
+     - dsr_top
+     - whole sign-off, clean checkout
+     - +81.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,946
+     - 10_clean_signoff
+   * - 10
+     - 58b9b33
+     - dsr_top_eco
+     - whole sign-off, clean checkout
+     - +58.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,958
+     - 10_clean_signoff

@@ -193,7 +193,7 @@ that does not exist yet is marked as planned.
        resized and moved, fillers apart, since they carry no logic). The
        ECO locks every other instance while it legalizes, and its log
        gives the fillers removed.
-     - ECO sign-off, goal on the changed instances, run 09
+     - ECO sign-off, goal on the changed instances (634), run 10
    * - E2
      - medium
      - Upsizing a driver beside the output register's clock gate would
@@ -203,7 +203,7 @@ that does not exist yet is marked as planned.
        during legalization, and the script stops if a clock tree cell, a
        register or a partition differs from the base.
      - ECO stage log, and the sign-off frozen check (clock tree, logic),
-       run 09
+       run 10
    * - E3
      - medium
      - The ``ref_`` estimate did not follow from its own figures: the
@@ -213,7 +213,7 @@ that does not exist yet is marked as planned.
      - Pins follow the order of their registers, and after the first
        route every moved output with less than 10 ps of setup or more
        than 250 ps of slew gets a stronger driver, for two rounds.
-     - ECO stage log and ECO sign-off slack, run 09
+     - ECO stage log, run 09, and ECO sign-off slack, run 10
    * - E4
      - low
      - Hold on the moved nets was said to only grow. A stronger driver on
@@ -223,7 +223,7 @@ that does not exist yet is marked as planned.
      - The argument is dropped. The ECO adds a hold buffer at each moved
        input's register below 20 ps at FF, and sign-off times hold at SS
        and FF in both modes.
-     - ECO stage log and ECO sign-off slack, run 09
+     - ECO stage log, run 09, and ECO sign-off slack, run 10
    * - E5
      - low
      - The count of 1,177 free M7 tracks assumed one free gap a stripe
@@ -239,7 +239,7 @@ that does not exist yet is marked as planned.
        0.033 um needs 0.072 um.
      - A pin's track keeps 0.072 um from its wire to every stripe and
        strap.
-     - ECO floorplan check and sign-off DRC, run 09
+     - ECO floorplan check and sign-off DRC, run 10
    * - E7
      - low
      - A reserved stripe whose edge fell on an M7 track centre would hold
@@ -247,7 +247,7 @@ that does not exist yet is marked as planned.
      - No change: the stripes start on multiples of 3.84 um, off the
        track centres, and hold 20 tracks each. The floorplan check
        measures the reservation.
-     - floorplan check of both revisions (33.4%), run 09
+     - floorplan check of both revisions (33.4%), run 10
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

@@ -108,7 +108,8 @@ that does not exist yet is marked as planned.
      - Output register and echo timing between lanes 1 and 3 in the
        central channel; the ECO routes north on M7 over lane 1.
      - top global route of the base revision (run 07) and the ECO's
-       sign-off (planned)
+       whole sign-off (run 10: 0 router markers, DRC clean, 324 routes
+       north on M7)
    * - R11
      - medium
      - At a circulant width of 192 on base graph 1 with Z = 384 a block

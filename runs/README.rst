@@ -223,3 +223,47 @@ test, and gets a row here.
      - 0
      - 2,958
      - 10_clean_signoff
+   * - 11
+     - 58b9b33
+     - dsr_lane
+     - release bars, on the layouts of run 10
+     - +15.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,709
+     - 11_release
+   * - 11
+     - 58b9b33
+     - dsr_encoder
+     - release bars, on the layouts of run 10
+     - +26.3
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,679
+     - 11_release
+   * - 11
+     - 58b9b33
+     - dsr_top
+     - release bars, on the layouts of run 10
+     - +81.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,946
+     - 11_release
+   * - 11
+     - 58b9b33
+     - dsr_top_eco
+     - release bars, on the layouts of run 10
+     - +58.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,958
+     - 11_release

@@ -1,0 +1,59 @@
+Secunda-DSR release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 delivers Secunda-DSR in two revisions of the top level, each
+with the same encoder partition and four lane partitions:
+
+* the base revision, with the output bus and the echo strobes on the east
+  edge, and
+* the I/O ECO revision, with the output bus and the echo strobes on M7 in
+  the eastern 40% of the north edge, made by a script on the base
+  revision's routed database.
+
+You build both from a clean checkout with ``make signoff``, and write their
+GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode with
+``make handoff``. The integration notes describe the views, the pin maps
+and the budgets of both revisions.
+
+Sign-off
+~~~~~~~~
+
+Every configuration passes the sign-off command in a whole run from a
+clean checkout, and the project's own checks pass on the final layouts of
+both revisions (run 10). The release bars were applied in a second run of
+each configuration (run 11). The figures are in the README and in the
+table of runs.
+
+Changes since the signed-off base of run 08
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The I/O ECO revision, its constraints, sign-off configuration, own
+  checks and equivalence with the frozen RTL.
+* Wider margins: the encoder's inputs keep 30% of the period, both
+  partitions' functional modes hold the scan controls at 0, the encoder's
+  near-critical logic is SLVT, and the top keeps more hold in hand.
+* A whole scan pattern on every level's final netlist, with an assertion
+  of the scan control protocol that the flow's multicycle rests on.
+* The outline goals of the locked limits.
+* The planned size of about 145,000 placed cells, with the growth over
+  synthesis explained in the specification.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The SRAM macros have a typical Liberty view only. Every SS and FF figure
+  of a path through an SRAM, the SRAM power and the IR drop are estimates.
+* The sign-off command holds the ECO's stream and output ports to the
+  base revision's port budgets, not to the tighter ones of the ECO's
+  configuration. The project's own port budget check stands in, and the
+  item stays pending.
+* Mutants that no legal input reaches survive in the encoder (4), the lane
+  (4) and the top (2); the reasons are in runs 08 and 09.
+* Hold at FF at the top is limited by the router reading long clock wires
+  faster than sign-off does; the top and the ECO revision keep a few
+  picoseconds at sign-off.
+* The ECO counts no filler cells: it removes and adds about 3,000 of them
+  around the moved and resized cells.

@@ -257,8 +257,12 @@ at the west edge), which stay open so that your nets can cross the block
 on them. Before it opens the stripes, make checks that no M7 wire, via,
 strap or pin of the top lies in one, and stops if any does.
 ``make handoff-fault`` shows that check failing on a copy of the top with
-an M7 strap inside a stripe. The supply pins ``VDD`` and ``VSS`` are the
-M7 straps.
+an M7 strap inside a stripe, and the constraints copy failing on a file
+that sources an unknown file. Three further checks of ``make handoff``
+have not yet been seen failing on a bad input: a timing model that lacks
+a signal port, an abstract whose obstructions close other than one M7
+layer, and a missing corner view of a partition. The supply pins ``VDD``
+and ``VSS`` are the M7 straps.
 
 Each timing model is written in a session of its own, with the kit's cells
 and the partitions' views of that corner loaded and the top's own

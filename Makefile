@@ -107,7 +107,7 @@ bench-dsr_encoder:
 	signoff run signoff/dsr_encoder.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_dsr_encoder
 
 # Continuous integration: each check runs on its own. A failure fails the run
-# unless signoff/pending lists it, by the check's name for the project's own
+# unless tb/pending lists it, by the check's name for the project's own
 # checks, or by its sign-off key (the run then says OPEN).
 CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder synth-dsr_top \
 	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane
@@ -121,7 +121,7 @@ ci:
 	        if grep -q "^OPEN " $(BUILD)/ci/$$check.log; then \
 	            failed=$$((failed + 1)); \
 	            grep -A1 "^OPEN " $(BUILD)/ci/$$check.log; \
-	            echo "ci: $$check failed, listed in signoff/pending"; \
+	            echo "ci: $$check failed, listed in tb/pending"; \
 	        else \
 	            passed=$$((passed + 1)); \
 	            echo "ci: $$check passed"; \
@@ -129,8 +129,8 @@ ci:
 	    else \
 	        failed=$$((failed + 1)); \
 	        tail -15 $(BUILD)/ci/$$check.log; \
-	        if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-	            echo "ci: $$check failed, listed in signoff/pending"; \
+	        if grep -q "^$$check[[:space:]]" tb/pending 2>/dev/null; then \
+	            echo "ci: $$check failed, listed in tb/pending"; \
 	        else \
 	            unlisted=$$((unlisted + 1)); \
 	            echo "ci: $$check FAILED"; \

@@ -10,9 +10,12 @@ ir_drop_pct = 1.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# SRAM power of the specification: 3 mW a 256x64, 5 mW a 256x128. The kit's
+# Liberty already gives each SRAM about 3.16 mW at 1.125 GHz (1.345 pJ an
+# edge of clk, 0.13 mW leakage), which covers the 256x64, so only the rest
+# of the 256x128's is added.
 [power.macro_mw]
-fakeram_256x64 = 3.0
-fakeram_256x128 = 5.0
+fakeram_256x128 = 1.85
 
 [[timing.clock]]
 name = "core_clk"

@@ -137,6 +137,52 @@ if {[info exists slvt_swap_margin]} {
     report_worst_slack -min -digits 1
 }
 
+# Take out the hold buffers that later stages left with slack to spare.
+# Hold is first repaired on estimated wires and before the last setup
+# repair, so many of its buffers end on paths that no longer need them.
+# A buffer goes when the path's hold slack less the buffer's own delay
+# still keeps the routed margin and a cushion, worst first, with the
+# timing brought up to date after each one. The routed repair below adds
+# back what the new routes need.
+proc hold_buffer_spare {name} {
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    set delay 0.0
+    foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    return [expr {[get_property $output slack_min] - $delay}]
+}
+
+if {[info exists hold_recovery_cushion]} {
+    flow_extract_for_timing {*}$extract_args
+    set keep [expr {$routed_hold_margin + $hold_recovery_cushion}]
+    set spares {}
+    foreach cell [get_cells -quiet hold*] {
+        set name [get_full_name $cell]
+        lappend spares [list $name [hold_buffer_spare $name]]
+    }
+    global_route -start_incremental
+    set removed 0
+    foreach item [lsort -real -decreasing -index 1 $spares] {
+        lassign $item name spare
+        if {$spare < $keep} {
+            break
+        }
+        if {[hold_buffer_spare $name] >= $keep} {
+            remove_buffers $name
+            incr removed
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $results/eco_drc.rpt -verbose 0
+    flow_extract_for_timing {*}$extract_args
+    puts "eco: removed $removed of [llength $spares] hold buffers with [format %.0f $keep] ps to spare"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Repair what extraction still shows, routing each round again. Rounds of
 # small gains count, and late registers may get a later clock.
 flow_repair_routed $routed_setup_margin $routed_hold_margin $extract_args $eco_rounds

@@ -87,6 +87,9 @@ set area_per_period 10
 # Keep smaller margins on extracted wires, where only fill is still to come
 set routed_setup_margin 5
 set routed_hold_margin 8
+
+# Take out hold buffers left with 5 ps to spare beyond the routed margin
+set hold_recovery_cushion 5
 set eco_rounds 4
 
 # Make the logic of the paths under 25 ps SLVT before the last repair. The

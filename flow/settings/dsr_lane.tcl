@@ -75,6 +75,9 @@ set hold_margin 12
 # Keep smaller margins on extracted wires, where only fill is still to come
 set routed_setup_margin 5
 set routed_hold_margin 8
+
+# Take out hold buffers left with 5 ps to spare beyond the routed margin
+set hold_recovery_cushion 5
 set eco_rounds 4
 
 # Fill with plain filler cells of each threshold flavor, since the rows

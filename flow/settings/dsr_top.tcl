@@ -113,6 +113,9 @@ set eco_rounds 4
 # faster than sign-off does, which left a scan hop with 3.7 ps at FF
 set routed_hold_margin 20
 
+# Take out hold buffers left with 5 ps to spare beyond the routed margin
+set hold_recovery_cushion 5
+
 # Repair slew on global routes with 10% of the limit in hand: a lane bus
 # register's input came out at 323 ps against 320 once extracted
 set route_slew_margin 10

@@ -45,9 +45,15 @@ set signal_layers M2-M7
 set supply_pin_layer M7
 set m7_reserve_pitch 3.84
 set m7_reserve_width 1.28
+
+# Strap M5 at half the M6 pitch. The top's rails reach the grid only through
+# the M2 to M5 via stacks on them, and at 5.4 um a rail across a north-south
+# channel had a single stack, 4.6 um from the clock buffer at its end, which
+# read 0.88% of static drop. The offset puts a stack within 2.5 um of every
+# rail end in the channels.
 set strap_width_m5 0.12
-set strap_pitch_m5 5.4
-set strap_offset_m5 1.2
+set strap_pitch_m5 2.7
+set strap_offset_m5 1.08
 set strap_width_m6 0.288
 set strap_pitch_m6 5.4
 set strap_offset_m6 1.2

@@ -47,6 +47,9 @@ include scripts/flat.mk
 include scripts/eco_checks.mk
 include scripts/handoff.mk
 
+# Repair cells and power by class
+include scripts/repair.mk
+
 # Synthesis
 synth: $(LEVELS:%=synth-%)
 .PHONY: $(LEVELS:%=synth-%)

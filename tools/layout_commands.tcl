@@ -30,3 +30,7 @@ proc flow_repair_routed {setup_margin hold_margin extract_args {rounds {}}} {
     repair_routed_timing {*}$options -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args $extract_args
 }
+
+# Time the inputs of a gate that carry one signal one by one, as sign-off's
+# timer does: switching them together read some AND-OR gates 7 ps slower
+set_joint_inputs 0

@@ -50,6 +50,9 @@ include scripts/handoff.mk
 # Repair cells and power by class
 include scripts/repair.mk
 
+# Flow timing against sign-off's on the final layouts
+include scripts/correlate.mk
+
 # Synthesis
 synth: $(LEVELS:%=synth-%)
 .PHONY: $(LEVELS:%=synth-%)

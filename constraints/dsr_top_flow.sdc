@@ -13,10 +13,3 @@ set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
 # The same bound into the ring clock's scan flops, in place of the one
 # core period that the crossings into the ring clock get
 set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk] 9779
-
-# The lane bus's gated clock runs from its gate west of the central channel
-# to both clusters of its west registers on long M6 wires, which the
-# router reads up to 17 ps faster than sign-off does at FF; the scan hops
-# into those registers had 2.8 ps of hold left at sign-off. Keep that much
-# more hold in hand at their clock pins.
-set_clock_uncertainty -hold 25 [get_pins {u_lane_bus.west_*/CLK}]

@@ -170,10 +170,14 @@ foreach corner [dict keys $corner_tags] {
     }
 }
 
-# Repair setup at the slow corner, then hold at both
+# Repair setup at the slow corner. Hold waits for the global routes,
+# after the last setup repair that can rebuild its paths, unless the level
+# repairs it on the tree too.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists cts_hold_repair] && $cts_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

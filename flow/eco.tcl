@@ -16,7 +16,15 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 # and more. A delay at the root moves every register alike, so it changes
 # no path between registers and, with the port budgets counted from the
 # mean arrival, no port path.
-flow_extract_for_timing {*}$extract_args
+read_routed_parasitics eco_extract
+
+# Read the constraints again on extracted wires, because each port budget
+# takes as its reference the register whose arrival is nearest the mean
+# when the constraints are read, and without wires that register came
+# out 15 ps off the mean once extracted
+read_constraints
+set_propagated_clock [all_clocks]
+read_routed_parasitics eco_extract
 set mean [mean_clock_arrival core_clk slow]
 puts "eco: mean register arrival at slow [format %.1f $mean], target $clock_insertion_target"
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -30,7 +38,7 @@ while {$clock_insertion_target - $mean > $clock_insertion_tolerance} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/eco_drc.rpt -verbose 0
-    flow_extract_for_timing {*}$extract_args
+    read_routed_parasitics eco_extract
     set previous $mean
     set mean [mean_clock_arrival core_clk slow]
     puts "eco: root delay buffer $delay_index, mean register arrival at slow [format %.1f $mean]"
@@ -76,7 +84,7 @@ if {[info exists sram_clock_fast_buffer]} {
             }
             set old_master [$inst getMaster]
             $inst swapMaster $fast_master
-            flow_extract_for_timing {*}$extract_args
+            read_routed_parasitics eco_extract
             set new_out [worst_slack_of -from [get_cells $sram] -path_delay max -scene slow]
             set new_in [worst_slack_of -to [get_pins $sram/*] -path_delay max -scene slow]
             set new_hold [worst_slack_of -to [get_pins $sram/*] -path_delay min -scene fast]
@@ -84,7 +92,7 @@ if {[info exists sram_clock_fast_buffer]} {
                 puts "eco: [$inst getName] made $sram_clock_fast_buffer: read slack [format %.1f $new_out], write slack [format %.1f $new_in]"
             } else {
                 $inst swapMaster $old_master
-                flow_extract_for_timing {*}$extract_args
+                read_routed_parasitics eco_extract
                 puts "eco: [$inst getName] kept, the faster flavor gained nothing"
             }
         }
@@ -97,7 +105,7 @@ if {[info exists sram_clock_fast_buffer]} {
 # that repair keeps. Registers, clock cells and hold buffers keep their
 # flavor, and the hold repair below takes back what the swap costs at FF.
 if {[info exists slvt_swap_margin]} {
-    flow_extract_for_timing {*}$extract_args
+    read_routed_parasitics eco_extract
     set swapped {}
     foreach path [find_timing_paths -path_delay max -scene slow -group_path_count $slvt_swap_paths \
             -endpoint_path_count 1 -slack_max $slvt_swap_margin] {
@@ -131,19 +139,65 @@ if {[info exists slvt_swap_margin]} {
             lappend swapped [$inst getName]
         }
     }
-    flow_extract_for_timing {*}$extract_args
+    read_routed_parasitics eco_extract
     puts "eco: [llength $swapped] cells on paths under [format %.0f $slvt_swap_margin] ps made SLVT"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
 
+# Repair what extraction still shows, routing each round again. Rounds of
+# small gains count, and late registers may get a later clock.
+flow_repair_routed $routed_setup_margin $routed_hold_margin $extract_args $eco_rounds
+
+# Repair what OpenROAD's extraction still shows, routing each round again.
+# The router's own repair above reads its own extraction, which reads the
+# top's long clock trunks faster than sign-off does.
+proc extracted_worst_slack {side corner} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scene $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "eco: no $side timing path at $corner"
+    }
+    return $worst
+}
+
+proc repair_extracted {rounds} {
+    global routed_setup_margin routed_hold_margin results
+    for {set round 1} {$round <= $rounds} {incr round} {
+        read_routed_parasitics eco_extract
+        set setup [extracted_worst_slack max slow]
+        set hold [extracted_worst_slack min fast]
+        puts "eco: extracted round $round, setup [format %.1f $setup] at slow, hold [format %.1f $hold] at fast"
+        if {$setup >= $routed_setup_margin && $hold >= $routed_hold_margin} {
+            return
+        }
+        global_route -start_incremental
+        if {$setup < $routed_setup_margin} {
+            repair_timing -setup -setup_margin $routed_setup_margin
+        }
+        if {$hold < $routed_hold_margin} {
+            repair_timing -hold -hold_margin $routed_hold_margin
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $results/eco_drc.rpt -verbose 0
+    }
+}
+repair_extracted $eco_rounds
+
 # Take out the hold buffers that later stages left with slack to spare.
 # Hold is first repaired on estimated wires and before the last setup
-# repair, so many of its buffers end on paths that no longer need them.
+# repair, and each round of repair pads every end that it touches, so many
+# of its buffers end on paths that no longer need them.
 # A buffer goes when the path's hold slack less the buffer's own delay
 # still keeps the routed margin and a cushion, worst first, with the
-# timing brought up to date after each one. The routed repair below adds
-# back what the new routes need.
+# timing brought up to date after each one. A last round of repair on the
+# extracted wires adds back what the new routes need.
 proc hold_buffer_spare {name} {
     set output [get_pins $name/Y]
     set input [get_pins $name/A]
@@ -154,8 +208,19 @@ proc hold_buffer_spare {name} {
     return [expr {[get_property $output slack_min] - $delay}]
 }
 
+# A hold buffer at a port is also the port's buffer, which sign-off asks for
+proc at_port {name} {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 if {[info exists hold_recovery_cushion]} {
-    flow_extract_for_timing {*}$extract_args
+    read_routed_parasitics eco_extract
     set keep [expr {$routed_hold_margin + $hold_recovery_cushion}]
     set spares {}
     foreach cell [get_cells -quiet hold*] {
@@ -169,7 +234,7 @@ if {[info exists hold_recovery_cushion]} {
         if {$spare < $keep} {
             break
         }
-        if {[hold_buffer_spare $name] >= $keep} {
+        if {![at_port $name] && [hold_buffer_spare $name] >= $keep} {
             remove_buffers $name
             incr removed
         }
@@ -177,21 +242,19 @@ if {[info exists hold_recovery_cushion]} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/eco_drc.rpt -verbose 0
-    flow_extract_for_timing {*}$extract_args
+    read_routed_parasitics eco_extract
     puts "eco: removed $removed of [llength $spares] hold buffers with [format %.0f $keep] ps to spare"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
 
-# Repair what extraction still shows, routing each round again. Rounds of
-# small gains count, and late registers may get a later clock.
-flow_repair_routed $routed_setup_margin $routed_hold_margin $extract_args $eco_rounds
+repair_extracted $eco_rounds
 
 # Check antennas and the router's rules
 set antenna_count [check_antennas -report_file $results/eco_antenna.rpt]
 puts "eco: $antenna_count antenna violations"
 drt::check_drc -output_file $results/eco_check_drc.rpt
-flow_extract_for_timing {*}$extract_args
+read_routed_parasitics eco_extract
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

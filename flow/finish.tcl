@@ -16,12 +16,12 @@ save_stage final
 write_def $results/final.def
 write_verilog -remove_cells $fill_cells $results/final.v
 
-# Extract, and read the parasitics into each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-foreach corner [dict keys $corner_tags] {
-    read_spef -corner $corner $results/final.spef
-}
+# Extract in OpenROAD into final.spef, and read the constraints again on
+# the extracted wires for the port budgets' reference registers
+read_routed_parasitics final
+read_constraints
+set_propagated_clock [all_clocks]
+read_routed_parasitics final
 
 # Time both corners
 set report_file $results/final_report.txt

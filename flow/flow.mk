@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 layout_netlist = $(or $($(1)_NETLIST),$(LAYOUT_ROOT)/$(1)/synth/$(1).v)
 layout_inputs = $(call layout_netlist,$(1)) $(call stamp,constraints/$(1).sdc $(wildcard constraints/partition.sdc constraints/$(1)_flow.sdc) \
-	flow/load.tcl flow/settings/$(1).tcl $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))
+	flow/load.tcl flow/extract_routed.tcl flow/settings/$(1).tcl $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))
 
 # Read the partitions' views at the top
 TOP_BLOCK_LEFS ?= $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block).lef)
@@ -32,7 +32,7 @@ layout_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(call layout_dir,$(1)) \
 	FLOW_NETLIST=$(call layout_netlist,$(1)) FLOW_SDC=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_BLOCK_LEFS="$(if $(filter dsr_top,$(1)),$(TOP_BLOCK_LEFS))" \
 	FLOW_BLOCK_LIBS="$(if $(filter dsr_top,$(1)),$(TOP_BLOCK_LIBS))" \
-	FLOW_TOOL_SETUP="$(strip $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))"
+	FLOW_TOOL_SETUP="$(strip $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))" FLOW_OPENROAD=$(OPENROAD)
 
 layout_run = $(call layout_env,$(1)) $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 	-log $(call layout_dir,$(1))/$(2).log -exit $(3)
@@ -70,7 +70,7 @@ $(call layout_dir,$(1))/check_placed.txt: $(call stamp,scripts/check_floorplan.t
 	$(call layout_env,$(1)) CHECK_DB=placed $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 		-log $(call layout_dir,$(1))/check_placed.log -exit scripts/check_floorplan.tcl || { rm -f $$@; exit 1; }
 
-$(call layout_dir,$(1))/cts.odb: $(call stamp,flow/cts.tcl) $(call stamp,flow/corners.tcl flow/settings/$(1).tcl) $(call layout_dir,$(1))/placed.odb
+$(call layout_dir,$(1))/cts.odb: $(call stamp,flow/cts.tcl flow/scan_order.tcl) $(call stamp,flow/corners.tcl flow/settings/$(1).tcl) $(call layout_dir,$(1))/placed.odb
 	$(call layout_run,$(1),cts,flow/cts.tcl)
 
 $(call layout_dir,$(1))/routed.odb: $(call stamp,flow/route.tcl) $(call stamp,flow/corners.tcl) $(call layout_dir,$(1))/cts.odb

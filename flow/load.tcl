@@ -10,16 +10,20 @@ set threshold_flavors {R L SL}
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
 source $flow_dir/settings/$level.tcl
 
-proc read_physical_views {} {
+proc physical_views {} {
     global platform threshold_flavors sram_masters block_lefs
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
     foreach flavor $threshold_flavors {
-        read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+        lappend lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
     foreach master $sram_masters {
-        read_lef $platform/lef/$master.lef
+        lappend lefs $platform/lef/$master.lef
     }
-    foreach lef $block_lefs {
+    return [concat $lefs $block_lefs]
+}
+
+proc read_physical_views {} {
+    foreach lef [physical_views] {
         read_lef $lef
     }
 }
@@ -102,4 +106,38 @@ proc save_stage {stage} {
     global results
     write_db $results/$stage.odb
     puts "saved $results/$stage.odb"
+}
+
+# Extract the routed wires in OpenROAD and read them into every corner.
+# The router's own extraction splits a long wire into short pieces with
+# its capacitance spread along them, where OpenRCX, which sign-off runs,
+# keeps one resistor a wire segment with its capacitance at one end. On
+# the top's long clock trunks that read hold at FF up to 21 ps better than
+# sign-off does, so the routed stages time on this extraction.
+proc read_routed_parasitics {name} {
+    global results platform corner_tags flow_dir
+    set def $results/$name.def
+    set spef $results/$name.spef
+    write_def $def
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            lappend cuts [$layer getName] [$layer getResistance]
+        }
+    }
+    set openroad [expr {[info exists ::env(FLOW_OPENROAD)] ? $::env(FLOW_OPENROAD) : "openroad"}]
+    exec env EXTRACT_LEFS=[physical_views] EXTRACT_DEF=$def EXTRACT_CUTS=$cuts \
+        EXTRACT_RULES=$platform/rcx_patterns.rules EXTRACT_SPEF=$spef \
+        $openroad -no_splash -no_init -threads 1 -exit $flow_dir/extract_routed.tcl > $results/${name}_extraction.log 2>@1
+    if {![file exists $spef]} {
+        error "read_routed_parasitics: OpenROAD wrote no $spef, see $results/${name}_extraction.log"
+    }
+    if {[info exists corner_tags]} {
+        foreach corner [dict keys $corner_tags] {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+    puts "read_routed_parasitics: $spef"
 }

@@ -17,7 +17,16 @@ estimate_parasitics -global_routing
 # because extraction reads some long wires slower than global routes
 repair_design -slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
 repair_timing -setup -setup_margin $setup_margin
+
+# Free the level's delay cells for this hold repair alone, because setup
+# repair would take the weakest of them as buffers
+if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+}
 detailed_placement
 check_placement -verbose
 global_route -verbose

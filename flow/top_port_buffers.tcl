@@ -22,6 +22,12 @@ foreach bterm [$block getBTerms] {
         if {[$master isBlock] || [$master isSequential]} {
             set bare 1
         }
+        # An input that an earlier repair buffered gets a kept buffer too,
+        # because a later repair may take that buffer out and leave the
+        # reset synchronizers on the port
+        if {[$bterm getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [$master getName]] && ![[$iterm getInst] isDoNotTouch]} {
+            set bare 1
+        }
         # An output that a gate drives gets a buffer too, so that repair
         # can rebuild the gate without leaving it on the port
         if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [$master getName]]} {

@@ -39,7 +39,7 @@ set ::clock_tree_built 1
 read_constraints
 prepare_timing
 set_propagated_clock [all_clocks]
-flow_extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+read_routed_parasitics views_$corner
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

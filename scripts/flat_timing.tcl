@@ -138,7 +138,8 @@ guarded {
 }
 
 # Check the annotation. The extraction writes no net for some full-adder
-# outputs that feed a neighbouring cell, so those are listed and allowed.
+# outputs that feed a neighbouring cell, nor for an input port that drives
+# nothing, so those are listed and allowed.
 guarded {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
@@ -153,6 +154,10 @@ guarded {
     foreach line [split $annotation \n] {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
+        set port [get_ports -quiet $name]
+        if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+            continue
+        }
         set pin [get_pins -quiet $name]
         if {$pin eq "" || ![string match FAx1_* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend others $name

@@ -56,6 +56,9 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_slew 50
 set cts_max_skew 25
 
+# Order the scan chains by clock leaf once the tree is built
+set cts_after_tree {scan_order.tcl}
+
 # Meet the insertion delay that every level shares on the routed tree: the
 # mean register arrival from the clock pin at the slow corner, in ps
 set clock_insertion_target 235
@@ -67,17 +70,22 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_early_limit 12
 set sram_clock_delay_buffer BUFx4_ASAP7_75t_L
 
-# Repair with margins for extraction and for the flat timing of the top,
-# which reads hold inside a block a few ps worse than the block alone
+# Repair with margins for extraction. Hold is first repaired on the global
+# routes, with 2 ps more than on extracted wires, where the router read the
+# worst hold within 1 ps of sign-off and flat timing read no worse.
 set setup_margin 10
-set hold_margin 12
+set hold_margin 6
+
+# Give hold repair on the global routes the HB delay cells, one of which
+# stands for the three buffers that an input port's path takes there
+set hold_delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Keep smaller margins on extracted wires, where only fill is still to come
 set routed_setup_margin 5
-set routed_hold_margin 8
+set routed_hold_margin 4
 
-# Take out hold buffers left with 5 ps to spare beyond the routed margin
-set hold_recovery_cushion 5
+# Take out hold buffers left with 3 ps to spare beyond the routed margin
+set hold_recovery_cushion 3
 set eco_rounds 4
 
 # Fill with plain filler cells of each threshold flavor, since the rows

@@ -108,19 +108,24 @@ set cts_max_skew 25
 # and the top's at 520, against 467 with the shared tree.
 set cts_after_tree {top_port_buffers.tcl top_clock_levels.tcl}
 
-# Repair with the partitions' margins
+# Repair hold on the tree as well as on the global routes
+set cts_hold_repair 1
+
+# Repair setup with the partitions' margins, and hold with 12 ps before
+# routing
 set setup_margin 10
 set hold_margin 12
 set routed_setup_margin 5
 set eco_rounds 4
 
-# Keep 8 ps of hold in hand on extracted wires, as the partitions do.
-# With hold buffers taken out where they have slack to spare, the flow
-# reads the top's hold within 4 ps of sign-off.
-set routed_hold_margin 8
+# Keep 4 ps of hold in hand on extracted wires, as the partitions do. The
+# routed stages time on OpenROAD's extraction, as sign-off does, and read
+# its worst 20 endpoints of setup at SS and hold at FF within 1.8 ps of
+# sign-off's slack.
+set routed_hold_margin 4
 
-# Take out hold buffers left with 5 ps to spare beyond the routed margin
-set hold_recovery_cushion 5
+# Take out hold buffers left with 3 ps to spare beyond the routed margin
+set hold_recovery_cushion 3
 
 # Repair slew on global routes with 10% of the limit in hand: a lane bus
 # register's input came out at 323 ps against 320 once extracted

@@ -10,13 +10,13 @@ set input_outside_delay [expr {round(0.70 * 889)}]
 
 # Code-block jobs
 set_input_delay {*}$core_edge -max $input_outside_delay [get_ports {enc_job_valid enc_job_data[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {enc_job_valid enc_job_data[*]}]
+set_input_delay {*}$core_edge -min $inside_min_delay [get_ports {enc_job_valid enc_job_data[*]}]
 set_output_delay {*}$core_edge -max $outside_delay [get_ports {enc_job_free enc_job_busy}]
 set_output_delay {*}$core_edge -min 0 [get_ports {enc_job_free enc_job_busy}]
 
 # Segment payload
 set_input_delay {*}$core_edge -max $input_outside_delay [get_ports {enc_tb_valid enc_tb_data[*] enc_tb_last}]
-set_input_delay {*}$core_edge -min 0 [get_ports {enc_tb_valid enc_tb_data[*] enc_tb_last}]
+set_input_delay {*}$core_edge -min $inside_min_delay [get_ports {enc_tb_valid enc_tb_data[*] enc_tb_last}]
 
 # Coded words to the lane bus
 set_output_delay {*}$core_edge -max $outside_delay [get_ports {enc_cw_valid enc_cw_data[*] enc_cw_addr[*] enc_cw_lane[*] enc_cw_last}]

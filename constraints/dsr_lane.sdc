@@ -5,13 +5,13 @@ source [file join [file dirname [info script]] partition.sdc]
 
 # Lane write bus
 set_input_delay {*}$core_edge -max $outside_delay [get_ports {lw_valid lw_kind[*] lw_addr[*] lw_last lw_data[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {lw_valid lw_kind[*] lw_addr[*] lw_last lw_data[*]}]
+set_input_delay {*}$core_edge -min $inside_min_delay [get_ports {lw_valid lw_kind[*] lw_addr[*] lw_last lw_data[*]}]
 set_output_delay {*}$core_edge -max $outside_delay [get_ports {lw_bank_free lw_weight_free}]
 set_output_delay {*}$core_edge -min 0 [get_ports {lw_bank_free lw_weight_free}]
 
 # Readout request and RE output
 set_input_delay {*}$core_edge -max $outside_delay [get_ports {rd_valid rd_slot[*] rd_symbol[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {rd_valid rd_slot[*] rd_symbol[*]}]
+set_input_delay {*}$core_edge -min $inside_min_delay [get_ports {rd_valid rd_slot[*] rd_symbol[*]}]
 set_output_delay {*}$core_edge -max $outside_delay [get_ports {re_valid re_first re_last re_miss re_overrun re_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {re_valid re_first re_last re_miss re_overrun re_data[*]}]
 

@@ -40,6 +40,15 @@ set core_edge [at_mean_arrival core_clk]
 # Every registered port keeps a quarter of the period inside the partition
 set outside_delay [expr {round(0.75 * 889)}]
 
+# Every functional data input comes from a register of the top, whose
+# clock-to-output at FF is at least 21.8 ps after the early derate (SDFHx1
+# in SLVT, the fastest scan flop), so its inputs keep 20 ps of minimum
+# delay. Hold at those pins is then the top's to meet, once for each pin,
+# where the partitions' views and flat timing show it, and not in every
+# copy of the lane. Scan inputs and controls come from the top's ports and
+# keep none.
+set inside_min_delay 20
+
 # The reset copy is the exception. It feeds every register of the partition
 # through a buffer tree, while the top's copy flop stands at the partition pin,
 # so the split is turned round and the partition keeps three quarters.

@@ -17,21 +17,17 @@ sdc = ["constraints/dsr_lane_shift.sdc"]
 # Every registered port keeps a quarter of the period inside the partition.
 # The reset copy keeps three quarters, because it fans out to every register
 # and the top's copy flop stands at the pin, and the scan controls keep three
-# eighths for their tree.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.222]
-output_ns = [0.0, 0.667]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
+# eighths for their tree. The functional inputs keep 20 ps of minimum
+# delay, the clock-to-output of the top's fastest scan flop at FF. The
+# named entries stand ahead of "*", because the first entry that matches
+# binds.
 [[timing.port]]
 name = "lw_*"
-input_ns = [0.0, 0.667]
+input_ns = [0.02, 0.667]
 
 [[timing.port]]
 name = "rd_*"
-input_ns = [0.0, 0.667]
+input_ns = [0.02, 0.667]
 
 [[timing.port]]
 name = "scan_in*"
@@ -44,6 +40,13 @@ input_ns = [0.0, 0.556]
 [[timing.port]]
 name = "test_mode"
 input_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # The shipped models OR the data of a write into the word
 [[macro]]

@@ -10,6 +10,17 @@ proc flow_price_area {value} {
     set_opt_config -area_per_period $value
 }
 
+# Let timed placement and setup repair give slack beyond their target back
+# for area and power
+proc flow_spend_slack {} {
+    set_opt_config -spend_slack 1
+}
+
+# Size cells down on paths with slack, keeping both margins
+proc flow_recover_power {setup_margin hold_margin} {
+    repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
 # Build the tree of buffers alone, to a slew and a skew limit
 proc flow_clock_tree {max_slew max_skew args} {
     clock_tree_synthesis {*}$args -max_slew $max_slew -max_skew $max_skew -no_inverters

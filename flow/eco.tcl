@@ -250,6 +250,51 @@ if {[info exists hold_recovery_cushion]} {
 
 repair_extracted $eco_rounds
 
+# Buffer each port that a late repair left on logic, because sign-off
+# asks for a buffer at every port that switches: a rebuilt gate can take
+# the place of the buffer that drove an output
+proc ports_on_logic {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set input [expr {[$bterm getIoType] eq "INPUT"}]
+            if {($input || [$iterm isOutputSignal]) && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+                lappend bare $bterm
+                break
+            }
+        }
+    }
+    return $bare
+}
+
+set bare_ports [ports_on_logic]
+if {[llength $bare_ports] > 0} {
+    global_route -start_incremental
+    foreach bterm $bare_ports {
+        set name late_port_buffer_[incr late_port_buffers]
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name $name -net_name $name]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        [sta::sta_to_db_inst $buffer] setLocation [$pin_box xMin] [$pin_box yMin]
+        set_dont_touch $buffer
+        puts "eco: buffer $name at port [$bterm getName]"
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $results/eco_drc.rpt -verbose 0
+    repair_extracted $eco_rounds
+}
+
 # Check antennas and the router's rules
 set antenna_count [check_antennas -report_file $results/eco_antenna.rpt]
 puts "eco: $antenna_count antenna violations"

@@ -82,6 +82,11 @@ proc prepare_timing {} {
             source $setup
         }
     }
+
+    # Give back slack beyond the target where the level asks for it
+    if {[info exists ::spend_slack] && $::spend_slack} {
+        flow_spend_slack
+    }
 }
 
 proc load_netlist {} {

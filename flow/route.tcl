@@ -27,6 +27,14 @@ repair_timing -hold -hold_margin $hold_margin
 if {[info exists hold_delay_cells]} {
     set_dont_use [get_lib_cells $hold_delay_cells]
 }
+
+# Size down the cells of paths with slack where the level asks for it. This
+# is the last place where it takes: on extracted wires the same recovery
+# takes back every move, and the routed repair's own recovery round lost
+# more on the new wires than it gained.
+if {[info exists recover_power] && $recover_power} {
+    flow_recover_power $setup_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -verbose

@@ -82,6 +82,51 @@ if {[info exists scan_pairs]} {
     }
 }
 
+# Move the leaf nearest the scan input to the front of the ranked leaves,
+# and the one nearest the scan output to the back
+proc scan_leaf_distance {members box} {
+    set least 1e15
+    foreach inst $members {
+        set member_box [$inst getBBox]
+        set least [expr {min($least, abs([$member_box xMin] - [$box xMin]) + abs([$member_box yMin] - [$box yMin]))}]
+    }
+    return $least
+}
+
+proc scan_end_leaves {ranked groups in_box out_box} {
+    if {[llength $ranked] < 2} {
+        return $ranked
+    }
+    set first 0
+    set last -1
+    set best_in 1e15
+    for {set k 0} {$k < [llength $ranked]} {incr k} {
+        set distance [scan_leaf_distance [dict get $groups [lindex $ranked $k 0]] $in_box]
+        if {$distance < $best_in} {
+            set best_in $distance
+            set first $k
+        }
+    }
+    set best_out 1e15
+    for {set k 0} {$k < [llength $ranked]} {incr k} {
+        if {$k == $first} {
+            continue
+        }
+        set distance [scan_leaf_distance [dict get $groups [lindex $ranked $k 0]] $out_box]
+        if {$distance < $best_out} {
+            set best_out $distance
+            set last $k
+        }
+    }
+    set middle {}
+    for {set k 0} {$k < [llength $ranked]} {incr k} {
+        if {$k != $first && $k != $last} {
+            lappend middle [lindex $ranked $k]
+        }
+    }
+    return [concat [list [lindex $ranked $first]] $middle [list [lindex $ranked $last]]]
+}
+
 # Trace each chain from its scan_in port
 set chains {}
 set index 0
@@ -135,10 +180,17 @@ foreach {index order} $chains {
     }
     set ranked [lsort -real -decreasing -index 1 $ranked]
 
+    # Start at the leaf nearest the scan input and end at the one nearest
+    # the scan output. The ports keep only a quarter of the period inside
+    # the partition, and a chain that began at the latest leaf far from its
+    # port left the lane's scan_in paths 6.9 ps of setup at sign-off.
+    set in_box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+    set out_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+    set ranked [scan_end_leaves $ranked $groups $in_box $out_box]
+
     set in_net [[[lindex $order 0] findITerm SI] getNet]
-    set box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
+    set x [$in_box xMin]
+    set y [$in_box yMin]
     set new_order {}
     foreach entry $ranked {
         set members [dict get $groups [lindex $entry 0]]

@@ -58,7 +58,7 @@ ADDED = [
     (r"rebuffer\d+", "setup", BUFFERS, "TIMING"),
     (r"load_slew\d+", "slew", BUFFERS, "TIMING"),
     (r"remap\d+", "rebuilt", BUFFERS | {"logic"}, "TIMING"),
-    (r"(top_)?port_buffer_\d+", "port", {"buffer"}, "TIMING"),
+    (r"(top_|late_)?port_buffer_\d+", "port", {"buffer"}, "TIMING"),
     (r"scan_out_buffer_\d+", "scan_buffer", {"buffer"}, None),
     (r"TAP_TAPCELL_ROW_\S+", "tap", {"tap"}, "DIST"),
     (r"PHY_EDGE_ROW_\S+", "end_cap", {"tap"}, "DIST"),

@@ -84,9 +84,13 @@ set sram_clock_skew_least 1
 set setup_margin 10
 set hold_margin 6
 
-# Spend area on speed. The SRAM read paths into the shift network detour
-# about twice their distance once routed, and the strip has room to spare.
-set area_per_period 10
+# Give slack beyond each repair's target back, and size down the paths with
+# slack after the repair on global routes. With an area price of 10 and
+# neither of these, the rebuilt accumulator and CRC cones ended with 25 to
+# 100 ps in hand at sign-off. The router's default price now meets the SRAM
+# read paths into the shift network.
+set spend_slack 1
+set recover_power 1
 
 # Give hold repair on the global routes the HB delay cells, one of which
 # stands for the three buffers that an input port's path takes there
@@ -98,6 +102,7 @@ set routed_hold_margin 4
 
 # Take out hold buffers left with 3 ps to spare beyond the routed margin
 set hold_recovery_cushion 3
+
 set eco_rounds 4
 
 # Make the logic of the paths under 25 ps SLVT before the last repair. The

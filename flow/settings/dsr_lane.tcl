@@ -70,6 +70,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_early_limit 12
 set sram_clock_delay_buffer BUFx4_ASAP7_75t_L
 
+# Leave buffering to the repairs on the spread placement, and give slack
+# beyond each repair's target back. The placer's own buffering of the rough
+# placement stayed to the end, most of it on paths with 100 ps in hand.
+set place_keeps_buffers 0
+set spend_slack 1
+
 # Repair with margins for extraction. Hold is first repaired on the global
 # routes, with 2 ps more than on extracted wires, where the router read the
 # worst hold within 1 ps of sign-off and flat timing read no worse.
@@ -80,12 +86,15 @@ set hold_margin 6
 # stands for the three buffers that an input port's path takes there
 set hold_delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
-# Keep smaller margins on extracted wires, where only fill is still to come
-set routed_setup_margin 5
+# Keep 12 ps of setup in hand on extracted wires. With slack given back,
+# the lane's paths end near the repair's target, and a margin of 5 ps left
+# +6.9 ps at sign-off, under the 10 ps that the release keeps.
+set routed_setup_margin 12
 set routed_hold_margin 4
 
 # Take out hold buffers left with 3 ps to spare beyond the routed margin
 set hold_recovery_cushion 3
+
 set eco_rounds 4
 
 # Fill with plain filler cells of each threshold flavor, since the rows

@@ -111,6 +111,12 @@ set cts_after_tree {top_port_buffers.tcl top_clock_levels.tcl}
 # Repair hold on the tree as well as on the global routes
 set cts_hold_repair 1
 
+# Keep the slack beyond each repair's target, unlike the partitions. Given
+# back here, it saved 215 cells but raised the top's own power by 2.5% and
+# left 1.8 ps of hold at FF. Without the placer's own buffering the routed
+# repair could not route the hold buffers and missed hold by 14.5 ps.
+set spend_slack 0
+
 # Repair setup with the partitions' margins, and hold with 12 ps before
 # routing
 set setup_margin 10

@@ -519,11 +519,10 @@ A stronger output driver on M7 is faster than the old one on M4 and M5.
 An input's buffers move next to its register, so the wire that delayed
 the input now lies ahead of the first buffer, where it adds little. The
 ECO's timing step therefore adds a BUFx2 at the register of every moved
-input whose hold slack at FF is below 32 ps, for up to five rounds. That
-is the base flow's routed hold margin of 20 ps at the top plus the 17 ps
-by which sign-off read the echo registers' hold below the router's
-reading, rounded down. Sign-off times hold at SS and FF in both modes on
-every path.
+input whose hold slack at FF is below 8 ps, for up to five rounds. That
+is the base flow's routed hold margin of 4 ps and as much again for the
+moved wires, which the ECO times on the same OpenROAD extraction as
+sign-off. Sign-off times hold at SS and FF in both modes on every path.
 
 Changed instances
 ~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 ECO_LAYOUT := $(LAYOUT_ROOT)/dsr_top_eco/layout
 ECO_BASE := $(call layout_dir,dsr_top)
 ECO_SDC := constraints/dsr_top_eco.sdc
-ECO_INPUTS := $(call stamp,eco/eco.tcl eco/settings.tcl flow/corners.tcl flow/load.tcl flow/settings/dsr_top.tcl \
+ECO_INPUTS := $(call stamp,eco/eco.tcl eco/settings.tcl flow/corners.tcl flow/load.tcl flow/extract_routed.tcl flow/settings/dsr_top.tcl \
 	$(ECO_SDC) constraints/dsr_top_eco_flow.sdc constraints/dsr_top.sdc constraints/dsr_top_flow.sdc \
 	$(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
 

@@ -343,6 +343,23 @@ proc weak_outputs {} {
 
 # Give each driver the next stronger cell of its footprint family,
 # legalize it alone and return the nets that it touches
+# The buffer or inverter that drives a cell's input, or NULL
+proc input_driver {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                return $driver
+            }
+        }
+    }
+    return NULL
+}
+
 proc strengthen {drivers} {
     global block resized fillers_removed
     set status {}
@@ -353,11 +370,23 @@ proc strengthen {drivers} {
         }
     }
     set nets {}
+    set targets {}
     foreach driver $drivers {
         set master [stronger [$driver getMaster]]
-        if {$master eq "NULL"} {
-            error "eco: no stronger cell for [$driver getName] ([[$driver getMaster] getName])"
+        # A driver at the end of the list gives way to the buffer or
+        # inverter that drives it, since a larger last stage only loads it
+        for {set depth 0} {$master eq "NULL" && $depth < 3} {incr depth} {
+            set upstream [input_driver $driver]
+            if {$upstream eq "NULL"} {
+                break
+            }
+            set driver $upstream
+            set master [stronger [$driver getMaster]]
         }
+        if {$master eq "NULL"} {
+            error "eco: no stronger cell for [$driver getName] ([[$driver getMaster] getName]) or ahead of it"
+        }
+        lappend targets $driver
         puts "eco: [$driver getName] [[$driver getMaster] getName] -> [$master getName]"
         $driver swapMaster $master
         $driver setPlacementStatus PLACED
@@ -374,7 +403,7 @@ proc strengthen {drivers} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isFiller]} {
             set box [$inst getBBox]
-            foreach driver $drivers {
+            foreach driver $targets {
                 set driver_box [$driver getBBox]
                 if {[$box xMax] > [$driver_box xMin] - 2000 && [$box xMin] < [$driver_box xMax] + 2000
                         && [$box yMin] == [$driver_box yMin]} {
@@ -418,7 +447,14 @@ puts "eco: [llength $early] weak output drivers strengthened before the route"
 
 route_again $rerouted
 puts "eco: [llength $rerouted] nets routed again"
-flow_extract_for_timing {*}$extract_args
+
+# Time on OpenROAD's extraction, as the base's routed stages do, and read
+# the constraints again on the extracted wires, so that each port budget
+# counts from the register nearest the mean arrival as sign-off finds it
+read_routed_parasitics eco_extract
+read_constraints
+set_propagated_clock [all_clocks]
+read_routed_parasitics eco_extract
 report_ports
 
 # Delay the moved inputs whose hold at FF falls below the margin. Their
@@ -490,7 +526,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     }
     check_placement -verbose
     route_again $nets
-    flow_extract_for_timing {*}$extract_args
+    read_routed_parasitics eco_extract
     puts "eco: round $round, [llength $short] hold buffers added"
     report_ports
 }
@@ -512,7 +548,7 @@ for {set round 1} {$round <= $eco_resize_rounds} {incr round} {
         }
     }
     route_again [strengthen $drivers]
-    flow_extract_for_timing {*}$extract_args
+    read_routed_parasitics eco_extract
     puts "eco: round $round, [llength $drivers] drivers strengthened"
     report_ports
 }

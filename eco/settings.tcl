@@ -22,16 +22,17 @@ set eco_buffer_reach 12.0
 # margin or its slew above the limit, one step of this list a round
 set eco_setup_margin 10
 set eco_slew_limit 250
-set eco_resize_rounds 3
+set eco_resize_rounds 5
 set eco_stronger {
     INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8
     BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
+    BUFx8 BUFx12f BUFx10 BUFx12f
 }
 
 # Add a hold buffer at a moved input's register while its hold slack at FF
-# is below 32 ps: the base flow keeps 20 ps in hand, and sign-off read the
-# echo registers' hold 17 ps below the router's reading
-set eco_hold_margin 32
+# is below 8 ps, the base's routed margin of 4 ps and as much again for the
+# moved wires, which the ECO times on the same extraction as sign-off
+set eco_hold_margin 8
 set eco_hold_rounds 5
 set eco_hold_cell BUFx2_ASAP7_75t_R
 

@@ -162,7 +162,7 @@ floorplan puts the echo divider north of the block.
      - 356 ps
 
 The changed top-level instances, as the sign-off frozen check counts them
-against the base revision's routed layout (run 10):
+against the base revision's routed layout (release 1.1, run 18):
 
 .. list-table::
    :header-rows: 1
@@ -171,23 +171,65 @@ against the base revision's routed layout (run 10):
      - count
    * - buffers behind the 52 moved inputs, moved to the channel row under
        their pins
-     - 185
-   * - output drivers strengthened for the longer route (269), of which
-       the legalizer shifted 112 by a few sites
-     - 269 resized, 112 of them also moved
+     - 149
+   * - output drivers strengthened for the longer route, of which the
+       legalizer shifted 90 by a few sites
+     - 266 resized, 90 of them also moved
    * - hold buffers added at the moved inputs' registers
-     - 68
+     - 26
    * - removed
      - 0
    * - cells added, removed, resized and moved, as the sign-off goal
        counts them
-     - 634 of 1,500
+     - 531 of 1,500
 
-No clock buffer, clock gate, register or partition changed, which the ECO
-script and the frozen check both test. Filler cells carry no logic and
-are not counted: the ECO removed 1,675 and added 1,276 around the moved
-and resized cells. The revision is equivalent to the frozen RTL
-(``make equiv-eco`` and the sign-off command's equivalence checks).
+Release 1.0's ECO changed 634 instances (68 added, 269 resized, 297
+moved). No clock buffer, clock gate, register or partition changed, which
+the ECO script and the frozen check both test. Filler cells carry no logic
+and are not counted; the ECO clears them around the moved and resized
+cells and fills the rows again. The revision is equivalent to the frozen
+RTL (``make equiv-eco`` and the sign-off command's equivalence checks).
+
+Power and IR drop
+-----------------
+
+The figures are sign-off's, at TT on the testbench's sustained workload at
+1.125 GHz, from the layouts of release 1.1 (run 18). Every SRAM has a
+typical view only, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - of it SRAMs (mW)
+     - standard cells (mW)
+     - static IR drop (share)
+   * - dsr_lane, each
+     - 37.3
+     - 32.6
+     - 4.65
+     - 0.26% (1.5%)
+   * - dsr_encoder
+     - 23.3
+     - 12.6
+     - 10.76
+     - 0.16% (1.5%)
+   * - dsr_top, with its partitions
+     - 180.6
+     - 172.5 (partitions)
+     - 8.11
+     - 0.57% (1.0%)
+
+Each SRAM counts the power of its Liberty view at the workload (3.16 mW
+for a 256x64 or a 256x128, 3.43 mW for a 64x256) and what the sign-off
+limits add to reach the specification's figure: 1.85 mW to a 256x128 and
+2.85 mW to a 64x256. Release 1.0's figures (a lane 62.0 mW, the encoder
+30.3 mW, the whole design 286.5 mW) added the specification's whole 3, 5
+and 6 mW on top of the Liberty share, so they counted the SRAMs about
+twice. The top's drop fell from 0.95% to 0.57% with its M5 straps at half
+the M6 pitch, which give every rail in the channels a via stack within
+2.5 um.
 
 Routing layers and reservation
 ------------------------------

@@ -1,6 +1,61 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power from both revisions without giving
+away the margins of release 1.0. The RTL, the floorplan, the outlines and
+the pin maps are those of release 1.0, so the integration views keep
+their ports and shapes. Release 1.0 stays as released at commit bf59d87,
+which still builds its own layouts with ``make``.
+
+What changed
+~~~~~~~~~~~~
+
+* The routed stages time on OpenROAD's extraction, as sign-off does, and
+  read the constraints again on extracted wires. The flow's slack on the
+  worst 20 endpoints of each level and corner agrees with sign-off's
+  within 3 ps (``make correlate``), so the routed hold margin is 4 ps at
+  every level instead of 20 ps at the top.
+* Hold is repaired once, after the last setup repair. Hold buffers that
+  later stages leave with slack to spare are taken out, the partitions'
+  scan chains are ordered by clock leaf once the tree is built, and the
+  partitions count 20 ps of minimum delay at their functional inputs,
+  which come from registers of the top.
+* The partitions give slack beyond each repair's target back for area and
+  power, and the encoder sizes down the paths with slack.
+* The top's M5 straps run at half the M6 pitch, so that every rail in the
+  channels meets a via stack within 2.5 um.
+* The locked limits restate the SRAM power: they add to each SRAM only
+  what its Liberty leaves out of the specification's 3, 5 and 6 mW.
+  Release 1.0's power and IR figures counted the SRAMs about twice.
+* The I/O ECO is redone on the new base, timed on the same extraction.
+
+What moved
+~~~~~~~~~~
+
+The README gives both releases side by side. The power of a partition
+falls by the restatement (a lane from 62.0 to 37.3 mW), and the
+standard-cell power of every level falls with the repair cells. The
+setup margins stay above 10 ps and hold is met at every level, but hold
+at FF in the lane and at the top is a few picoseconds lower than in
+release 1.0, since the margins now follow the measured difference between
+the flow and sign-off instead of covering it.
+
+Still open
+~~~~~~~~~~
+
+* The SRAM macros have a typical Liberty view only. Every SS and FF figure
+  of a path through an SRAM, the SRAM power and the IR drop are estimates.
+* The sign-off command holds the ECO's stream and output ports to the
+  base revision's port budgets, not to the tighter ones of the ECO's
+  configuration. The project's own port budget check stands in, and the
+  item stays pending.
+* Mutants that no legal input reaches survive in the encoder (4), the lane
+  (4) and the top (2); the reasons are in runs 08 and 09.
+* The ECO counts no filler cells.
+
 Release 1.0
 -----------
 

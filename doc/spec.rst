@@ -327,7 +327,11 @@ One supply pair, VDD and VSS. The static drop limit of 2.5% per rail is
 shared as 1.0% for the top and 1.5% for each partition, because the drops
 of the levels add. SRAM power is 3 mW for each 256x64, 5 mW for each
 256x128 and 6 mW for each 64x256: 32 mW a lane and 12 mW for the encoder,
-140 mW in all. SLVT cells stay within 32% of the cells at each level.
+140 mW in all. The kit's Liberty already gives each SRAM about 3.16 mW at
+1.125 GHz (1.345 pJ on each edge of ``clk`` and 0.13 mW of leakage), so
+the sign-off limits add only the rest: nothing to a 256x64, 1.85 mW to a
+256x128 and 2.85 mW to a 64x256. SLVT cells stay within 32% of the cells
+at each level.
 
 Sizes
 -----
@@ -339,12 +343,12 @@ estimate holds only the logic that synthesis makes. The layout adds hold
 buffers at the fast corner, setup and slew repair at 889 ps, the clock
 trees and the port buffers, and the estimate has no allowance for them.
 The planned size is therefore about 122,000 cells after synthesis and
-145,000 as placed, with 34 SRAM macros.
+134,000 as placed, with 34 SRAM macros.
 
 A placed cell is any standard cell of a level's final layout other than a
 tap, an end cap or a filler. SRAMs and partitions are counted apart. You
 can class every cell of the final layouts with ``make cell-classes``. The
-figures below come from the base revision's layouts of run 10.
+figures below come from the base revision's layouts of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -357,23 +361,23 @@ figures below come from the base revision's layouts of run 10.
    * - encoder
      - 20,000
      - 23,079
-     - 27,732
-     - 20.2%
+     - 24,984
+     - 8.3%
    * - lane, each of four
      - 20,000
      - 21,437
-     - 24,538
-     - 14.5%
+     - 22,932
+     - 7.0%
    * - top, own cells
      - 12,000
      - 12,914
-     - 19,469
-     - 50.8%
+     - 17,202
+     - 33.2%
    * - whole design
      - 112,000
      - 121,741
-     - 145,353
-     - 19.4%
+     - 133,914
+     - 10.0%
 
 Synthesis lies 8.7% above the estimates. A third of that is the encoder,
 which stays 15% above its own estimate at a circulant width of 192 bits,
@@ -386,29 +390,32 @@ added or removed to reach a count.
    * - cells added in layout, whole design
      - count
    * - setup repair buffers
-     - 10,846
-   * - hold buffers
-     - 9,339
-   * - logic rebuilt by setup repair
-     - 8,563
-   * - synthesized cells removed or merged
-     - -7,050
-   * - clock tree, SRAM clock and root delay buffers
-     - 1,200
+     - 5,640
    * - slew and load repair buffers
-     - 424
+     - 2,444
+   * - hold buffers
+     - 1,981
+   * - logic rebuilt by setup repair
+     - 4,843
+   * - synthesized cells removed or merged
+     - -4,100
+   * - clock tree, SRAM clock and root delay buffers
+     - 1,047
    * - port buffers
-     - 277
+     - 306
    * - tie cells
-     - 13
+     - 12
 
 Scan adds no cell, because each flop is swapped in place for its scan
 version and the chains reuse the output buffers of ``scan_out``. Only the
 six flops of the reset synchronizers stay without scan. The top grows
-most, by hold buffers (3,251) and setup repair (2,478): the router reads
-its long clock wires faster than sign-off, so it keeps 20 ps of hold in
-hand on extracted wires. In the encoder, 4,700 synthesized cells gave way
-to 5,917 cells of rebuilt logic.
+most, by setup repair on its long channel wires (2,477 buffers) and hold
+buffers (827), about half of them at the stream and echo inputs, whose minimum input
+delay is 0. The partitions give slack beyond each repair's target back,
+repair hold once after the last setup repair and count 20 ps of minimum
+delay at their functional inputs, so each lane keeps only 238 hold
+buffers. Release 1.0 placed 145,353 cells, 9,339 of them hold buffers,
+before the flow's timing agreed with sign-off's (runs 14 to 17).
 
 I/O ECO revision
 ----------------

@@ -267,3 +267,168 @@ test, and gets a row here.
      - 0
      - 2,958
      - 11_release
+   * - 12
+     - 58b9b33
+     - all
+     - power and IR only, on the layouts of run 10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12_power_restated
+   * - 13
+     - 9241275 and the change
+     - dsr_top
+     - routed, slack, electrical, routing, power and IR
+     - +74.0
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,009
+     - 13_top_ir_grid
+   * - 14
+     - 58b9b33
+     - all
+     - repair classes on the layouts of run 10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14_repair_classes
+   * - 15
+     - 9241275 and the changes
+     - dsr_lane
+     - routed, slack and electrical only
+     - +14.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - -
+     - 15_hold_at_cause
+   * - 15
+     - 9241275 and the changes
+     - dsr_encoder
+     - routed, slack and electrical only
+     - +13.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - -
+     - 15_hold_at_cause
+   * - 16
+     - 9241275 and the change
+     - dsr_lane
+     - routed, slack only
+     - +14.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - -
+     - 16_correlation
+   * - 16
+     - 9241275 and the change
+     - dsr_encoder
+     - routed, slack only
+     - +28.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - -
+     - 16_correlation
+   * - 16
+     - 9241275 and the change
+     - dsr_top
+     - routed, slack only
+     - +84.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - -
+     - 16_correlation
+   * - 17
+     - 9241275 and the changes
+     - dsr_lane
+     - routed, slack, electrical and power
+     - +23.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - -
+     - 17_setup_recovery
+   * - 17
+     - 9241275 and the changes
+     - dsr_encoder
+     - routed, slack, electrical and power
+     - +19.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - -
+     - 17_setup_recovery
+   * - 17
+     - 9241275 and the changes
+     - dsr_top
+     - routed, slack, electrical, clocks and power
+     - +43.5
+     - 0
+     - +18.9
+     - 0
+     - 0
+     - -
+     - 17_setup_recovery
+   * - 18
+     - 6bd9d13
+     - dsr_lane
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - +13.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,579
+     - 18_clean_signoff_1_1
+   * - 18
+     - 6bd9d13
+     - dsr_encoder
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,426
+     - 18_clean_signoff_1_1
+   * - 18
+     - 6bd9d13
+     - dsr_top
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - +61.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,769
+     - 18_clean_signoff_1_1
+   * - 18
+     - 6bd9d13
+     - dsr_top_eco
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - +60.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,779
+     - 18_clean_signoff_1_1

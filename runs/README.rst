@@ -432,3 +432,47 @@ test, and gets a row here.
      - 0
      - 2,779
      - 18_clean_signoff_1_1
+   * - 19
+     - 6bd9d13
+     - dsr_lane
+     - release bars, on the layouts of run 18
+     - +13.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,579
+     - 19_release_1_1
+   * - 19
+     - 6bd9d13
+     - dsr_encoder
+     - release bars, on the layouts of run 18
+     - +27.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,426
+     - 19_release_1_1
+   * - 19
+     - 6bd9d13
+     - dsr_top
+     - release bars, on the layouts of run 18
+     - +61.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,769
+     - 19_release_1_1
+   * - 19
+     - 6bd9d13
+     - dsr_top_eco
+     - release bars, on the layouts of run 18
+     - +60.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,779
+     - 19_release_1_1

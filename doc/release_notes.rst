@@ -4,8 +4,8 @@ Secunda-DSR release notes
 Release 1.1
 -----------
 
-Release 1.1 recovers area and power from both revisions without giving
-away the margins of release 1.0. The RTL, the floorplan, the outlines and
+Release 1.1, commit d32a72b, recovers area and power from both revisions
+without giving away the margins of release 1.0. The RTL, the floorplan, the outlines and
 the pin maps are those of release 1.0, so the integration views keep
 their ports and shapes. Release 1.0 stays as released at commit bf59d87,
 which still builds its own layouts with ``make``.

@@ -17,11 +17,12 @@ between the runs.
     SIGNOFF PASS dsr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Each run's ``record`` check compared its figures with run 18's and passed
-(17, 14, 18 and 19 items). The pending list holds only the project's own item on the
-ECO's port budgets, whose own check passed in run 18.
+(17, 14, 18 and 19 items). The pending list holds only the project's own
+item on the ECO's port budgets, whose own check passed in run 18.
 
 From the layouts of run 18, ``make handoff`` wrote the hand-off views of
 both revisions (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by
 corner and SDC by mode) and exited 0, and ``make equiv-eco`` proved the
-ECO revision's netlist equal to the frozen RTL (``Verdict: EQUIVALENT``). A clean clone of commit dbb87fb with
-an empty home folder ran ``.ci/run``: 12 passed, 0 failed, exit 0.
+ECO revision's netlist equal to the frozen RTL. A clean clone of commit
+dbb87fb with an empty home folder ran ``.ci/run``: 12 passed, 0 failed,
+exit 0.

@@ -11,10 +11,10 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 # SRAM power of the specification: 6 mW a 64x256. The kit's Liberty already
-# gives each SRAM about 3.16 mW at 1.125 GHz (1.345 pJ an edge of clk, 0.13 mW
-# leakage), so only the rest is added.
+# gives each 64x256 3.43 mW on the encoder's workload at 1.125 GHz, so only
+# the rest is added.
 [power.macro_mw]
-fakeram7_64x256 = 2.85
+fakeram7_64x256 = 2.57
 
 [[timing.clock]]
 name = "core_clk"

@@ -45,3 +45,8 @@ proc flow_repair_routed {setup_margin hold_margin extract_args {rounds {}}} {
 # Time the inputs of a gate that carry one signal one by one, as sign-off's
 # timer does: switching them together read some AND-OR gates 7 ps slower
 set_joint_inputs 0
+
+# Count the opens, dead ends and rings of wire on every net, by metal alone
+proc flow_check_wiring {} {
+    return [check_wiring]
+}

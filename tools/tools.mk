@@ -38,3 +38,19 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level))))
 # Simulation command of the project's own checks, with {files} for the file
 # list and {top} for the top module: four states, no cell timing
 SIM := poppy sim --threads 2 -nospecify --seed 1 -f {files} --top {top}
+
+# Synthesis of the metal revisions' patched copy of the RTL, which eco/metal.mk
+# writes with its design description
+METAL_SYNTH := $(BUILD)/metal/synth/dsr_top.v
+$(METAL_SYNTH): $(BUILD)/metal/src/design.json $(call stamp,$(SDC_dsr_top) tools/synth.tcl)
+	@mkdir -p $(@D)
+	@echo "synth: dsr_top, patched for the metal revisions"
+	@gatesyn tools/synth.tcl dsr_top $(@D) $(THREADS) \
+	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -E "FLOW-04[0-2]|^synth:" $(@D)/synth.log
+
+# Equivalence of a metal revision's netlist with the patched RTL
+# (level, netlist, work folder)
+metal_equiv = tools/equiv.sh dsr_top $(2) $(BUILD)/metal/synth/stages $(3) $(THREADS) \
+	$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/metal/src/design.json)

@@ -39,10 +39,12 @@ include tools/tools.mk
 # Layout rules, and the I/O ECO revision on the base's routed top
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/metal.mk
 
-# The project's own checks: four-state reset, SLVT share, scan shift and
-# flat timing across the hierarchy
+# The project's own checks: four-state reset, SLVT share, scan shift, spare
+# cells and flat timing across the hierarchy
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/flat.mk
 include scripts/eco_checks.mk
 include scripts/handoff.mk
@@ -96,11 +98,11 @@ endif
 .PHONY: signoff-checks signoff-checks-eco
 signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) $(LEVELS:%=check-floorplan-%) checks check-faults \
-	    check-flat check-flat-fault check-floorplan-fault
+	    check-flat check-flat-fault check-floorplan-fault $(LEVELS:%=check-spares-%) check-spares-fault
 
 # The same checks on the ECO revision
 signoff-checks-eco: $(SIGNOFF_INPUTS_dsr_top_eco)
-	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) checks-eco check-faults-eco
+	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) checks-eco check-faults-eco check-spares-dsr_top_eco
 
 # Bench and mutants on the RTL: the top's bench, which tests the lanes where
 # they stand, and the encoder's own bench

@@ -285,6 +285,10 @@ rule. The cell name is ``dsr_top`` in both revisions.
      - the partitions' extracted parasitics
    * - ``sdc/``
      - the constraints of each mode, with ``modes.txt``
+   * - ``dsr_top_spares.csv``, ``partitions/dsr_lane_spares.csv``,
+       ``partitions/dsr_encoder_spares.csv``
+     - the spare cells and their tie cells of each level: instance, cell,
+       kind, cluster, centre in um and whether a metal change has used it
    * - ``SHA256SUMS``
      - a checksum of every file above
 

@@ -552,3 +552,199 @@ At most about 1,000 of the 1,500 allowed, all outside the clock tree. The
 fillers under the new places are removed and the gaps filled again by the
 base flow's last stage; they carry no logic, the sign-off frozen check
 counts no filler, and the ECO's log gives their count.
+
+Spare cells
+-----------
+
+A change of function after the base layers are committed is made in the
+metal layers alone, with cells that are already placed. Every level
+therefore carries spare cells from release 1.2 on. The mix follows the
+changes that a block like this one is likely to need: gating an enable or
+a strobe (AND, NAND, NOR), forcing a bit (OR), inverting a sense
+(inverter), selecting between two values (an AO22 with an inverter on the
+select, because the kit has no 2:1 multiplexer cell), a decode or parity
+term (AOI21, OAI21, XOR), a state bit (a flip-flop) and repowering a load
+(buffers). Each cluster holds sixteen spares and one tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells in a cluster
+   * - inverter
+     - INVx1, INVx4
+   * - buffer
+     - BUFx2, BUFx6f
+   * - NAND, NOR
+     - NAND2x1, NAND2x2, NOR2x1, NOR2x2
+   * - AND, OR
+     - AND2x2, AND2x4, OR2x2
+   * - AOI, OAI
+     - AOI21x1, OAI21x1
+   * - XOR
+     - XOR2x1
+   * - multiplexer
+     - AO22x1
+   * - flip-flop
+     - DFFHQNx1
+   * - tie
+     - TIELOx1
+
+All are of the regular threshold flavor. The weaker cell of a pair drives
+a load of a few gates next to it; the stronger one serves a path with
+less slack or a longer wire. Every input of a spare is tied low by its
+cluster's tie cell, and every output is open, so a spare draws leakage
+only. The flip-flop has its data and clock pins on the tie net. It is no
+scan flop, so it joins no chain, and it is on no clock net, so it joins no
+tree. A change that uses it connects its clock to a leaf of the tree
+beside it.
+
+Placement
+~~~~~~~~~
+
+The spares are created after global placement and scan stitching, so
+that they stay off the chains. Each cluster is placed in the free stretches
+of the rows nearest its centre and fixed there, so that legalization moves
+the other cells around it.
+The flow reads the level's standard-cell area from the database: its rows,
+less the macros with their halos and the hard placement blockages. At the
+top that leaves the channels and the strips along the die's edges. The
+number of clusters is 1.75% of the level's functional cells divided by
+16. Their centres are chosen by farthest-point selection over points of
+that area 1 um apart, and each centre is then moved to the middle of the
+points it serves while the farthest point comes no farther. Repair keeps
+the gates, the tie cells and the tie nets (dont_touch). The flip-flops
+stay free, because the clock tree builder stops at a kept register.
+
+Distance to a spare
+~~~~~~~~~~~~~~~~~~~
+
+A change uses the nearest spare of the kind it needs, so every functional
+cell must lie within a stated distance of a spare of each kind. The
+distance follows from the share and the shape of the area. With N
+clusters spread over an area A in square tiles, no point is farther than
+the tile's pitch, sqrt(A/N), from a centre (Manhattan distance). The
+lane's standard-cell area is broken into strips between its SRAM rows and
+the top's into channels 11.88 um wide, so the farthest point lies further
+out than the square-tile figure, and the placement step reports it. A
+cluster takes about 4 um of two rows, or more rows where the rows are
+short, so 5 um is added to the farthest point from a centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - functional cells
+     - standard-cell area
+     - clusters
+     - square-tile pitch
+     - farthest point from a centre
+     - stated distance
+   * - lane
+     - 21,436
+     - 5,067 um2
+     - 23
+     - 14.8 um
+     - 23.4 um
+     - 29 um
+   * - encoder
+     - 24,196
+     - 6,291 um2
+     - 26
+     - 15.6 um
+     - 17.9 um
+     - 23 um
+   * - top
+     - 15,674
+     - 11,004 um2
+     - 20
+     - 23.5 um
+     - 38.9 um
+     - 44 um
+
+The figures come from the placement step of the base layers of release
+1.2. A spare at the stated distance adds at most twice that length of
+wire to a changed net, for example 58 um of M2 to M4 in the lane, about
+12 fF and 20 to 30 ps at SS for an x2 gate. A change on a path with less
+slack than that takes the stronger spare or a nearer spare of a related
+kind. The project check ``make check-spares`` measures the distance on the
+final layout of every level and revision.
+
+Metal revisions
+---------------
+
+Release 1.2 makes its first change of function in metal alone, on both
+revisions: ``dsr_top_metal`` on the base revision and
+``dsr_top_eco_metal`` on the I/O ECO revision. The change lies in the
+top's status block and ring node only.
+
+* ``MISS_COUNT`` and ``OVERRUN_COUNT`` count an event of carrier ``c``
+  only while bit ``c`` of the core's copy of ``CONTROL`` is set. The core
+  samples the bit in the cycle in which the event reaches its event
+  register, the same cycle in which it samples the event. The ports behave
+  as before.
+* ``ID`` reads 0x44535202. Its low byte is the metal revision, and every
+  later metal change steps it.
+
+The change is an RTL and test patch in ``eco/metal/`` that the build
+applies to a copy of the frozen RTL and bench. The copy is synthesized
+again, and the registers whose next state differs between the two
+netlists are the change's scope: the eight event registers of the status
+block (``miss_event`` and ``overrun_event``) and bits 0 and 1 of the ring
+node's output byte (``ring_out_data``). No tool computes the patch. The
+metal script realizes each changed register's new next state from its old
+data net and nets that already exist, with spare gates:
+
+* an event register's data pin moves to an AND of its old data net and the
+  net that carries the carrier's sensing bit (from the bit's register, in
+  its true sense, through an inverter that already drives it or else a
+  spare inverter);
+* the ID bits take their old data net and a term that is true when the
+  ring node replaces the low byte of a read of address 0x00, so that bit
+  0 is cleared and bit 1 set in that byte alone.
+
+The script finds the registers, nets and spares by query on each
+revision's routed database, searches the spare kinds and existing nets
+for gates whose function equals the resynthesized next state (by
+simulation of both netlists from random register states, then proved by
+equivalence), and takes the nearest unused spare of each kind it needs.
+It changes only pin connections. No cell is added, removed, resized or
+moved, and the fill stays.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins change are routed again, on M1 to M4. Every
+other net keeps its wires: the router sees them as fixed shapes, and the
+new wires are spliced into the revision's routed layout, so M5 and the
+layers above with their vias stay as they are. A net whose old wires
+reach M5 is not changed.
+
+Sign-off of a metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each metal revision has its own sign-off configuration with the same
+locked limits and a frozen table on its revision's 1.2 layout: the base
+layers (the same cells in the same places, fill too), ports, pins, pin
+order, outline, clock tree, and the layers from M5 up with their vias.
+Its goals are no cell added, removed, resized or moved and at most 100
+nets routed again. Timing is met with no sizing: setup at SS at least
++10 ps and hold at FF met. A spare too weak for its path is exchanged for
+a stronger spare. The final netlists are proved equal to the resynthesized
+patched RTL, and the patched bench passes on the patched RTL and on both
+metal revisions' netlists, while the base bench passes on the base
+revisions. The latency table holds unchanged, because no register stage
+is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - base layers
+   * - ``dsr_top``, ``dsr_top_eco``
+     - 0x44535201
+     - release 1.2
+   * - ``dsr_top_metal``, ``dsr_top_eco_metal``
+     - 0x44535202
+     - the same, metal changed

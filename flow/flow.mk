@@ -55,7 +55,10 @@ $(call layout_dir,$(1))/global_place.odb: $(call stamp,flow/global_place.tcl) $(
 $(call layout_dir,$(1))/scan_stitch.odb: $(call stamp,flow/scan_stitch.tcl) $(call layout_dir,$(1))/global_place.odb
 	$(call layout_run,$(1),scan_stitch,flow/scan_stitch.tcl)
 
-$(call layout_dir,$(1))/placed.odb: $(call stamp,flow/place.tcl) $(call layout_dir,$(1))/scan_stitch.odb
+$(call layout_dir,$(1))/spares.odb: $(call stamp,flow/spares.tcl) $(call layout_dir,$(1))/scan_stitch.odb
+	$(call layout_run,$(1),spares,flow/spares.tcl)
+
+$(call layout_dir,$(1))/placed.odb: $(call stamp,flow/place.tcl) $(call layout_dir,$(1))/spares.odb
 	$(call layout_run,$(1),place,flow/place.tcl)
 
 $(call layout_dir,$(1))/placed_report.txt: $(call stamp,flow/report_place.tcl) $(call layout_dir,$(1))/placed.odb

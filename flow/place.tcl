@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source [file dirname [info script]]/load.tcl
-load_stage scan_stitch
+load_stage spares
 
 # Estimate wires from the global placement
 set_routing_layers -signal $signal_layers

@@ -25,6 +25,7 @@ CLASSES = [
     ("slew", "slew and load repair buffers", True),
     ("port", "port buffers", True),
     ("tie", "tie cells", True),
+    ("spare", "spare cells and their tie cells", True),
     ("tap", "tap cells", False),
     ("end_cap", "end caps", False),
     ("filler", "fillers", False),
@@ -60,6 +61,12 @@ ADDED = [
     (r"remap\d+", "rebuilt", BUFFERS | {"logic"}, "TIMING"),
     (r"(top_|late_)?port_buffer_\d+", "port", {"buffer"}, "TIMING"),
     (r"scan_out_buffer_\d+", "scan_buffer", {"buffer"}, None),
+    # Spare cells, every input tied low, and their tie cells
+    (r"spare_\d+_\d+_inverter", "spare", {"inverter"}, None),
+    (r"spare_\d+_\d+_buffer", "spare", {"buffer"}, None),
+    (r"spare_\d+_\d+_(nand|nor|and|or|aoi|oai|xor|mux)", "spare", {"logic"}, None),
+    (r"spare_\d+_\d+_flop", "spare", {"register"}, None),
+    (r"spare_\d+_tie", "spare", {"tie"}, None),
     (r"TAP_TAPCELL_ROW_\S+", "tap", {"tap"}, "DIST"),
     (r"PHY_EDGE_ROW_\S+", "end_cap", {"tap"}, "DIST"),
     (r"FILLER_\S+", None, {"filler", "decap"}, "DIST"),
@@ -303,6 +310,7 @@ def growth(level):
         ("synthesized cells removed or merged", -removed),
         ("port buffers", added["port"]),
         ("tie cells", ties),
+        ("spare cells and their tie cells", added["spare"]),
     ]
     synthesized = sum(level.synthesized[key] for key in COUNTED)
     placed = sum(level.placed[key] for key in COUNTED)
@@ -321,6 +329,7 @@ def print_level(level, copies):
     synthesized = sum(level.synthesized[key] for key in COUNTED)
     placed = sum(level.placed[key] for key in COUNTED)
     say(f"  {'cells':32s} {synthesized:11d} {placed:8d}")
+    say(f"  {'cells without spares':32s} {synthesized:11d} {placed - level.placed['spare']:8d}")
     say("  not counted:")
     for key in PHYSICAL:
         say(f"  {LABEL[key]:32s} {level.synthesized[key]:11d} {level.placed[key]:8d}")
@@ -373,6 +382,9 @@ def print_totals(levels, copies):
     synthesized = sum(copies[name] * levels[name].synthesized[key] for name in names for key in COUNTED)
     line = "".join(f" {sum(levels[name].placed[key] for key in COUNTED):15d}" for name in names)
     say(f"  {'cells':32s}{line} {placed:8d}")
+    line = "".join(f" {sum(levels[name].placed[key] for key in COUNTED) - levels[name].placed['spare']:15d}"
+                   for name in names)
+    say(f"  {'cells without spares':32s}{line} {placed - totals['spare']:8d}")
     line = "".join(f" {sum(levels[name].synthesized[key] for key in COUNTED):15d}" for name in names)
     say(f"  {'synthesized':32s}{line} {synthesized:8d}")
     say("  not counted:")

@@ -618,9 +618,14 @@ foreach inst [$block getInsts] {
         lappend plain_flops [$inst getName]
     }
 }
+
+# Spare flops have no scan pins and their clock pins tied low, so they are
+# left off the chains
 set strays {}
+set spare_flops 0
 foreach name $plain_flops {
-    set allowed 0
+    set allowed [regexp {^spare_\d+_\d+_flop$} $name]
+    set spare_flops [expr {$spare_flops + $allowed}]
     foreach pattern $scan_exclude {
         if {[string match $pattern $name]} {
             set allowed 1
@@ -630,7 +635,8 @@ foreach name $plain_flops {
         lappend strays $name
     }
 }
-check [expr {[llength $strays] == 0}] "every register outside the reset synchronizers is a scan flop [lrange $strays 0 3]"
+check [expr {[llength $strays] == 0}] \
+    "every register outside the reset synchronizers and the $spare_flops spare flops is a scan flop [lrange $strays 0 3]"
 
 set planned_chains 0
 set chain_lists {}

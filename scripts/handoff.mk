@@ -77,12 +77,24 @@ $(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block).spef): 
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+# Spare cells of the top and of each partition, from the final DEFs
+$(HANDOFF)/$(1)/dsr_top_spares.csv: $(2)/final.def $(HANDOFF)/work/$(1)_layout.txt $(call stamp,scripts/check_spares.py) \
+		$(TOP_BLOCK_LEFS)
+	@mkdir -p $$(@D)
+	python3 scripts/check_spares.py dsr_top $$< --list-only --list $$@ \
+		$(addprefix --lef ,$(LAYOUT_LEFS) $(TOP_BLOCK_LEFS))
+
+$(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block)_spares.csv): \
+		$(HANDOFF)/$(1)/partitions/%_spares.csv: $(LAYOUT_ROOT)/%/layout/final.def $(call stamp,scripts/check_spares.py)
+	@mkdir -p $$(@D)
+	python3 scripts/check_spares.py $$* $$< --list-only --list $$@ $(addprefix --lef ,$(LAYOUT_LEFS))
+
 $(HANDOFF)/$(1)/sdc/modes.txt: $(call stamp,scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(wildcard constraints/dsr_top*.sdc))
 	python3 scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(HANDOFF)/$(1)/sdc
 
 HANDOFF_FILES_$(1) := dsr_top.gds dsr_top.v dsr_top.lef $(foreach corner,$(HANDOFF_CORNERS),dsr_top_$(corner).lib \
 	dsr_top_$(corner).spef) $(foreach block,$(LAYOUT_PARTITIONS),partitions/$(block).v partitions/$(block).spef) \
-	sdc/modes.txt
+	sdc/modes.txt dsr_top_spares.csv $(LAYOUT_PARTITIONS:%=partitions/%_spares.csv)
 
 # List every file with its checksum, the constraints too
 $(HANDOFF)/$(1)/SHA256SUMS: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1)))

@@ -16,6 +16,9 @@ CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
+# Spare cells and their tie cells, by the names that the spare stage gives them
+SPARE = re.compile(r"^spare_\d+_(\d+_[a-z]+|tie)$")
+
 
 class Module:
     def __init__(self, name):
@@ -248,6 +251,10 @@ def read_netlists(paths):
 
 def is_cell(name):
     return FLAVOR.search(name) is not None
+
+
+def is_spare(name):
+    return SPARE.match(name) is not None
 
 
 def flavor(name):

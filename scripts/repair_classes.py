@@ -68,6 +68,7 @@ POWER_ROWS = [
     ("port buffers", {"port"}),
     ("logic rebuilt by setup repair", {"rebuilt"}),
     ("scan chain buffers and tie cells", {"scan_buffer", "tie"}),
+    ("spare cells and their tie cells", {"spare"}),
     ("taps, end caps, fillers and decaps", {"tap", "end_cap", "filler", "decap"}),
 ]
 POWER_GROUPS = [

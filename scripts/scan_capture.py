@@ -79,20 +79,27 @@ def flatten(level, index, block_chains):
 
 
 def storage(module, modules, prefix=()):
-    """Registers and memories of a level with its partitions, by hierarchical name"""
+    """Registers, memories and spare flops of a level with its partitions, by hierarchical name"""
     registers = {}
     memories = {}
+    spares = []
     for instance in module.instances:
         key = prefix + (instance.name,)
         if instance.cell in modules and not netlist.is_cell(instance.cell):
-            inner_registers, inner_memories = storage(modules[instance.cell], modules, key)
+            inner_registers, inner_memories, inner_spares = storage(modules[instance.cell], modules, key)
             registers.update(inner_registers)
             memories.update(inner_memories)
+            spares += inner_spares
         elif netlist.is_cell(instance.cell) and REGISTER.match(instance.cell):
-            registers[key] = instance
+            # Spare flops hold no state: their clock pins are tied low and
+            # synthesis never saw them
+            if netlist.is_spare(instance.name) and not SCAN_FLOP.match(instance.cell):
+                spares.append(key)
+            else:
+                registers[key] = instance
         elif MEMORY.match(instance.cell):
             memories[key] = len(instance.pins.get("rd_out", []))
-    return registers, memories
+    return registers, memories, spares
 
 
 def label(key):
@@ -260,8 +267,10 @@ def prepare(arguments):
     level = Level(setup.modules[name], setup.modules)
     setup.chains = [flatten(level, index, block_chains) for index in range(CHAIN_COUNT[name])]
     setup.longest = max(len(registers) for registers, _parity in setup.chains)
-    setup.registers, memories = storage(setup.modules[name], setup.modules)
+    setup.registers, memories, spares = storage(setup.modules[name], setup.modules)
     on_chain = {key for chain, _parity in setup.chains for key, _position in chain}
+    if spares:
+        say(f"scan: {len(spares)} spare flops left out of the comparison")
     setup.off_chain = sorted(set(setup.registers) - on_chain)
     say(f"scan: {len(setup.chains)} chains, longest {setup.longest}, {len(on_chain)} registers on them, "
         f"{len(setup.off_chain)} on none, {len(memories)} memories")
@@ -272,8 +281,8 @@ def prepare(arguments):
     # Match the registers of the synthesized netlist by name
     setup.reference_modules, setup.reference_paths = read_level(name, arguments.reference,
                                                                 arguments.reference_block)
-    setup.reference_registers, reference_memories = storage(setup.reference_modules[name],
-                                                            setup.reference_modules)
+    setup.reference_registers, reference_memories, _spares = storage(setup.reference_modules[name],
+                                                                     setup.reference_modules)
     unmatched = sorted(set(setup.registers) - set(setup.reference_registers))
     extra = sorted(set(setup.reference_registers) - set(setup.registers))
     for key in unmatched:

@@ -186,8 +186,11 @@ def check_level(name, level, limit, off_chain_allowed, blocks):
             f"length {record['length']}, {record['inversions']} inversions")
         records.append(record)
 
-    # Every register on exactly one chain, apart from the allowed ones
+    # Every register on exactly one chain, apart from the allowed ones.
+    # Spare flops have no scan pins and their clock pins tied low, so they
+    # stay off the chains.
     off_chain = []
+    spares = 0
     for instance in level.module.instances:
         if not netlist.is_cell(instance.cell) or not REGISTER.match(instance.cell):
             continue
@@ -195,11 +198,15 @@ def check_level(name, level, limit, off_chain_allowed, blocks):
         if len(chains) > 1:
             faults.append(f"register {instance.name} sits on chains {chains}")
         if not chains:
-            if SCAN_FLOP.match(instance.cell) or not any(fnmatch.fnmatch(instance.name, pattern)
-                                                         for pattern in off_chain_allowed):
+            if netlist.is_spare(instance.name) and not SCAN_FLOP.match(instance.cell):
+                spares += 1
+            elif SCAN_FLOP.match(instance.cell) or not any(fnmatch.fnmatch(instance.name, pattern)
+                                                           for pattern in off_chain_allowed):
                 off_chain.append(instance.name)
             else:
                 say(f"scan: {instance.name} ({instance.cell}) stays off the chains as allowed")
+    if spares:
+        say(f"scan: {spares} spare flops of {name} stay off the chains")
     if off_chain:
         faults.append(f"{len(off_chain)} registers on no chain, such as {', '.join(off_chain[:5])}")
     return records, faults

@@ -103,3 +103,15 @@ set fill_cells {}
 foreach flavor {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# Spread spare cells over the standard-cell area after global placement, in
+# clusters of sixteen, about 1.75% of the functional cells; the farthest
+# point of the area from a cluster is found on points 1 um apart
+set spare_share 0.0175
+set spare_sample_step 1.0
+set spare_rounds 6
+
+# Keep every functional cell within this distance of a spare of each kind:
+# the farthest point from a cluster centre, plus 5 um for the cluster's own
+# length and legalization
+set spare_distance 29

@@ -147,3 +147,16 @@ set fill_cells {}
 foreach flavor {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# Spread spare cells over the standard-cell area after global placement, in
+# clusters of sixteen. The top takes 2% of its functional cells, because
+# its channels are long and narrow; the farthest point of the area from a
+# cluster is found on points 1 um apart
+set spare_share 0.02
+set spare_sample_step 1.0
+set spare_rounds 6
+
+# Keep every functional cell within this distance of a spare of each kind:
+# the farthest point from a cluster centre, plus 5 um for the cluster's own
+# length and legalization
+set spare_distance 44

@@ -3,7 +3,10 @@
 source [file dirname [info script]]/load.tcl
 
 # Hold is repaired at the fast corner and setup at the slow one, in one session
-set corner_tags {slow SS fast FF}
+# Time the slow and fast corners, unless the level adds the typical one
+if {![info exists corner_tags]} {
+    set corner_tags {slow SS fast FF}
+}
 
 proc read_corner_views {} {
     global platform threshold_flavors sram_masters block_libs corner_tags

@@ -167,12 +167,17 @@ proc extracted_worst_slack {side corner} {
 }
 
 proc repair_extracted {rounds} {
-    global routed_setup_margin routed_hold_margin results
+    global routed_setup_margin routed_hold_margin results corner_tags
     for {set round 1} {$round <= $rounds} {incr round} {
         read_routed_parasitics eco_extract
         set setup [extracted_worst_slack max slow]
         set hold [extracted_worst_slack min fast]
-        puts "eco: extracted round $round, setup [format %.1f $setup] at slow, hold [format %.1f $hold] at fast"
+        foreach corner [dict keys $corner_tags] {
+            if {$corner ni {slow fast}} {
+                set hold [expr {min($hold, [extracted_worst_slack min $corner])}]
+            }
+        }
+        puts "eco: extracted round $round, setup [format %.1f $setup] at slow, hold [format %.1f $hold]"
         if {$setup >= $routed_setup_margin && $hold >= $routed_hold_margin} {
             return
         }
@@ -239,11 +244,33 @@ if {[info exists hold_recovery_cushion]} {
             incr removed
         }
     }
+
+    # Take each remaining hold buffer one size down while its path keeps
+    # the same hold slack to spare. The buffer at a scan input port stays
+    # as the port's buffer, and its size is what the path's setup pays.
+    set resized 0
+    foreach cell [get_cells -quiet hold*] {
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {![regexp {^HB([234])xp67_(ASAP7_75t_[RL])$} $master -> size flavor]} {
+            continue
+        }
+        set smaller [get_lib_cells -quiet */HB[expr {$size - 1}]xp67_$flavor]
+        if {[llength $smaller] == 0 || [get_property [get_pins $name/Y] slack_min] < $keep} {
+            continue
+        }
+        replace_cell $cell [lindex $smaller 0]
+        if {[get_property [get_pins $name/Y] slack_min] < $keep} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        } else {
+            incr resized
+        }
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/eco_drc.rpt -verbose 0
     read_routed_parasitics eco_extract
-    puts "eco: removed $removed of [llength $spares] hold buffers with [format %.0f $keep] ps to spare"
+    puts "eco: removed $removed of [llength $spares] hold buffers with [format %.0f $keep] ps to spare, took $resized one size down"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }

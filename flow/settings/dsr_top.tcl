@@ -148,6 +148,11 @@ foreach flavor {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 
+# Repair hold at TT too. A partition's path to a top register was 5 ps
+# short of hold at TT alone, where its view's clock-to-output and the top's
+# tree fall between the slow and fast corners in different measure.
+set corner_tags {slow SS typical TT fast FF}
+
 # Spread spare cells over the standard-cell area after global placement, in
 # clusters of sixteen. The top takes 2% of its functional cells, because
 # its channels are long and narrow; the farthest point of the area from a

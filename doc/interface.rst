@@ -621,7 +621,8 @@ Registers
 ======== ================== ===== ==========================================
 address  name               reset meaning
 ======== ================== ===== ==========================================
-0x00     ``ID``             -     0x44535201 (read-only)
+0x00     ``ID``             -     0x44535201 (read-only), 0x44535202 in
+                                  the metal revisions
 0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier
 0x02     ``MISS_COUNT``     0     ``ref_miss`` answers, 8 bits a carrier
 0x03     ``OVERRUN_COUNT``  0     ignored strobes, 8 bits a carrier
@@ -641,6 +642,28 @@ the counters back. A read therefore returns a value at most 64
 time is free. A write to ``CONTROL`` reaches the core within 64
 ``ring_clk`` cycles, and so does the ring's value after either reset. The
 core's copy of ``CONTROL`` is 0xF after a core reset.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+The metal revisions of release 1.2 (``ID`` 0x44535202) change two things;
+everything else in this document holds for them unchanged.
+
+* ``MISS_COUNT`` and ``OVERRUN_COUNT`` count an event of carrier ``c`` only
+  while bit ``c`` of the core's copy of ``CONTROL`` is set. The lane signals
+  an event to the top for one cycle, and the core's event register takes
+  it at the end of that cycle together with the sensing bit of the same
+  cycle. A miss answer that is high on ``ref_miss[c]`` in cycle n is
+  therefore counted when the core's copy holds bit ``c`` set in cycle
+  n - 1, because the output register of ``ref_miss`` takes the same
+  signal at the same edge. An ignored strobe is sampled the same way, a
+  fixed number of cycles after the strobe. Because a write to
+  ``CONTROL`` reaches the core's copy within 64 ``ring_clk`` cycles,
+  whether an event within that time of the write is counted is free.
+  ``ref_miss``, the readout and the ignored strobe itself behave as in the
+  base layers.
+* ``ID`` reads 0x44535202. Its low byte is the metal revision, and every
+  later metal change steps it.
 
 Resets
 ------

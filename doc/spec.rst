@@ -680,9 +680,10 @@ top's status block and ring node only.
 
 * ``MISS_COUNT`` and ``OVERRUN_COUNT`` count an event of carrier ``c``
   only while bit ``c`` of the core's copy of ``CONTROL`` is set. The core
-  samples the bit in the cycle in which the event reaches its event
-  register, the same cycle in which it samples the event. The ports behave
-  as before.
+  samples the bit in the cycle in which the lane signals the event, at the
+  same edge at which its event register takes the event, so a miss that
+  is high on ``ref_miss[c]`` in cycle n counts when the bit is set in
+  cycle n - 1. The ports behave as before.
 * ``ID`` reads 0x44535202. Its low byte is the metal revision, and every
   later metal change steps it.
 

@@ -1,0 +1,77 @@
+# Metal revisions: a change of function in metal alone on both revisions
+
+METAL_SRC := $(BUILD)/metal/src
+METAL_PATCHES := eco/metal/rtl.patch $(wildcard eco/metal/bench.patch)
+
+# Copy the frozen RTL and bench, and apply the change's patches
+$(METAL_SRC)/design.json: $(call stamp,design.json $(RTL_dsr_top) $(wildcard tb/*) $(METAL_PATCHES) scripts/patch_copy.py)
+	python3 scripts/patch_copy.py --design design.json --out $(METAL_SRC) $(METAL_PATCHES:%=--patch %)
+
+metal-src: $(METAL_SRC)/design.json
+metal-synth: $(METAL_SYNTH)
+
+.PHONY: metal-src metal-synth
+
+# Each metal revision: the patch derived on its revision's routed netlist,
+# the spares connected on its routed database, the changed nets routed
+# again on M1 to M4 with every other wire held, and its views
+# (revision, base revision's layout folder)
+define metal_revision
+$(LAYOUT_ROOT)/$(1)/layout/patch.tcl: $(call stamp,eco/metal/derive.py scripts/netlist.py) $(METAL_SYNTH) \
+		$(BUILD)/dsr_top/synth/dsr_top.v $(2)/final.v
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) eco/metal/derive.py --base $(BUILD)/dsr_top/synth/dsr_top.v --patched $(METAL_SYNTH) \
+	    --routed $(2)/final.v --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(LAYOUT_ROOT)/$(1)/layout/patch.json \
+	    > $(LAYOUT_ROOT)/$(1)/layout/derive.log 2>&1 || { tail -20 $(LAYOUT_ROOT)/$(1)/layout/derive.log; exit 1; }
+	@grep -E "^derive: .*(registers|proved after|spare gates)" $(LAYOUT_ROOT)/$(1)/layout/derive.log
+
+$(LAYOUT_ROOT)/$(1)/layout/patched.def: $(call stamp,eco/metal/connect.tcl eco/metal/settings.tcl flow/load.tcl) \
+		$(LAYOUT_ROOT)/$(1)/layout/patch.tcl $(2)/final.odb
+	$(call layout_env,dsr_top) FLOW_RESULTS=$(LAYOUT_ROOT)/$(1)/layout METAL_PATCH=$(LAYOUT_ROOT)/$(1)/layout/patch.tcl \
+	    METAL_BASE_DB=$(2)/final.odb $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+	    -log $(LAYOUT_ROOT)/$(1)/layout/connect.log -exit eco/metal/connect.tcl
+
+$(LAYOUT_ROOT)/$(1)/layout/final.def: $(call stamp,flow/metal_route.tcl flow/metal_check.tcl scripts/def_splice.py) \
+		$(LAYOUT_ROOT)/$(1)/layout/patched.def
+	rm -f $$@
+	$(call layout_env,dsr_top) FLOW_RESULTS=$(LAYOUT_ROOT)/$(1)/layout METAL_DEF_IN=$(LAYOUT_ROOT)/$(1)/layout/patched.def \
+	    METAL_NETS=$(LAYOUT_ROOT)/$(1)/layout/nets.txt METAL_DEF_OUT=$$@ METAL_TOP_LAYER=M4 \
+	    METAL_DEF_START=$(2)/final.def PYTHON_EXE=$(PYTHON_EXE) $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+	    -log $(LAYOUT_ROOT)/$(1)/layout/route.log -exit flow/metal_route.tcl
+
+$(LAYOUT_ROOT)/$(1)/layout/final.odb $(LAYOUT_ROOT)/$(1)/layout/final.v &: \
+		$(call stamp,eco/metal/finish.tcl flow/corners.tcl) $(LAYOUT_ROOT)/$(1)/layout/final.def
+	$(call layout_env,dsr_top) FLOW_RESULTS=$(LAYOUT_ROOT)/$(1)/layout $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+	    -log $(LAYOUT_ROOT)/$(1)/layout/finish.log -exit eco/metal/finish.tcl
+
+$(LAYOUT_ROOT)/$(1)/layout/final.gds: $(LAYOUT_ROOT)/$(1)/layout/final.def $(call layout_blocks_gds,dsr_top)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(LAYOUT_ROOT)/$(1)/layout/final.lyt --reference-dir $(LAYOUT_ROOT)/$(1)/layout \
+		--lef-files $(LAYOUT_LEFS) $(call layout_blocks_lef,dsr_top)
+	GDS_ALLOW_EMPTY='$(LAYOUT_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=dsr_top \
+		-rd in_def=$(LAYOUT_ROOT)/$(1)/layout/final.def \
+		-rd in_files="$(LAYOUT_CELL_GDS) $(call layout_blocks_gds,dsr_top)" -rd seal_file="" \
+		-rd out_file=$$@ -rd tech_file=$(LAYOUT_ROOT)/$(1)/layout/final.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_ROOT)/$(1)/layout/final_gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT_ROOT)/$(1)/layout/final_gds.log; rm -f $$@; exit 1; }
+
+SIGNOFF_INPUTS_$(1) := $(LAYOUT_ROOT)/$(1)/layout/final.def $(LAYOUT_ROOT)/$(1)/layout/final.gds \
+	$(LAYOUT_ROOT)/$(1)/layout/final.v views
+
+$(1): $$(SIGNOFF_INPUTS_$(1))
+
+signoff-$(1): $(METAL_SYNTH) $$(SIGNOFF_INPUTS_$(1))
+	signoff run signoff/$(1).toml $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
+
+equiv-$(1): $(LAYOUT_ROOT)/$(1)/layout/final.v $(METAL_SYNTH)
+	@$(call metal_equiv,dsr_top,$$<,$(BUILD)/$(1)/equiv)
+
+.PHONY: $(1) signoff-$(1) equiv-$(1)
+endef
+$(eval $(call metal_revision,dsr_top_metal,$(call layout_dir,dsr_top)))
+$(eval $(call metal_revision,dsr_top_eco_metal,$(ECO_LAYOUT)))
+
+metal: dsr_top_metal dsr_top_eco_metal
+equiv-metal: equiv-dsr_top_metal equiv-dsr_top_eco_metal
+
+.PHONY: metal equiv-metal

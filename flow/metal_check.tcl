@@ -1,0 +1,64 @@
+# Checks of a rerouted layout
+
+source [file dirname [info script]]/load.tcl
+set def $::env(METAL_DEF_OUT)
+set scratch $results/metal_route
+file mkdir $scratch
+
+# Read the views and the rerouted layout
+read_physical_views
+read_def $def
+set block [ord::get_db_block]
+
+# Load the router's own commands
+if {![info exists ::env(FLOW_TOOL_SETUP)] || $::env(FLOW_TOOL_SETUP) eq ""} {
+    error "metal_check: FLOW_TOOL_SETUP is not set"
+}
+foreach setup $::env(FLOW_TOOL_SETUP) {
+    source $setup
+}
+
+# Check the placement
+check_placement -verbose
+
+# Check every wire against the router's rules
+file delete $scratch/check_drc.rpt
+drt::check_drc -output_file $scratch/check_drc.rpt
+if {![file exists $scratch/check_drc.rpt]} {
+    error "metal_check: the router wrote no $scratch/check_drc.rpt"
+}
+set channel [open $scratch/check_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+
+# Check antennas and the wiring of every net
+set antennas [check_antennas -report_file $scratch/check_antenna.rpt]
+set faults [flow_check_wiring]
+
+# Check that every listed net with two or more pins has wire
+set channel [open $::env(METAL_NETS)]
+set unrouted {}
+set listed 0
+foreach name [split [read $channel] \n] {
+    set name [string trim $name]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+        continue
+    }
+    incr listed
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal_check: listed net $name is not in $def"
+    }
+    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+close $channel
+
+puts "metal_check: $markers router markers, $antennas antenna violations,\
+    $faults wiring faults, [llength $unrouted] of $listed listed nets unrouted"
+if {$markers > 0 || $antennas > 0 || $faults > 0 || [llength $unrouted] > 0} {
+    error "metal_check: FAIL $def (see $scratch/check_drc.rpt)"
+}
+puts "metal_check: PASS $def"

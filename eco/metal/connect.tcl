@@ -168,26 +168,20 @@ foreach edit $metal_edits {
     incr edit_index
 }
 
-# Hold the masks from M5 up: no changed net may have wires there
+# Take the wires off every changed net that stays below the top layer
+# for the reroute. A net with wires above it keeps them, so that the masks
+# from M5 up stay as they are, and the reroute trims it or adds a branch.
 set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
 set high {}
 foreach name [dict keys $changed] {
     set net [find_net $name]
     if {[top_wire_level $net] > $top_level} {
         lappend high $name
-    }
-}
-if {[llength $high] > 0} {
-    error "metal: changed nets with wires above $metal_top_layer: $high"
-}
-
-# Take the wires off every changed net and write the patched layout
-foreach name [dict keys $changed] {
-    set net [find_net $name]
-    if {[$net getWire] ne "NULL"} {
+    } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
+puts "metal: [llength $high] changed nets keep wires above $metal_top_layer: $high"
 set channel [open $results/nets.txt w]
 puts $channel [join [lsort [dict keys $changed]] \n]
 close $channel

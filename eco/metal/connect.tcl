@@ -60,22 +60,31 @@ foreach inst [$block getInsts] {
 }
 puts "metal: [llength [concat {*}[dict values $free]]] unused spares"
 
-# Take the nearest unused spare of a cell to a point
-proc take_spare {master x y} {
+# Take the nearest unused spare of any of the cells that make a gate kind,
+# with the spare's pin for each of the gate's pins
+proc take_spare {choices x y} {
     global free
-    if {![dict exists $free $master]} {
-        error "metal: no unused spare $master"
-    }
     set best NULL
     set best_distance 0
-    foreach inst [dict get $free $master] {
-        lassign [centre $inst] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+    set best_pins {}
+    foreach {master pins} $choices {
+        if {![dict exists $free $master]} {
+            continue
+        }
+        foreach inst [dict get $free $master] {
+            lassign [centre $inst] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+                set best_pins $pins
+            }
         }
     }
+    if {$best eq "NULL"} {
+        error "metal: no unused spare among $choices"
+    }
+    set master [[$best getMaster] getName]
     set rest {}
     foreach inst [dict get $free $master] {
         if {$inst ne $best} {
@@ -83,7 +92,7 @@ proc take_spare {master x y} {
         }
     }
     dict set free $master $rest
-    return [list $best $best_distance]
+    return [list $best $best_distance $best_pins]
 }
 
 # The highest routing level that a net's wires and vias reach
@@ -112,12 +121,13 @@ proc top_wire_level {net} {
 }
 
 # Make each edit: the spares of its gates, from the inside out, then the
-# register's pin on the last gate's output
+# register's pin on the last gate's output. A gate that an earlier edit
+# made is shared.
 set changed {}
 set used {}
-set edit_index 0
+set outputs {}
 foreach edit $metal_edits {
-    lassign $edit register_name pin gates
+    lassign $edit register_name pin gates output_gate
     set register [find_inst $register_name]
     lassign [centre $register] rx ry
     set strong 0
@@ -126,11 +136,10 @@ foreach edit $metal_edits {
             set strong 1
         }
     }
-    set outputs {}
     foreach gate $gates {
         lassign $gate gate_name kind inputs
-        set master [dict get [expr {$strong ? $metal_strong_cells : $metal_cells}] $kind]
-        lassign [take_spare $master $rx $ry] spare distance
+        set choices [dict get [expr {$strong ? $metal_strong_cells : $metal_cells}] $kind]
+        lassign [take_spare $choices $rx $ry] spare distance pin_map
         regexp {^spare_(\d+)_} [$spare getName] -> cluster
         dict set changed spare_${cluster}_tie_lo 1
 
@@ -139,23 +148,24 @@ foreach edit $metal_edits {
         set tie_net [find_net spare_${cluster}_tie_lo]
         $tie_net setDoNotTouch 0
         $spare setDoNotTouch 0
-        foreach {spare_pin source} $inputs {
+        foreach {gate_pin source} $inputs {
             if {[dict exists $outputs $source]} {
                 set net [dict get $outputs $source]
             } else {
                 set net [find_net $source]
             }
-            set iterm [$spare findITerm $spare_pin]
+            set iterm [$spare findITerm [dict get $pin_map $gate_pin]]
             $iterm disconnect
             $iterm connect $net
             dict set changed [$net getName] 1
         }
-        set output_net [odb::dbNet_create $block metal_${edit_index}_$gate_name]
+        set output_net [odb::dbNet_create $block metal_$gate_name]
         [$spare findITerm Y] connect $output_net
         $spare setDoNotTouch 1
         $tie_net setDoNotTouch 1
         dict set changed [$output_net getName] 1
         dict set outputs $gate_name $output_net
+        set master [[$spare getMaster] getName]
         lappend used [list [$spare getName] $master $register_name $gate_name [expr {$distance / 1000.0}]]
         puts [format "metal: %s %s %s on %s, %.1f um from the register" $register_name $gate_name $kind \
             [$spare getName] [expr {$distance / 1000.0}]]
@@ -164,8 +174,7 @@ foreach edit $metal_edits {
     set old_net [$iterm getNet]
     dict set changed [$old_net getName] 1
     $iterm disconnect
-    $iterm connect [dict get $outputs g0]
-    incr edit_index
+    $iterm connect [dict get $outputs $output_gate]
 }
 
 # Take the wires off every changed net that stays below the top layer

@@ -543,94 +543,159 @@ SMT_GATES = {
 }
 
 
-def search(routed, old_net, target, candidates, rejected):
-    """Spare gates ahead of the register's data pin.
+class Realizer:
+    """Spare gates ahead of changed registers, shared between registers.
 
-    The new next state is the old one with a difference term applied: an
-    AND with the term's complement where the term only clears ones, an OR
-    where it only sets zeros, else an XOR. The term is then made of one
-    existing net, or one or two spare gates on existing nets.
+    The new next state is the old one with a difference term applied: where
+    the term only clears ones, an AND of the old data with its complement,
+    or a NOR of the old data's complement with it; where it only sets zeros,
+    an OR, or a NAND of the complements; else an XOR. The term is an
+    existing net, a gate already made for another register, an inverter of
+    a register output, or one or two gates on such nets.
     """
-    old = routed.value(old_net)
-    difference = target ^ old
-    if difference & ~old & MASK == 0:
-        outer, wanted = "and", ~difference & MASK
-    elif difference & old == 0:
-        outer, wanted = "or", difference
-    else:
-        outer, wanted = "xor", difference
-    words = {net: routed.value(net) for net in candidates}
-    nets = sorted(words)
-    outer_pins = SPARE_GATES[outer]
-    if os.environ.get("DERIVE_VERBOSE"):
-        count = lambda word: bin(word).count("1")
-        print(f"derive: search {old_net}: old {count(old)}, target {count(target)}, difference {count(difference)} "
-              f"of {WIDTH}, {outer}, exhaustive {EXHAUSTIVE}", flush=True)
 
-    def finish(inner_gates, term):
-        gates = inner_gates + [{"gate": "g0", "kind": outer, "inputs": {outer_pins[0]: old_net, outer_pins[1]: term}}]
-        return None if json.dumps(gates) in rejected else gates
+    def __init__(self, routed, formula):
+        self.routed = routed
+        self.formula = formula
+        self.shared = {}
 
-    # The term needs to hold only where the old data leaves the output open
-    open_care = {"and": old, "or": ~old & MASK, "xor": MASK}[outer]
-    open_value = wanted & open_care
+    def word(self, source):
+        if source in self.shared:
+            gate = self.shared[source]
+            operands = [self.word(net) for net in gate["inputs"].values()]
+            if gate["kind"] == "inverter":
+                return ~operands[0] & MASK
+            return SPARE_GATES[gate["kind"]][2](*operands)
+        return self.routed.value(source)
 
-    # An existing net
-    for net in nets:
-        if words[net] & open_care == open_value:
-            found = finish([], net)
-            if found:
-                return found
+    def term(self, source):
+        if source in self.shared:
+            gate = self.shared[source]
+            operands = [self.term(net) for net in gate["inputs"].values()]
+            if gate["kind"] == "inverter":
+                return f"(not {operands[0]})"
+            return SMT_GATES[gate["kind"]].format(*operands)
+        return self.formula.term(source)
 
-    # One gate of two existing nets
-    pairs = {}
-    for kind, (pin_a, pin_b, gate) in SPARE_GATES.items():
-        for first, second in itertools.combinations(nets, 2):
-            pairs.setdefault(gate(words[first], words[second]), []).append((kind, first, second))
-    for word, choices in pairs.items():
-        if word & open_care != open_value:
-            continue
-        for kind, first, second in choices:
-            pin_a, pin_b, _ = SPARE_GATES[kind]
-            found = finish([{"gate": "g1", "kind": kind, "inputs": {pin_a: first, pin_b: second}}], "g1")
-            if found:
-                return found
+    def support(self, source):
+        if source in self.shared:
+            return frozenset().union(*[self.support(net) for net in self.shared[source]["inputs"].values()])
+        return self.routed.support(source)
 
-    # A gate of an existing net and a gate of two. Where the existing net
-    # decides the first gate's output alone, the inner gate is free.
-    residuals = {
-        "and": lambda a: ((wanted & ~a & MASK) == 0, a, wanted & a),
-        "or": lambda a: ((~wanted & a & MASK) == 0, ~a & MASK, wanted & ~a & MASK),
-        "nand": lambda a: ((~wanted & ~a & MASK) == 0, a, ~wanted & a & MASK),
-        "nor": lambda a: ((wanted & a) == 0, ~a & MASK, ~wanted & ~a & MASK),
-        "xor": lambda a: (True, MASK, wanted ^ a),
-    }
-    for middle_kind, residual in residuals.items():
-        middle_pins = SPARE_GATES[middle_kind]
-        for net in nets:
-            valid, care, value = residual(words[net])
-            if not valid:
-                continue
+    def complement(self, net):
+        """The input of the inverter that drives a net, if one does"""
+        if net in self.routed.driver:
+            instance, pin = self.routed.driver[net]
+            if instance.cell.startswith("INV") and "A" in instance.pins:
+                source = instance.pins["A"]
+                return source[0] if isinstance(source, list) else source
+        return None
+
+    def search(self, old_net, target, nets, registers_read, relevant, rejected):
+        old = self.routed.value(old_net)
+        difference = target ^ old
+        complement = self.complement(old_net)
+        if difference & ~old & MASK == 0:
+            variants = [("and", old_net, ~difference & MASK, old)]
+            if complement:
+                variants.append(("nor", complement, difference, old))
+        elif difference & old == 0:
+            variants = [("or", old_net, difference, ~old & MASK)]
+            if complement:
+                variants.append(("nand", complement, ~difference & MASK, ~old & MASK))
+        else:
+            variants = [("xor", old_net, difference, MASK)]
+
+        shared = [name for name in self.shared if self.support(name) <= relevant]
+        words = {net: self.routed.value(net) for net in nets}
+        for name in shared:
+            words[name] = self.word(name)
+        inverted = {f"inv:{net}": ~self.routed.value(net) & MASK for net in registers_read}
+        count = len(self.shared)
+
+        def solution(outer, old_side, term_source, inner):
+            gates = list(inner)
+            if term_source.startswith("inv:"):
+                gates.insert(0, {"gate": f"m{count}", "kind": "inverter", "inputs": {"A": term_source[4:]}})
+                term_source = f"m{count}"
+            for index, gate in enumerate(gates):
+                gate["gate"] = f"m{count + index}"
+            for index, gate in enumerate(gates):
+                for pin, net in gate["inputs"].items():
+                    if net.startswith("inner"):
+                        gate["inputs"][pin] = gates[int(net[5:])]["gate"]
+            if inner:
+                term_source = gates[-1]["gate"]
+            pin_a, pin_b, _ = SPARE_GATES[outer]
+            gates.append({"gate": f"m{count + len(gates)}", "kind": outer,
+                          "inputs": {pin_a: old_side, pin_b: term_source}})
+            key = json.dumps(gates)
+            return None if key in rejected else gates
+
+        # An existing net or gate, then an inverter of a register output
+        for pool in (words, inverted):
+            for outer, old_side, wanted, care in variants:
+                for net in sorted(pool):
+                    if pool[net] & care == wanted & care:
+                        found = solution(outer, old_side, net, [])
+                        if found:
+                            return found
+
+        # One gate of two existing nets or gates
+        names = sorted(words)
+        pairs = {}
+        for kind, (pin_a, pin_b, gate) in SPARE_GATES.items():
+            for first, second in itertools.combinations(names, 2):
+                pairs.setdefault(gate(words[first], words[second]), []).append((kind, first, second))
+        for outer, old_side, wanted, care in variants:
             for word, choices in pairs.items():
-                if word & care != value:
+                if word & care != wanted & care:
                     continue
-                for inner_kind, first, second in choices:
-                    inner_pins = SPARE_GATES[inner_kind]
-                    found = finish([
-                        {"gate": "g2", "kind": inner_kind, "inputs": {inner_pins[0]: first, inner_pins[1]: second}},
-                        {"gate": "g1", "kind": middle_kind, "inputs": {middle_pins[0]: net, middle_pins[1]: "g2"}},
-                    ], "g1")
+                for kind, first, second in choices:
+                    pin_a, pin_b, _ = SPARE_GATES[kind]
+                    found = solution(outer, old_side, "", [{"kind": kind, "inputs": {pin_a: first, pin_b: second}}])
                     if found:
                         return found
-    return None
+
+        # A gate of an existing net and a gate of two; where the net decides
+        # the first gate's output alone, the inner gate is free
+        for outer, old_side, wanted, care in variants:
+            residuals = {
+                "and": lambda a: ((wanted & ~a & care) == 0, care & a, wanted & a),
+                "or": lambda a: ((~wanted & a & care) == 0, care & ~a & MASK, wanted & ~a & MASK),
+                "nand": lambda a: ((~wanted & ~a & care & MASK) == 0, care & a, ~wanted & a & MASK),
+                "nor": lambda a: ((wanted & a & care) == 0, care & ~a & MASK, ~wanted & ~a & MASK),
+                "xor": lambda a: (True, care, wanted ^ a),
+            }
+            for middle_kind, residual in residuals.items():
+                middle_pins = SPARE_GATES[middle_kind]
+                for net in names:
+                    valid, inner_care, inner_value = residual(words[net])
+                    if not valid:
+                        continue
+                    inner_value &= inner_care
+                    for word, choices in pairs.items():
+                        if word & inner_care != inner_value:
+                            continue
+                        for kind, first, second in choices:
+                            pin_a, pin_b, _ = SPARE_GATES[kind]
+                            found = solution(outer, old_side, "", [
+                                {"kind": kind, "inputs": {pin_a: first, pin_b: second}},
+                                {"kind": middle_kind, "inputs": {middle_pins[0]: net, middle_pins[1]: "inner0"}},
+                            ])
+                            if found:
+                                return found
+        return None
+
+    def gates_term(self, gates):
+        saved = dict(self.shared)
+        for gate in gates:
+            self.shared[gate["gate"]] = gate
+        term = self.term(gates[-1]["gate"])
+        self.shared = saved
+        return term
 
 
-def gates_term(formula, gates):
-    terms = {}
-    for gate in gates:
-        operands = [terms[net] if net in terms else formula.term(net) for net in gate["inputs"].values()]
-        terms[gate["gate"]] = SMT_GATES[gate["kind"]].format(*operands)
-    return terms["g0"]
 
 
 def main():
@@ -760,23 +825,14 @@ def main():
     simulate_again()
 
     # Realize each new next state with spares, and prove each choice
+    realizer = Realizer(routed, routed_formula)
     edits = []
     for name in changes:
         instance = routed_registers[name]
         old_net = routed.data_net(instance)
         target_term = patched_formula.term(patched.data_net(patched_registers[name]))
         candidates = routed.cone(old_net, arguments.depth)
-        for support in sorted(register_support(patched, patched_registers[name], arguments.depth)):
-            support_instance = routed_registers[support]
-            for pin in ("QN", "Q"):
-                if pin in support_instance.pins:
-                    net = support_instance.pins[pin]
-                    net = net[0] if isinstance(net, list) else net
-                    candidates.add(net)
-                    for load, load_pin in routed.loads.get(net, []):
-                        if load.cell.startswith(("INV", "BUF")) and "Y" in load.pins:
-                            output = load.pins["Y"]
-                            candidates.add(output[0] if isinstance(output, list) else output)
+        registers_read = set()
         for support in relevant[name]:
             if support.startswith("reg:") and support[4:] in routed_registers:
                 support_instance = routed_registers[support[4:]]
@@ -785,43 +841,48 @@ def main():
                         net = support_instance.pins[pin]
                         net = net[0] if isinstance(net, list) else net
                         candidates.add(net)
+                        registers_read.add(net)
                         for load, load_pin in routed.loads.get(net, []):
                             if load.cell.startswith(("INV", "BUF")) and "Y" in load.pins:
                                 output = load.pins["Y"]
                                 candidates.add(output[0] if isinstance(output, list) else output)
         candidates = {net for net in candidates if net in routed.driver
                       and routed.support(net) and routed.support(net) <= relevant[name]}
+
         # Take every combination of the change's sources, where they are few
         EXHAUSTIVE[:] = sorted(relevant[name]) if len(relevant[name]) <= 15 else []
         simulate_again()
         rejected = set()
         for attempt in range(40):
             target = patched.value(patched.data_net(patched_registers[name]))
-            gates = search(routed, old_net, target, candidates, rejected)
+            gates = realizer.search(old_net, target, candidates, registers_read, relevant[name], rejected)
             if attempt == 0:
                 print(f"derive: {name}: {len(candidates)} nets read only the sources of the change", flush=True)
             if gates is None:
-                sys.exit(f"derive: no one or two spare gates realize the next state of {name}")
-            check_term = gates_term(routed_formula, gates)
+                sys.exit(f"derive: no spare gates realize the next state of {name}")
             read = symbols_read((patched, patched.data_net(patched_registers[name])), (routed, old_net),
                                 *[(routed, net) for gate in gates for net in gate["inputs"].values()
-                                  if not net.startswith("g")])
-            answer, model = solver.check(f"(distinct {target_term} {check_term})", want_model=read)
+                                  if net in routed.driver or net in routed.aliases])
+            for gate in gates:
+                for net in gate["inputs"].values():
+                    if net in realizer.shared:
+                        read |= {sources[key] for key in realizer.support(net) if key in sources}
+            answer, model = solver.check(f"(distinct {target_term} {realizer.gates_term(gates)})", want_model=read)
             if answer == "unsat":
                 break
             if os.environ.get("DERIVE_VERBOSE"):
-                names = {symbol: key for key, symbol in sources.items()}
-                print(f"derive: rejected {json.dumps(gates)} at "
-                      f"{ {names.get(k, k): v for k, v in model.items()} }", flush=True)
+                print(f"derive: rejected {json.dumps(gates)}", flush=True)
             rejected.add(json.dumps(gates))
             take_model(model)
             simulate_again()
         else:
             sys.exit(f"derive: no proved realization of {name} after 40 attempts")
+        for gate in gates:
+            realizer.shared[gate["gate"]] = gate
         print(f"derive: {name}: " + "; ".join(
             f"{gate['gate']} {gate['kind']}(" + ", ".join(f"{pin}={net}" for pin, net in gate["inputs"].items()) + ")"
-            for gate in gates) + f", proved after {attempt + 1} tries")
-        edits.append({"register": instance.name, "pin": "D", "gates": gates})
+            for gate in gates) + f", proved after {attempt + 1} tries", flush=True)
+        edits.append({"register": instance.name, "pin": "D", "gates": gates, "output": gates[-1]["gate"]})
 
     with open(arguments.out, "w") as handle:
         json.dump({"changed_registers": changes, "edits": edits}, handle, indent=2)
@@ -837,7 +898,7 @@ def main():
             braced(" ".join([gate["gate"], gate["kind"],
                              braced(" ".join(f"{pin} {braced(net)}" for pin, net in gate["inputs"].items()))]))
             for gate in edit["gates"])
-        lines.append(braced(f"{braced(edit['register'])} {edit['pin']} {braced(gates)}"))
+        lines.append(braced(f"{braced(edit['register'])} {edit['pin']} {braced(gates)} {edit['output']}"))
     with open(os.path.splitext(arguments.out)[0] + ".tcl", "w") as handle:
         handle.write("set metal_edits {\n    " + "\n    ".join(lines) + "\n}\n")
     print(f"derive: {sum(len(edit['gates']) for edit in edits)} spare gates for {len(edits)} registers in {arguments.out}", flush=True)

@@ -8,7 +8,8 @@ column says. A second reading of the plan added the cases S1 to S6, and
 the first top placement added R12, a change to the floorplan that was
 worked through the same way. The I/O ECO plan was reviewed the same way,
 by one reviewer given only the requirements and the specification with
-the plan, and added E1 to E7. The
+the plan, and added E1 to E7. The spare cells and the metal revisions of
+release 1.2 were reviewed the same way and added M1 to M9. The
 last column names the bench run or layout run that covers the case; a run
 that does not exist yet is marked as planned.
 
@@ -249,6 +250,88 @@ that does not exist yet is marked as planned.
        track centres, and hold 20 tracks each. The floorplan check
        measures the reservation.
      - floorplan check of both revisions (33.4%), run 10
+
+   * - M1
+     - medium
+     - The top's cluster count did not follow the stated rule: 1.75% of
+       15,674 cells over 16 gives 17 clusters, not 20, and with 17 the
+       farthest point would lie about 51 um out, over the stated 44 um.
+     - The plan states the rule by level (1.75% in the partitions, 2% at
+       the top), its base (functional cells at global placement) and its
+       rounding, and the share of final placed cells that results.
+     - spare placement log and make check-spares on every level, run 20
+   * - M2
+     - high
+     - The eight event registers each need an AND, while a cluster has
+       two AND2 cells, so a change with one gate a register reaches
+       clusters 70 to 130 um away along the channels.
+     - Gates are shared between registers (one inverter a carrier for
+       both registers), and an AND may be an AND2 of either strength or
+       an AO22 with its second pair tied low. The change takes 15 spares,
+       all within 34 um of their registers.
+     - metal connection log of both revisions, run 21
+   * - M3
+     - high
+     - The bound of twice the distance holds only for the split data net.
+       The new branch of a CONTROL bit's net can be of any length and
+       loads a driver that may not be resized.
+     - The run record lists every changed net's length, and the metal
+       revisions' sign-off slew, capacitance and slack checks judge the
+       new branches.
+     - sign-off electrical and slack of both metal revisions, run 22
+   * - M4
+     - medium
+     - The timing budget gave no slack for the changed paths, counted
+       only wire, and the stronger spare does not exist for OR, XOR, AOI,
+       OAI and AO22.
+     - The run record tabulates each changed path's slack on both
+       revisions. A one-strength kind is followed by a spare buffer where
+       its path is short.
+     - metal finish reports and sign-off slack, run 22
+   * - M5
+     - high
+     - A changed net whose old wires reach M5 or above could not be
+       changed without changing M5, and on the 1.2 top five of the
+       changed nets do (the old data net of one event register, three
+       sensing bits and an address term).
+     - Such a net keeps its wires: the branch to a pin it loses is cut
+       back on M4 and below, and a pin it gains is joined by a new branch
+       on M2 to M4.
+     - sign-off frozen check of V4 to M9 on both metal revisions, run 22
+   * - M6
+     - medium
+     - The sampling cycle was stated in internal terms (the cycle in
+       which the event reaches its register), which a bench written from
+       the specification cannot check.
+     - The interface states it in port terms: a miss high on ref_miss[c]
+       in cycle n counts when the bit is set in cycle n - 1, and the
+       outcome is free within 64 ring_clk cycles of a CONTROL write.
+     - patched bench run misc (both changes, carriers switched off and on
+       in mid-traffic)
+   * - M7
+     - low
+     - No net of the base netlist means the low byte of a read of address
+       0x00, so the ID change needs a new gate, which the plan did not
+       allow.
+     - The plan allows new gates on existing nets; the ID bits share one
+       OR of two existing address and byte terms.
+     - derivation log, proved by the solver and by equivalence, run 22
+   * - M8
+     - medium
+     - The specification said that only six flops are without scan, which
+       138 spare flip-flops contradict; a used spare flop would also
+       change a clock net.
+     - The size section names the spare flip-flops as off the chains and
+       clock nets, and the scan checks know them by name. No change of
+       release 1.2 uses a spare flop.
+     - make check-scan on every level with spares, run 20
+   * - M9
+     - low
+     - A cluster's tie cell drives 32 input pins, and the plan stated no
+       fanout limit.
+     - The plan states that neither the Liberty nor the constraints set
+       one; sign-off's electrical check passes every level.
+     - sign-off electrical, run 20
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

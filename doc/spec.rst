@@ -408,7 +408,8 @@ added or removed to reach a count.
 
 Scan adds no cell, because each flop is swapped in place for its scan
 version and the chains reuse the output buffers of ``scan_out``. Only the
-six flops of the reset synchronizers stay without scan. The top grows
+six flops of the reset synchronizers stay without scan, apart from the
+spare flip-flops of release 1.2, which are on no chain and no clock net. The top grows
 most, by setup repair on its long channel wires (2,477 buffers) and hold
 buffers (827), about half of them at the stream and echo inputs, whose minimum input
 delay is 0. The partitions give slack beyond each repair's target back,
@@ -609,8 +610,10 @@ the other cells around it.
 The flow reads the level's standard-cell area from the database: its rows,
 less the macros with their halos and the hard placement blockages. At the
 top that leaves the channels and the strips along the die's edges. The
-number of clusters is 1.75% of the level's functional cells divided by
-16. Their centres are chosen by farthest-point selection over points of
+number of clusters is 1.75% of the level's functional cells at global
+placement divided by 16 and rounded, and 2% at the top, whose channels are
+long and narrow. With their tie cells the spares make 1.7% to 1.9% of each
+level's final placed cells. Their centres are chosen by farthest-point selection over points of
 that area 1 um apart, and each centre is then moved to the middle of the
 points it serves while the farthest point comes no farther. Repair keeps
 the gates, the tie cells and the tie nets (dont_touch). The flip-flops
@@ -624,8 +627,9 @@ cell must lie within a stated distance of a spare of each kind. The
 distance follows from the share and the shape of the area. With N
 clusters spread over an area A in square tiles, no point is farther than
 the tile's pitch, sqrt(A/N), from a centre (Manhattan distance). The
-lane's standard-cell area is broken into strips between its SRAM rows and
-the top's into channels 11.88 um wide, so the farthest point lies further
+lane's standard-cell area is broken by its row of SRAMs into a main area
+and narrow strips between the macros, and the top's into channels 11.88 um
+wide, so the farthest point lies further
 out than the square-tile figure, and the placement step reports it. A
 cluster takes about 4 um of two rows, or more rows where the rows are
 short, so 5 um is added to the farthest point from a centre.
@@ -702,7 +706,17 @@ data net and nets that already exist, with spare gates:
   spare inverter);
 * the ID bits take their old data net and a term that is true when the
   ring node replaces the low byte of a read of address 0x00, so that bit
-  0 is cleared and bit 1 set in that byte alone.
+  0 is cleared and bit 1 set in that byte alone. The term is a new gate on
+  existing nets, shared by both bits.
+
+Gates are shared between registers: each carrier's sensing bit takes one
+spare inverter for both of its event registers. An AND may be an AND2 of
+either strength or an AO22 with its second pair tied low, so the three
+clusters nearest the status block supply the nine ANDs that the change
+needs. A kind that comes in one strength only (OR, XOR, AOI, OAI, AO22)
+is followed by a spare buffer where its path is short of slack. The tie
+net of a cluster takes 32 input pins, and neither the kit's Liberty nor
+the constraints set a fanout limit.
 
 The script finds the registers, nets and spares by query on each
 revision's routed database, searches the spare kinds and existing nets
@@ -718,8 +732,12 @@ Routing
 Only the nets whose pins change are routed again, on M1 to M4. Every
 other net keeps its wires: the router sees them as fixed shapes, and the
 new wires are spliced into the revision's routed layout, so M5 and the
-layers above with their vias stay as they are. A net whose old wires
-reach M5 is not changed.
+layers above with their vias stay as they are. A changed net whose old
+wires reach above M4 keeps them: the branch that served a pin it loses is
+cut back on M4 and below, and a pin it gains is joined to its wires by a
+new branch on M2 to M4. The run record lists every changed net with its
+length, and sign-off's slew, capacitance and slack checks judge the new
+branches, whose length no rule bounds.
 
 Sign-off of a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -84,7 +84,8 @@ SIGNOFF_INPUTS_dsr_top += views
 FINAL_CHECK_VARS := $(foreach level,$(LEVELS),CHECK_NETLIST_$(level)=$(BUILD)/$(level)/layout/final.v \
 	CHECK_LAYOUT_$(level)=$(BUILD)/$(level)/layout/final.def)
 
-signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_eco signoff-checks signoff-checks-eco
+signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal \
+	signoff-dsr_top_eco_metal signoff-checks signoff-checks-eco signoff-checks-metal
 
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -92,7 +93,7 @@ SIGNOFF_ARGS ?=
 # The top's levels check reads the partitions' own runs, so under make
 # signoff both revisions of the top run after both partitions
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-dsr_top signoff-dsr_top_eco: | signoff-dsr_lane signoff-dsr_encoder
+signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal: | signoff-dsr_lane signoff-dsr_encoder
 endif
 
 .PHONY: signoff-checks signoff-checks-eco
@@ -103,6 +104,12 @@ signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
 # The same checks on the ECO revision
 signoff-checks-eco: $(SIGNOFF_INPUTS_dsr_top_eco)
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) checks-eco check-faults-eco check-spares-dsr_top_eco
+
+# The spares left on the metal revisions, and their netlists' equivalence
+# with the patched RTL
+.PHONY: signoff-checks-metal
+signoff-checks-metal: $(SIGNOFF_INPUTS_dsr_top_metal) $(SIGNOFF_INPUTS_dsr_top_eco_metal)
+	$(MAKE) --no-print-directory check-spares-dsr_top_metal check-spares-dsr_top_eco_metal equiv-metal
 
 # Bench and mutants on the RTL: the top's bench, which tests the lanes where
 # they stand, and the encoder's own bench

@@ -246,7 +246,7 @@ def read_used(path):
         for line in handle:
             line = line.split("#", 1)[0].strip()
             if line:
-                names.add(line.split(",")[0].strip())
+                names.add(line.replace(",", " ").split()[0])
     return names
 
 
@@ -495,7 +495,7 @@ def check_level(arguments, check):
     layout = read_def(arguments.def_file)
     say(f"spares: {check.level}: design {layout.design}, {len(layout.components)} components, "
         f"{len(layout.nets)} nets, {len(layout.ports)} ports")
-    if layout.design not in (check.level, check.level.removesuffix("_eco")):
+    if layout.design not in (check.level, check.level.removesuffix("_metal").removesuffix("_eco")):
         raise ValueError(f"{arguments.def_file} holds the design {layout.design}, not {check.level}")
     spares, ties, functional, other = read_cells(layout, macros, check.level)
 

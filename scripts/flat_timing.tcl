@@ -138,8 +138,9 @@ guarded {
 }
 
 # Check the annotation. The extraction writes no net for some full-adder
-# outputs that feed a neighbouring cell, nor for an input port that drives
-# nothing, so those are listed and allowed.
+# outputs that feed a neighbouring cell, for an input port that drives
+# nothing, nor for the open output of an unused spare cell, so those are
+# listed and allowed.
 guarded {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
@@ -159,6 +160,10 @@ guarded {
             continue
         }
         set pin [get_pins -quiet $name]
+        if {$pin ne "" && [regexp {(^|/)spare_\d+_\d+_[a-z]+/[A-Z]+$} $name]
+            && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+            continue
+        }
         if {$pin eq "" || ![string match FAx1_* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend others $name
         }

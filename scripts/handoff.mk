@@ -1,7 +1,7 @@
-# Hand-off views of both revisions of the top
+# Hand-off views of both revisions of the top and of their metal revisions
 
 HANDOFF := $(LAYOUT_ROOT)/handoff
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco metal eco_metal
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS ?= $(LAYOUT_THREADS)
 
@@ -9,10 +9,16 @@ HANDOFF_THREADS ?= $(LAYOUT_THREADS)
 # Set HANDOFF_LAYOUT_eco to write the views of a trial layout.
 HANDOFF_LAYOUT_base ?= $(call layout_dir,dsr_top)
 HANDOFF_LAYOUT_eco ?= $(LAYOUT_ROOT)/dsr_top_eco/layout
+HANDOFF_LAYOUT_metal ?= $(LAYOUT_ROOT)/dsr_top_metal/layout
+HANDOFF_LAYOUT_eco_metal ?= $(LAYOUT_ROOT)/dsr_top_eco_metal/layout
 HANDOFF_SDC_base := constraints/dsr_top.sdc
 HANDOFF_SDC_eco := constraints/dsr_top_eco.sdc
+HANDOFF_SDC_metal := constraints/dsr_top.sdc
+HANDOFF_SDC_eco_metal := constraints/dsr_top_eco.sdc
 HANDOFF_CONFIG_base := signoff/dsr_top.toml
 HANDOFF_CONFIG_eco := signoff/dsr_top_eco.toml
+HANDOFF_CONFIG_metal := signoff/dsr_top_metal.toml
+HANDOFF_CONFIG_eco_metal := signoff/dsr_top_eco_metal.toml
 
 HANDOFF_INPUTS := $(call stamp,scripts/write_handoff.tcl flow/load.tcl flow/settings/dsr_top.tcl \
 	$(wildcard constraints/dsr_top*.sdc) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))

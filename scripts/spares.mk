@@ -1,7 +1,7 @@
 # Spare cells of every level
 
 SPARES_OUT := $(BUILD)/checks/spares
-SPARES_LEVELS := dsr_lane dsr_encoder dsr_top dsr_top_eco
+SPARES_LEVELS := dsr_lane dsr_encoder dsr_top dsr_top_eco dsr_top_metal dsr_top_eco_metal
 
 # Final layout and settings of each level. The ECO revision keeps the base
 # top's spares, so it is held to the top's distance.
@@ -12,9 +12,17 @@ SPARES_DEF_dsr_top_eco ?= $(BUILD)/dsr_top_eco/layout/final.def
 $(foreach level,dsr_lane dsr_encoder dsr_top,$(eval SPARES_SETTINGS_$(level) ?= flow/settings/$(level).tcl))
 SPARES_SETTINGS_dsr_top_eco ?= flow/settings/dsr_top.tcl
 
+# The metal revisions are judged on the spares that their change leaves
+# unused
+$(foreach revision,dsr_top_metal dsr_top_eco_metal,$(eval SPARES_DEF_$(revision) ?= $(BUILD)/$(revision)/layout/final.def) \
+	$(eval SPARES_SETTINGS_$(revision) ?= flow/settings/dsr_top.tcl) \
+	$(eval SPARES_USED_$(revision) ?= $(BUILD)/$(revision)/layout/used_spares.txt))
+
 # The top reads its partitions as macros
 SPARES_BLOCK_LEFS_dsr_top := $(TOP_BLOCK_LEFS)
 SPARES_BLOCK_LEFS_dsr_top_eco := $(TOP_BLOCK_LEFS)
+SPARES_BLOCK_LEFS_dsr_top_metal := $(TOP_BLOCK_LEFS)
+SPARES_BLOCK_LEFS_dsr_top_eco_metal := $(TOP_BLOCK_LEFS)
 spares_lefs = $(addprefix --lef ,$(LAYOUT_LEFS) $(SPARES_BLOCK_LEFS_$(1)))
 
 # A metal revision lists the spares that it uses in SPARES_USED_<level>,

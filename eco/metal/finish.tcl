@@ -16,10 +16,11 @@ set ::clock_tree_built 1
 read_constraints
 prepare_timing
 set_propagated_clock [all_clocks]
-read_routed_parasitics final
+read_routed_parasitics final_extract
 read_constraints
 set_propagated_clock [all_clocks]
-read_routed_parasitics final
+read_routed_parasitics final_extract
+file copy -force $results/final_extract.spef $results/final.spef
 
 set report_file $results/final_report.txt
 set channel [open $report_file w]

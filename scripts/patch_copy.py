@@ -16,20 +16,20 @@ def main():
     arguments = parser.parse_args()
 
     out = pathlib.Path(arguments.out)
-    design = json.loads(pathlib.Path(arguments.design).read_text())
+    scratch = out.with_name(out.name + ".new")
 
     # Copy the sources and the bench
-    if out.exists():
-        shutil.rmtree(out)
-    out.mkdir(parents=True)
+    if scratch.exists():
+        shutil.rmtree(scratch)
+    scratch.mkdir(parents=True)
     for folder in ("rtl", "tb"):
-        shutil.copytree(folder, out / folder)
-    shutil.copy(arguments.design, out / "design.json")
+        shutil.copytree(folder, scratch / folder)
+    shutil.copy(arguments.design, scratch / "design.json")
 
     # Apply each patch, and stop on any hunk that does not apply cleanly
     for patch in arguments.patch:
         print(f"patch_copy: applying {patch}")
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out),
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(scratch),
                                  "-i", str(pathlib.Path(patch).resolve())],
                                 capture_output=True, text=True)
         sys.stdout.write(result.stdout)
@@ -37,8 +37,8 @@ def main():
             sys.stderr.write(result.stderr)
             sys.exit(f"patch_copy: {patch} does not apply cleanly")
 
-    # Point the description at the copy, reading back the patched one
-    design = json.loads((out / "design.json").read_text())
+    # Point the description at the copy
+    design = json.loads((scratch / "design.json").read_text())
 
     def moved(path):
         if path.startswith("rtl/") or path.startswith("tb/") or path == "tb":
@@ -48,7 +48,23 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
-    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    (scratch / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+
+    # Keep a file of the copy where its content is unchanged, so that only
+    # what a patch changes is built again
+    changed = 0
+    for source in sorted(path for path in scratch.rglob("*") if path.is_file()):
+        target = out / source.relative_to(scratch)
+        if not target.exists() or target.read_bytes() != source.read_bytes():
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(source, target)
+            changed += 1
+    for target in sorted(path for path in out.rglob("*") if path.is_file()):
+        if not (scratch / target.relative_to(out)).exists():
+            target.unlink()
+            changed += 1
+    shutil.rmtree(scratch)
+    print(f"patch_copy: {changed} files of the copy changed")
     print(f"patch_copy: {len(design['files'])} RTL files and the bench in {out}")
 
 

@@ -42,7 +42,7 @@ SIM := poppy sim --threads 2 -nospecify --seed 1 -f {files} --top {top}
 # Synthesis of the metal revisions' patched copy of the RTL, which eco/metal.mk
 # writes with its design description
 METAL_SYNTH := $(BUILD)/metal/synth/dsr_top.v
-$(METAL_SYNTH): $(BUILD)/metal/src/design.json $(call stamp,$(SDC_dsr_top) tools/synth.tcl)
+$(METAL_SYNTH): $(BUILD)/metal/src/design.json $(call stamp,$(SDC_dsr_top) tools/synth.tcl eco/metal/rtl.patch)
 	@mkdir -p $(@D)
 	@echo "synth: dsr_top, patched for the metal revisions"
 	@gatesyn tools/synth.tcl dsr_top $(@D) $(THREADS) \

@@ -33,7 +33,32 @@ close $channel
 
 # Check antennas and the wiring of every net
 set antennas [check_antennas -report_file $scratch/check_antenna.rpt]
+log_begin $scratch/check_wiring.log
 set faults [flow_check_wiring]
+log_end
+
+# Accept dead ends on the nets trimmed back from a lost pin, whose stubs
+# on the upper layers must stay
+set trimmed {}
+if {[info exists ::env(METAL_PLAN)]} {
+    set channel [open $::env(METAL_PLAN)]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "trimmed"} {
+            lappend trimmed [lindex $line 1]
+        }
+    }
+    close $channel
+}
+set channel [open $scratch/check_wiring.log]
+set stubs 0
+foreach {line kind net} [regexp -all -inline -line {^(\w+) (\S+) \S+ \(.*$} [read $channel]] {
+    if {$kind eq "DeadEnd" && $net in $trimmed} {
+        puts "metal_check: accepted stub $line"
+        incr stubs
+    }
+}
+close $channel
+set faults [expr {$faults - $stubs}]
 
 # Check that every listed net with two or more pins has wire
 set channel [open $::env(METAL_NETS)]

@@ -11,15 +11,33 @@ set scratch $results/metal_route
 file mkdir $scratch
 set started [clock milliseconds]
 
-# Read the views and the patched layout
+# Run a step in a process of its own and pass on what it prints, so that
+# the log holds it. A failed step removes the result, so that nothing later
+# takes it for checked.
+proc run_step {step args} {
+    set failed [catch {exec {*}$args 2>@1} output]
+    puts $output
+    if {$failed} {
+        file delete $::def_out
+        error "metal_route: $step failed, $::def_out removed"
+    }
+}
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set splice [file join $flow_dir .. scripts def_splice.py]
+
+# Sort the listed nets by their pins against the start layout, and trim
+# the kept wires of nets that lost a pin
+if {![info exists ::env(METAL_DEF_START)]} {
+    error "metal_route: METAL_DEF_START is not set, so nets that keep wires above $top_layer cannot be sorted"
+}
+run_step trim $python $splice trim --base $def_in --start $::env(METAL_DEF_START) --nets $::env(METAL_NETS) \
+    --lef {*}[physical_views] --top-layer $top_layer --out $scratch/trimmed.def --plan $scratch/plan.txt
+
+# Read the views and the trimmed layout
 read_physical_views
-read_def $def_in
+read_def $scratch/trimmed.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-if {[$tech findLayer $top_layer] eq "NULL"} {
-    error "metal_route: no layer $top_layer"
-}
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
 # Read the nets to route
 set listed {}
@@ -42,7 +60,24 @@ close $channel
 if {[dict size $listed] == 0} {
     error "metal_route: no nets listed in $::env(METAL_NETS)"
 }
-puts "metal_route: [dict size $listed] nets to route on $top_layer and below"
+
+# Read the plan: nets kept above the top layer, and the pins each gained
+set kept {}
+set branches {}
+set channel [open $scratch/plan.txt]
+foreach line [split [read $channel] \n] {
+    switch -- [lindex $line 0] {
+        kept {
+            dict set kept [lindex $line 1] 1
+        }
+        branch {
+            dict lappend branches [lindex $line 1] [lrange $line 2 end]
+        }
+    }
+}
+close $channel
+puts "metal_route: [expr {[dict size $listed] - [dict size $kept]}] nets to route whole on $top_layer and below,\
+    [dict size $kept] kept above it of which [dict size $branches] gain a branch"
 
 # Run a body on each shape of a wire, with its layer, or for a via its
 # upper layer
@@ -68,9 +103,13 @@ proc wire_shapes {wire body} {
 # Drop what wire a listed net still has, unless it reaches above the top
 # layer, where removing it would change the layers that must stay
 set dropped 0
+if {[$tech findLayer $top_layer] eq "NULL"} {
+    error "metal_route: no layer $top_layer"
+}
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 dict for {name net} $listed {
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$wire eq "NULL" || [dict exists $kept $name]} {
         continue
     }
     wire_shapes $wire {
@@ -85,19 +124,82 @@ if {$dropped > 0} {
     puts "metal_route: dropped the old wires of $dropped listed nets"
 }
 
+# Give the gained pins of a kept net to a temporary net, with one pin on
+# the kept wire nearest to them. The router wires one shape of a port
+# only, so a net that gained two pins gets one branch tree.
+set branch_nets {}
+set branch_boxes {}
+dict for {name entries} $branches {
+    set net [dict get $listed $name]
+    set branch [odb::dbNet_create $block metal_branch_$name]
+    set nearest {}
+    foreach entry $entries {
+        lassign $entry inst_name pin layer_name x1 y1 x2 y2 distance
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "metal_route: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $net} {
+            error "metal_route: $inst_name/$pin is not on $name"
+        }
+        $iterm disconnect
+        $iterm connect $branch
+        if {$nearest eq "" || $distance < [lindex $nearest end]} {
+            set nearest [list $layer_name $x1 $y1 $x2 $y2 $distance]
+        }
+    }
+    lassign $nearest layer_name x1 y1 x2 y2
+    set term [odb::dbBTerm_create $branch metal_branch_$name]
+    $term setIoType INPUT
+    set bpin [odb::dbBPin_create $term]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    dict set branch_nets $name $branch
+    dict set branch_boxes $name [list $layer_name $x1 $y1 $x2 $y2]
+}
+
 # Make every other net special, with its wires as special wires, because
 # the router moves ordinary wires of other nets out of the way whatever
 # their wire type or dont_touch. Special wires stay where they are.
+proc under_pin {shape pin_box} {
+    lassign $pin_box layer_name x1 y1 x2 y2
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+    } else {
+        set names [list [[$shape getTechLayer] getName]]
+    }
+    return [expr {$layer_name in $names && [$box xMin] <= $x2 && $x1 <= [$box xMax]
+        && [$box yMin] <= $y2 && $y1 <= [$box yMax]}]
+}
 set held 0
 set held_shapes 0
+set left_out 0
+# A kept net with a branch leaves out its shapes under the branch's pin,
+# which would otherwise short to it.
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $listed [$net getName]]} {
+    set name [$net getName]
+    if {[$net isSpecial] || [string match metal_branch_* $name]
+            || ([dict exists $listed $name] && ![dict exists $kept $name])} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set special_wire [odb::dbSWire_create $net ROUTED]
+        set pin_box {}
+        if {[dict exists $branch_boxes $name]} {
+            set pin_box [dict get $branch_boxes $name]
+        }
         wire_shapes $wire {
+            if {$pin_box ne "" && [under_pin $shape $pin_box]} {
+                incr left_out
+                continue
+            }
             if {[$shape isVia]} {
                 lassign [$shape getViaXY] x y
                 odb::dbSBox_create $special_wire $via $x $y NONE
@@ -112,7 +214,8 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "metal_route: held $held nets with $held_shapes shapes as special wires"
+puts "metal_route: held $held nets with $held_shapes shapes as special wires,\
+    $left_out shapes left out under [dict size $branch_boxes] branch pins"
 
 # Route the listed nets between the flow's lowest signal layer and the top layer
 set bottom_layer [lindex [split $signal_layers -] 0]
@@ -126,11 +229,40 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 if {![file exists $scratch/route_drc.rpt]} {
     error "metal_route: the router wrote no $scratch/route_drc.rpt"
 }
+# Markers between a kept net and its branch, or on the kept net's pieces
+# around the branch pin, exist only in this session, where the two are
+# separate nets. They are left to the check of the result.
 set channel [open $scratch/route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $channel]]
+set markers 0
+set deferred 0
+foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
+    set kept_only 1
+    foreach source $sources {
+        if {![regexp {^net:(.*)$} $source -> source_net]
+                || !([dict exists $kept $source_net] || [string match metal_branch_* $source_net])} {
+            set kept_only 0
+        }
+    }
+    if {$kept_only} {
+        incr deferred
+    } else {
+        incr markers
+    }
+}
 close $channel
+if {$markers + $deferred != [llength [regexp -all -inline -line {^violation type:} [read [set channel [open $scratch/route_drc.rpt]]]]]} {
+    error "metal_route: unread markers in $scratch/route_drc.rpt"
+}
+close $channel
+puts "metal_route: $deferred router markers between kept nets and their branches, left to the check of the result"
 set open_nets {}
-dict for {name net} $listed {
+dict for {name net} [dict merge $listed $branch_nets] {
+    if {[dict exists $kept $name] && ![dict exists $branch_nets $name]} {
+        continue
+    }
+    if {[dict exists $kept $name]} {
+        set net [dict get $branch_nets $name]
+    }
     set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {$terminals >= 2 && [$net getWire] eq "NULL"} {
         lappend open_nets $name
@@ -144,33 +276,15 @@ if {$markers > 0 || [llength $open_nets] > 0 || $antennas > 0} {
 }
 write_def $scratch/routed.def
 
-# Run a step in a process of its own and pass on what it prints, so that
-# the log holds it. A failed step removes the result, so that nothing later
-# takes it for checked.
-proc run_step {step args} {
-    set failed [catch {exec {*}$args 2>@1} output]
-    puts $output
-    if {$failed} {
-        file delete $::def_out
-        error "metal_route: $step failed, $::def_out removed"
-    }
-}
-
 # Splice the new wires into the patched layout
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-set splice [file join $flow_dir .. scripts def_splice.py]
-run_step splice $python $splice splice --base $def_in --routed $scratch/routed.def \
-    --nets $::env(METAL_NETS) --out $def_out
+run_step splice $python $splice splice --base $scratch/trimmed.def --routed $scratch/routed.def \
+    --nets $::env(METAL_NETS) --plan $scratch/plan.txt --out $def_out
 
 # Check the result in a session of its own, as every later step reads it
+set ::env(METAL_PLAN) $scratch/plan.txt
 run_step check [info nameofexecutable] -threads [thread_count] -no_splash -exit $flow_dir/metal_check.tcl
 
-# Compare the result with the patched layout, and with the start layout
-# where one is given
-set start_args {}
-if {[info exists ::env(METAL_DEF_START)]} {
-    set start_args [list --start $::env(METAL_DEF_START)]
-}
+# Compare the result with the patched layout and the start layout
 run_step compare $python $splice compare --base $def_in --result $def_out --nets $::env(METAL_NETS) \
-    --lef [lindex [physical_views] 0] --top-layer $top_layer {*}$start_args
+    --lef {*}[physical_views] --top-layer $top_layer --start $::env(METAL_DEF_START)
 puts "metal_route: wrote $def_out in [expr {([clock milliseconds] - $started) / 1000.0}] s"

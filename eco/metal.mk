@@ -40,9 +40,11 @@ $(LAYOUT_ROOT)/$(1)/layout/final.def: $(call stamp,flow/metal_route.tcl flow/met
 	    -log $(LAYOUT_ROOT)/$(1)/layout/route.log -exit flow/metal_route.tcl
 
 $(LAYOUT_ROOT)/$(1)/layout/final.odb $(LAYOUT_ROOT)/$(1)/layout/final.v &: \
-		$(call stamp,eco/metal/finish.tcl flow/corners.tcl) $(LAYOUT_ROOT)/$(1)/layout/final.def
+		$(call stamp,eco/metal/finish.tcl eco/metal/timing.tcl flow/corners.tcl) $(LAYOUT_ROOT)/$(1)/layout/final.def
 	$(call layout_env,dsr_top) FLOW_RESULTS=$(LAYOUT_ROOT)/$(1)/layout $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 	    -log $(LAYOUT_ROOT)/$(1)/layout/finish.log -exit eco/metal/finish.tcl
+	$(call layout_env,dsr_top) FLOW_RESULTS=$(LAYOUT_ROOT)/$(1)/layout $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+	    -log $(LAYOUT_ROOT)/$(1)/layout/timing.log -exit eco/metal/timing.tcl
 
 $(LAYOUT_ROOT)/$(1)/layout/final.gds: $(LAYOUT_ROOT)/$(1)/layout/final.def $(call layout_blocks_gds,dsr_top)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

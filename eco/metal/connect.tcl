@@ -138,8 +138,22 @@ foreach edit $metal_edits {
     }
     foreach gate $gates {
         lassign $gate gate_name kind inputs
+
+        # Take an inverter next to the driver of its existing input net, so
+        # that the branch on that net stays short and the inverter's own
+        # new net carries the distance; any other gate next to the register
+        set x $rx
+        set y $ry
+        set source [lindex $inputs 1]
+        if {$kind eq "inverter" && ![dict exists $outputs $source]} {
+            foreach iterm [[find_net $source] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [centre [$iterm getInst]] x y
+                }
+            }
+        }
         set choices [dict get [expr {$strong ? $metal_strong_cells : $metal_cells}] $kind]
-        lassign [take_spare $choices $rx $ry] spare distance pin_map
+        lassign [take_spare $choices $x $y] spare distance pin_map
         regexp {^spare_(\d+)_} [$spare getName] -> cluster
         dict set changed spare_${cluster}_tie_lo 1
 
@@ -167,8 +181,8 @@ foreach edit $metal_edits {
         dict set outputs $gate_name $output_net
         set master [[$spare getMaster] getName]
         lappend used [list [$spare getName] $master $register_name $gate_name [expr {$distance / 1000.0}]]
-        puts [format "metal: %s %s %s on %s, %.1f um from the register" $register_name $gate_name $kind \
-            [$spare getName] [expr {$distance / 1000.0}]]
+        puts [format "metal: %s %s %s on %s, %.1f um from %s" $register_name $gate_name $kind \
+            [$spare getName] [expr {$distance / 1000.0}] [expr {$kind eq "inverter" ? "its input's driver" : "the register"}]]
     }
     set iterm [$register findITerm $pin]
     set old_net [$iterm getNet]

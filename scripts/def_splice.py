@@ -466,8 +466,9 @@ def element_layers(element, vias, routing_layers):
 
 
 def read_kinds(base_nets, start_nets, listed, vias, routing_layers, allowed):
-    """Kind of each listed net: rerouted whole, or kept above the top
-    layer with its lost and gained pins against the start layout."""
+    """Kind of each listed net: routed whole where it has no wires, as a new
+    net has, or kept with its lost and gained pins against the start
+    layout."""
     start_text = {name: text for name, _, text in start_nets}
     base_text = {name: text for name, _, text in base_nets}
     kinds = {}
@@ -475,17 +476,19 @@ def read_kinds(base_nets, start_nets, listed, vias, routing_layers, allowed):
         header, routing = split_statement(base_text[name])
         elements = split_elements(routing)
         high = [element for element in elements if element_layers(element, vias, routing_layers) - allowed]
-        if not high:
+        if not elements or name not in start_text:
             kinds[name] = ("whole", [], [])
             continue
-        if name not in start_text:
-            raise DefError(f"net {name} has wires above the top layer but is not in the start layout")
         start_header, _ = split_statement(start_text[name])
         old_pins = connections(start_header)
         new_pins = connections(header)
         lost = [pin for pin in old_pins if pin not in new_pins]
         gained = [pin for pin in new_pins if pin not in old_pins]
-        kinds[name] = ("kept", lost, gained)
+        # A net with wires above the top layer keeps them
+        if high:
+            kinds[name] = ("kept", lost, gained)
+        else:
+            kinds[name] = ("whole", [], [])
     return kinds
 
 
@@ -687,12 +690,13 @@ def compare(args):
     for name, _, text in base_nets:
         if name in listed:
             _, routing = split_statement(text)
-            if any(element_layers(element, vias, routing_layers) - allowed for element in split_elements(routing)):
+            if split_elements(routing):
                 kept_names.append(name)
     if kept_names and not args.start:
         raise DefError(f"{len(kept_names)} listed nets keep wires above {args.top_layer}, "
                        f"and no start layout was given to compare them with")
     kinds = read_kinds(base_nets, start_nets, kept_names, vias, routing_layers, allowed) if kept_names else {}
+    kinds = {name: kind for name, kind in kinds.items() if kind[0] == "kept"}
 
     # Held nets must match to the byte, listed nets keep their connections
     base_text = {name: text for name, _, text in base_nets}

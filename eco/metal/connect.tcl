@@ -3,6 +3,11 @@
 source [file dirname [info script]]/../../flow/load.tcl
 source [file dirname [info script]]/settings.tcl
 source $::env(METAL_PATCH)
+if {[info exists ::env(METAL_AVOID)] && [file exists $::env(METAL_AVOID)]} {
+    set channel [open $::env(METAL_AVOID)]
+    set metal_avoid_clusters [concat $metal_avoid_clusters [read $channel]]
+    close $channel
+}
 read_db $::env(METAL_BASE_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -62,10 +67,13 @@ puts "metal: [llength [concat {*}[dict values $free]]] unused spares"
 
 # Take the nearest unused spare of any of the cells that make a gate kind,
 # with the spare's pin for each of the gate's pins
+# A cluster's spares already taken count as more distance, so that the
+# new wires spread over several clusters instead of crowding one.
+set cluster_use {}
 proc take_spare {choices x y} {
-    global free
+    global free cluster_use metal_cluster_penalty
     set best NULL
-    set best_distance 0
+    set best_cost 0
     set best_pins {}
     foreach {master pins} $choices {
         if {![dict exists $free $master]} {
@@ -73,13 +81,24 @@ proc take_spare {choices x y} {
         }
         foreach inst [dict get $free $master] {
             lassign [centre $inst] sx sy
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
+            regexp {^spare_(\d+)_} [$inst getName] -> cluster
+            if {$cluster in $::metal_avoid_clusters} {
+                continue
+            }
+            set taken [expr {[dict exists $cluster_use $cluster] ? [dict get $cluster_use $cluster] : 0}]
+            set cost [expr {abs($sx - $x) + abs($sy - $y) + $taken * $metal_cluster_penalty * 1000}]
+            if {$best eq "NULL" || $cost < $best_cost} {
                 set best $inst
-                set best_distance $distance
+                set best_cost $cost
                 set best_pins $pins
             }
         }
+    }
+    if {$best ne "NULL"} {
+        regexp {^spare_(\d+)_} [$best getName] -> cluster
+        dict incr cluster_use $cluster
+        lassign [centre $best] sx sy
+        set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
     }
     if {$best eq "NULL"} {
         error "metal: no unused spare among $choices"
@@ -120,6 +139,85 @@ proc top_wire_level {net} {
     return $top
 }
 
+# Find, among a net and its copies behind buffers, the one that reaches
+# nearest a point: a net that keeps its wires above the top layer by the
+# nearest shape on M2 to the top layer, where a new branch joins it, and
+# a net that is routed again whole by its driver. The copies carry the
+# same value.
+proc nearest_copy {name x y} {
+    global tech metal_top_layer
+    set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
+    set best ""
+    set best_distance 0
+    set best_point {}
+    set pending [list [find_net $name]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[top_wire_level $net] > $top_level} {
+            lassign [nearest_wire_point $net $x $y] px py
+        } else {
+            lassign [net_driver_centre $net] px py
+        }
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$net getName]
+            set best_distance $distance
+            set best_point [list $px $py]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {$best ne $name} {
+        puts "metal: $name is taken from its buffered copy $best"
+    }
+    return [list $best {*}$best_point]
+}
+
+# The centre of a net's wire shape on M2 to the top layer nearest a point
+proc nearest_wire_point {net x y} {
+    global tech metal_top_layer
+    set low [[$tech findLayer M2] getRoutingLevel]
+    set high [[$tech findLayer $metal_top_layer] getRoutingLevel]
+    set best {}
+    set best_distance 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level < $low || $level > $high} {
+            continue
+        }
+        set px [expr {min(max($x, [$shape xMin]), [$shape xMax])}]
+        set py [expr {min(max($y, [$shape yMin]), [$shape yMax])}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best [list $px $py]
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} {
+        return [net_driver_centre $net]
+    }
+    return $best
+}
+
+proc net_driver_centre {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre [$iterm getInst]]
+        }
+    }
+    error "metal: net [$net getName] has no driver"
+}
+
 # Make each edit: the spares of its gates, from the inside out, then the
 # register's pin on the last gate's output. A gate that an earlier edit
 # made is shared.
@@ -139,18 +237,15 @@ foreach edit $metal_edits {
     foreach gate $gates {
         lassign $gate gate_name kind inputs
 
-        # Take an inverter next to the driver of its existing input net, so
-        # that the branch on that net stays short and the inverter's own
-        # new net carries the distance; any other gate next to the register
+        # Take an inverter where its input's value comes nearest the
+        # register, so that its input's new wire stays short; any other
+        # gate next to the register
         set x $rx
         set y $ry
         set source [lindex $inputs 1]
         if {$kind eq "inverter" && ![dict exists $outputs $source]} {
-            foreach iterm [[find_net $source] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lassign [centre [$iterm getInst]] x y
-                }
-            }
+            lassign [nearest_copy $source $rx $ry] source x y
+            set inputs [list [lindex $inputs 0] $source]
         }
         set choices [dict get [expr {$strong ? $metal_strong_cells : $metal_cells}] $kind]
         lassign [take_spare $choices $x $y] spare distance pin_map
@@ -182,7 +277,7 @@ foreach edit $metal_edits {
         set master [[$spare getMaster] getName]
         lappend used [list [$spare getName] $master $register_name $gate_name [expr {$distance / 1000.0}]]
         puts [format "metal: %s %s %s on %s, %.1f um from %s" $register_name $gate_name $kind \
-            [$spare getName] [expr {$distance / 1000.0}] [expr {$kind eq "inverter" ? "its input's driver" : "the register"}]]
+            [$spare getName] [expr {$distance / 1000.0}] [expr {$kind eq "inverter" ? "its input" : "the register"}]]
     }
     set iterm [$register findITerm $pin]
     set old_net [$iterm getNet]
@@ -191,9 +286,74 @@ foreach edit $metal_edits {
     $iterm connect [dict get $outputs $output_gate]
 }
 
-# Take the wires off every changed net that stays below the top layer
-# for the reroute. A net with wires above it keeps them, so that the masks
-# from M5 up stay as they are, and the reroute trims it or adds a branch.
+# Repeat a new net that runs farther than the repeat length from its
+# driver, with spare buffers taken nearest the points that split the way
+# to its loads' middle evenly
+set repeat [expr {round($metal_repeat_length * 1000)}]
+set buffer_index 0
+foreach gate_name [dict keys $outputs] {
+    set net [dict get $outputs $gate_name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    lassign [centre [$driver getInst]] dx dy
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] lx ly
+        set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+        incr sum_x $lx
+        incr sum_y $ly
+    }
+    set count [expr {int(ceil(double($far) / $repeat)) - 1}]
+    if {$count <= 0} {
+        continue
+    }
+    set mx [expr {$sum_x / [llength $loads]}]
+    set my [expr {$sum_y / [llength $loads]}]
+    set feed $net
+    for {set step 1} {$step <= $count} {incr step} {
+        set px [expr {$dx + ($mx - $dx) * $step / ($count + 1)}]
+        set py [expr {$dy + ($my - $dy) * $step / ($count + 1)}]
+        lassign [take_spare [dict get $metal_cells buffer] $px $py] spare distance pin_map
+        regexp {^spare_(\d+)_} [$spare getName] -> cluster
+        set tie_net [find_net spare_${cluster}_tie_lo]
+        $tie_net setDoNotTouch 0
+        $spare setDoNotTouch 0
+        set iterm [$spare findITerm A]
+        $iterm disconnect
+        $iterm connect $feed
+        set feed [odb::dbNet_create $block metal_${gate_name}_repeat_$step]
+        [$spare findITerm Y] connect $feed
+        $spare setDoNotTouch 1
+        $tie_net setDoNotTouch 1
+        dict set changed spare_${cluster}_tie_lo 1
+        dict set changed [$feed getName] 1
+        lappend used [list [$spare getName] [[$spare getMaster] getName] repeater $gate_name [expr {$distance / 1000.0}]]
+        puts [format "metal: %s repeated by %s, %.1f um from its place" $gate_name [$spare getName] [expr {$distance / 1000.0}]]
+    }
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $feed
+        $load setDoNotTouch $kept
+    }
+}
+
+# Take the wires off the changed nets that stay on the top layer and below,
+# which are routed again whole. A net with wires above the top layer keeps
+# them: the reroute cuts back the branch to a pin that it loses and joins
+# a pin that it gains with a new branch, so that M5 and above stay as they
+# are.
 set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
 set high {}
 foreach name [dict keys $changed] {

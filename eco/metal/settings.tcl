@@ -12,8 +12,25 @@ set metal_cells {
     nand {NAND2x1_ASAP7_75t_R {A A B B} NAND2x2_ASAP7_75t_R {A A B B}}
     nor {NOR2x1_ASAP7_75t_R {A A B B} NOR2x2_ASAP7_75t_R {A A B B}}
     xor {XOR2x1_ASAP7_75t_R {A A B B}}
-    inverter {INVx1_ASAP7_75t_R {A A} INVx4_ASAP7_75t_R {A A}}
+    inverter {INVx4_ASAP7_75t_R {A A}}
+    buffer {BUFx6f_ASAP7_75t_R {A A} BUFx2_ASAP7_75t_R {A A}}
 }
+
+# Repeat a new net that runs farther than this from its driver, in um. A
+# sensing bit's INVx4 drove 190 um of M2 to M4 to its event registers
+# with 960 ps of slew at SS; one buffer halfway takes that under the
+# 320 ps limit.
+set metal_repeat_length 100
+
+# Count each spare already taken from a cluster as this much more distance,
+# in um. Four spares and the tie net of one cluster, routed again among
+# held wires, left the router five markers it could not clear.
+set metal_cluster_penalty 10
+
+# Clusters that no change takes spares from. The tie net of cluster 0 in
+# the central channel could not be routed again among the held wires
+# there (five router markers against net4352 on M2 in every try).
+set metal_avoid_clusters {0}
 
 # The stronger spares, for registers whose path is short of slack
 set metal_strong_cells {

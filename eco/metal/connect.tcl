@@ -322,7 +322,7 @@ foreach gate_name [dict keys $outputs] {
     for {set step 1} {$step <= $count} {incr step} {
         set px [expr {$dx + ($mx - $dx) * $step / ($count + 1)}]
         set py [expr {$dy + ($my - $dy) * $step / ($count + 1)}]
-        lassign [take_spare [dict get $metal_cells buffer] $px $py] spare distance pin_map
+        lassign [take_spare $metal_repeater $px $py] spare distance pin_map
         regexp {^spare_(\d+)_} [$spare getName] -> cluster
         set tie_net [find_net spare_${cluster}_tie_lo]
         $tie_net setDoNotTouch 0

@@ -18,9 +18,13 @@ set metal_cells {
 
 # Repeat a new net that runs farther than this from its driver, in um. A
 # sensing bit's INVx4 drove 190 um of M2 to M4 to its event registers
-# with 960 ps of slew at SS; one buffer halfway takes that under the
-# 320 ps limit.
-set metal_repeat_length 100
+# with 960 ps of slew at SS, and BUFx2 repeaters 100 um apart left
+# 450 ps, BUFx6f repeaters 70 um apart 347 ps, where one lay 110 um off
+# its place for want of spares there. Repeaters 55 um apart, or leaving
+# out those far off their place, came out worse. Repeaters are the BUFx6f
+# spares.
+set metal_repeat_length 70
+set metal_repeater {BUFx6f_ASAP7_75t_R {A A}}
 
 # Count each spare already taken from a cluster as this much more distance,
 # in um. Four spares and the tie net of one cluster, routed again among

@@ -1,0 +1,53 @@
+"""Clusters to leave out after a reroute that left router markers"""
+
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, help="the patched layout")
+    parser.add_argument("--used", required=True, help="the spares that the change used")
+    parser.add_argument("--report", action="append", default=[], help="router marker reports")
+    parser.add_argument("--reach", type=float, default=15.0, help="um from a marker to a spare")
+    arguments = parser.parse_args()
+
+    # Read the markers' boxes
+    markers = []
+    for path in arguments.report:
+        try:
+            text = open(path).read()
+        except FileNotFoundError:
+            continue
+        for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+            x0, y0, x1, y1 = map(float, match.groups())
+            markers.append(((x0 + x1) / 2, (y0 + y1) / 2))
+    if not markers:
+        sys.exit("avoid: no marker in the reports, so no cluster to leave out")
+
+    # Place the used spares
+    used = [line.split()[0] for line in open(arguments.used) if line.strip()]
+    text = open(arguments.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {}
+    for name in used:
+        match = re.search(r"- %s \S+ .*?\( (-?\d+) (-?\d+) \)" % re.escape(name), text)
+        if not match:
+            sys.exit(f"avoid: spare {name} is not placed in {arguments.def_file}")
+        places[name] = (int(match.group(1)) / units, int(match.group(2)) / units)
+
+    # Leave out the cluster of every used spare near a marker, or else of
+    # the used spare nearest it
+    clusters = set()
+    for mx, my in markers:
+        near = [name for name, (x, y) in places.items() if abs(x - mx) + abs(y - my) <= arguments.reach]
+        if not near:
+            near = [min(places, key=lambda name: abs(places[name][0] - mx) + abs(places[name][1] - my))]
+        clusters |= {re.match(r"spare_(\d+)_", name).group(1) for name in near}
+    print(" ".join(sorted(clusters, key=int)))
+    sys.stderr.write(f"avoid: {len(markers)} markers, leaving out clusters {' '.join(sorted(clusters, key=int))}\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -821,20 +821,16 @@ def main():
                 if first not in single_kills and second not in single_kills:
                     relevant[name] |= {first, second}
         print(f"derive: {name} depends on {len(relevant[name])} of {len(sources_read)} sources", flush=True)
-    # Registers that read the same sources share what each found to
-    # matter, since a few distinguishing states can leave a source unflipped
-    read_by = {}
+    # Registers whose found sources mostly agree share them, since a few
+    # distinguishing states can leave a source unflipped (the two ID bits
+    # read the same decode)
     for name in changes:
-        key = frozenset(patched.support(patched.data_net(patched_registers[name]))
-                        | base.support(base.data_net(base_registers[name])))
-        read_by.setdefault(key, []).append(name)
-    for names in read_by.values():
-        shared = set().union(*[relevant[name] for name in names])
-        for name in names:
-            if relevant[name] != shared:
-                print(f"derive: {name} depends on {len(shared)} sources with the registers that read the same",
-                      flush=True)
-            relevant[name] = shared
+        for other in changes:
+            small = min(len(relevant[name]), len(relevant[other]))
+            if other != name and small and len(relevant[name] & relevant[other]) * 2 >= small \
+                    and not relevant[other] <= relevant[name]:
+                relevant[name] |= relevant[other]
+                print(f"derive: {name} depends on {len(relevant[name])} sources with those of {other}", flush=True)
     DIRECTED[:] = models
     simulate_again()
 

@@ -20,8 +20,12 @@ def main():
             text = open(path).read()
         except FileNotFoundError:
             continue
-        for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
-            x0, y0, x1, y1 = map(float, match.groups())
+        # Only a marker between two nets says where the new wires crowd;
+        # one on a single kept net is left to the check of the result
+        for match in re.finditer(r"srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+            if len(re.findall(r"net:", match.group(1))) < 2:
+                continue
+            x0, y0, x1, y1 = map(float, match.groups()[1:])
             markers.append(((x0 + x1) / 2, (y0 + y1) / 2))
     if not markers:
         sys.exit("avoid: no marker in the reports, so no cluster to leave out")

@@ -278,7 +278,7 @@ that does not exist yet is marked as planned.
      - The run record lists every changed net's length, and the metal
        revisions' sign-off slew, capacitance and slack checks judge the
        new branches.
-     - sign-off electrical and slack of both metal revisions, run 22
+     - sign-off electrical and slack of both metal revisions, run 21 (two slew misses listed)
    * - M4
      - medium
      - The timing budget gave no slack for the changed paths, counted
@@ -287,7 +287,7 @@ that does not exist yet is marked as planned.
      - The run record tabulates each changed path's slack on both
        revisions. A one-strength kind is followed by a spare buffer where
        its path is short.
-     - metal finish reports and sign-off slack, run 22
+     - metal timing reports and sign-off slack, run 21
    * - M5
      - high
      - A changed net whose old wires reach M5 or above could not be
@@ -297,7 +297,7 @@ that does not exist yet is marked as planned.
      - Such a net keeps its wires: the branch to a pin it loses is cut
        back on M4 and below, and a pin it gains is joined by a new branch
        on M2 to M4.
-     - sign-off frozen check of V4 to M9 on both metal revisions, run 22
+     - sign-off frozen check of V4 to M9 on both metal revisions, run 21
    * - M6
      - medium
      - The sampling cycle was stated in internal terms (the cycle in
@@ -315,7 +315,7 @@ that does not exist yet is marked as planned.
        allow.
      - The plan allows new gates on existing nets; the ID bits share one
        OR of two existing address and byte terms.
-     - derivation log, proved by the solver and by equivalence, run 22
+     - derivation log, proved by the solver, runs 21 and 22
    * - M8
      - medium
      - The specification said that only six flops are without scan, which

@@ -190,6 +190,49 @@ and are not counted; the ECO clears them around the moved and resized
 cells and fills the rows again. The revision is equivalent to the frozen
 RTL (``make equiv-eco`` and the sign-off command's equivalence checks).
 
+Spare cells and metal revisions
+-------------------------------
+
+Every level carries spare cells from release 1.2 on, in clusters named
+``spare_CLUSTER_INDEX_KIND`` with a tie cell ``spare_CLUSTER_tie`` whose
+net ``spare_CLUSTER_tie_lo`` ties every input of the cluster low. The
+hand-off lists them for each level (``dsr_top_spares.csv`` and
+``partitions/*_spares.csv``: instance, cell, kind, cluster, centre and
+whether a metal change uses it). For a later change you take the nearest
+unused spares of the kinds the change needs from that list, move their
+inputs from the tie net to the change's nets, and route only the nets
+whose pins change; the partitions' spares serve a change inside a
+partition the same way. ``eco/metal/`` does this for the change of
+release 1.2 and is the model for the next one.
+
+Each revision of the top has a metal revision on the same base layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - base layers
+     - ``ID``
+   * - ``dsr_top``
+     - release 1.2, base revision
+     - 0x44535201
+   * - ``dsr_top_eco``
+     - release 1.2, I/O ECO revision
+     - 0x44535201
+   * - ``dsr_top_metal``
+     - those of ``dsr_top``, metal changed
+     - 0x44535202
+   * - ``dsr_top_eco_metal``
+     - those of ``dsr_top_eco``, metal changed
+     - 0x44535202
+
+A metal revision keeps its base revision's pins, abstract, partitions,
+clock tree and every layer from V4 up, so it needs no change of the
+chip's floorplan or of the masks above M4. Its timing views and netlist
+differ, and you read them from the hand-off folders ``metal`` and
+``eco_metal``. The low byte of ``ID`` tells software which metal
+revision it talks to; every later metal change steps it.
+
 Power and IR drop
 -----------------
 

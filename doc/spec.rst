@@ -346,9 +346,10 @@ The planned size is therefore about 122,000 cells after synthesis and
 134,000 as placed, with 34 SRAM macros.
 
 A placed cell is any standard cell of a level's final layout other than a
-tap, an end cap or a filler. SRAMs and partitions are counted apart. You
-can class every cell of the final layouts with ``make cell-classes``. The
-figures below come from the base revision's layouts of run 18.
+tap, an end cap or a filler. SRAMs and partitions are counted apart, and
+so are the spare cells of release 1.2 with their tie cells. You can class
+every cell of the final layouts with ``make cell-classes``. The figures
+below come from the base layers of release 1.2 (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -356,28 +357,33 @@ figures below come from the base revision's layouts of run 18.
    * - level
      - estimate
      - synthesized
-     - placed
+     - placed, without spares
+     - spares and tie cells
      - growth
    * - encoder
      - 20,000
      - 23,079
-     - 24,984
-     - 8.3%
+     - 25,437
+     - 442
+     - 10.2%
    * - lane, each of four
      - 20,000
      - 21,437
-     - 22,932
-     - 7.0%
+     - 22,867
+     - 391
+     - 6.7%
    * - top, own cells
      - 12,000
      - 12,914
-     - 17,202
-     - 33.2%
+     - 18,032
+     - 340
+     - 39.6%
    * - whole design
      - 112,000
      - 121,741
-     - 133,914
-     - 10.0%
+     - 134,937
+     - 2,346
+     - 10.8%
 
 Synthesis lies 8.7% above the estimates. A third of that is the encoder,
 which stays 15% above its own estimate at a circulant width of 192 bits,
@@ -390,33 +396,33 @@ added or removed to reach a count.
    * - cells added in layout, whole design
      - count
    * - setup repair buffers
-     - 5,640
+     - 5,976
    * - slew and load repair buffers
-     - 2,444
+     - 2,392
    * - hold buffers
-     - 1,981
+     - 2,816
    * - logic rebuilt by setup repair
-     - 4,843
+     - 4,985
    * - synthesized cells removed or merged
-     - -4,100
+     - -4,452
    * - clock tree, SRAM clock and root delay buffers
-     - 1,047
+     - 1,162
    * - port buffers
-     - 306
+     - 305
    * - tie cells
      - 12
 
 Scan adds no cell, because each flop is swapped in place for its scan
 version and the chains reuse the output buffers of ``scan_out``. Only the
 six flops of the reset synchronizers stay without scan, apart from the
-spare flip-flops of release 1.2, which are on no chain and no clock net. The top grows
-most, by setup repair on its long channel wires (2,477 buffers) and hold
-buffers (827), about half of them at the stream and echo inputs, whose minimum input
-delay is 0. The partitions give slack beyond each repair's target back,
-repair hold once after the last setup repair and count 20 ps of minimum
-delay at their functional inputs, so each lane keeps only 238 hold
-buffers. Release 1.0 placed 145,353 cells, 9,339 of them hold buffers,
-before the flow's timing agreed with sign-off's (runs 14 to 17).
+spare flip-flops, which are on no chain and no clock net. The top grows
+most, by setup repair on its long channel wires (2,493 buffers) and hold
+buffers (1,612), which it repairs at TT as well as at FF. The partitions
+give slack beyond each repair's target back, repair hold once after the
+last setup repair and count 20 ps of minimum delay at their functional
+inputs, so each lane keeps only 236 hold buffers. Release 1.0 placed
+145,353 cells, 9,339 of them hold buffers, before the flow's timing
+agreed with sign-off's (runs 14 to 17), and release 1.1 133,914.
 
 I/O ECO revision
 ----------------

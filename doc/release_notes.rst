@@ -1,6 +1,56 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into every level and makes
+the first change of function in the metal layers alone, on both
+revisions. Its base layers are the layouts of both revisions with spares,
+signed off from commit c281146 (run 22). Release 1.1 stays as released at
+commit d32a72b, which still builds its own layouts with ``make``.
+
+What changed
+~~~~~~~~~~~~
+
+* Every level carries clusters of sixteen spare cells and a tie cell
+  (inverters and buffers of two strengths, NAND, NOR, AND, OR, AOI, OAI,
+  XOR, an AO22 as multiplexer and a flip-flop), 1.7% to 1.9% of each
+  level's placed cells, placed within the specification's stated
+  distance of every functional cell (lane 29, encoder 23, top 44 um).
+  ``make check-spares`` measures it, and the hand-off lists every spare.
+* The top repairs hold at TT too, and the flow's last stage takes hold
+  buffers one size down where their paths keep hold to spare.
+* The metal revisions ``dsr_top_metal`` and ``dsr_top_eco_metal`` change
+  the function: ``MISS_COUNT`` and ``OVERRUN_COUNT`` count a carrier's
+  events only while its sensing bit is set in the core's copy of
+  ``CONTROL``, and ``ID`` reads 0x44535202. The change is a patch to a
+  copy of the frozen RTL and bench (``eco/metal/``), derived into spare
+  connections on each revision's routed top: 24 spares and 50 nets on
+  M1 to M4, with no cell added, removed, resized or moved and V4 to M9
+  unchanged.
+* The encoder's limits add 2.57 mW to each 64x256 instead of 2.85 mW, so a
+  64x256 counts the specification's 6 mW exactly.
+
+Open items
+~~~~~~~~~~
+
+The metal revisions are not signed off. Two repeater inputs on the
+change's new nets of ``dsr_top_metal`` (worst 347 ps at SS) and one on
+``dsr_top_eco_metal`` (340 ps) exceed the 320 ps slew limit, because the
+sensing registers lie 190 um from the event registers and few spare
+buffers stand between them; every other check passes on the layouts of
+run 21, the patched bench on both metal netlists and their equivalence
+with the patched RTL included. On the clean layouts of run 22 the
+reroute of the change left router markers in every try, so ``make
+signoff`` builds no metal layout from a clean checkout and ends with
+their failure, and ``make handoff`` writes the views of the base and
+ECO revisions only.
+
+The base layers pass the release bars on all four configurations (run
+23), the hand-off views of both revisions build, ``make equiv-eco``
+proves the ECO netlist equal to the frozen RTL, and CI passes.
+
 Release 1.1
 -----------
 

@@ -476,3 +476,124 @@ test, and gets a row here.
      - 0
      - 2,779
      - 19_release_1_1
+   * - 20
+     - 55eb292
+     - all levels, working build
+     - layout with spares, whole sign-off but the record
+     - lane +14.3
+     - 0
+     - lane +7.4, top +12.5
+     - 0
+     - 0
+     - lane 3,622
+     - 20_spare_cells
+   * - 21
+     - 509524e
+     - dsr_top_metal, dsr_top_eco_metal, working build
+     - metal change routed; whole sign-off passes all but electrical (slew) and record
+     - +63.3 / +71.5
+     - 0
+     - +12.5 / +4.9
+     - 0
+     - 0
+     - -
+     - 21_metal_revisions
+   * - 22
+     - c281146
+     - dsr_lane
+     - clean make signoff, SIGNOFF PASS
+     - +14.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,622
+     - 22_clean_signoff_1_2
+   * - 22
+     - c281146
+     - dsr_encoder
+     - clean make signoff, SIGNOFF PASS
+     - +26.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 3,538
+     - 22_clean_signoff_1_2
+   * - 22
+     - c281146
+     - dsr_top
+     - clean make signoff, SIGNOFF PASS
+     - +72.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,892
+     - 22_clean_signoff_1_2
+   * - 22
+     - c281146
+     - dsr_top_eco
+     - clean make signoff, SIGNOFF PASS
+     - +36.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,902
+     - 22_clean_signoff_1_2
+   * - 22
+     - c281146
+     - dsr_top_metal, dsr_top_eco_metal
+     - metal reroute left router markers, no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22_clean_signoff_1_2
+   * - 23
+     - c281146
+     - dsr_lane
+     - release bars on the layouts of run 22, SIGNOFF PASS
+     - +14.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,622
+     - 23_release_1_2
+   * - 23
+     - c281146
+     - dsr_encoder
+     - release bars on the layouts of run 22, SIGNOFF PASS
+     - +26.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 3,538
+     - 23_release_1_2
+   * - 23
+     - c281146
+     - dsr_top
+     - release bars on the layouts of run 22, SIGNOFF PASS
+     - +72.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,892
+     - 23_release_1_2
+   * - 23
+     - c281146
+     - dsr_top_eco
+     - release bars on the layouts of run 22, SIGNOFF PASS
+     - +36.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,902
+     - 23_release_1_2

@@ -4,7 +4,7 @@ Secunda-DSR release notes
 Release 1.2
 -----------
 
-Release 1.2 puts spare cells into every level and makes
+Release 1.2, commit ecc44f2, puts spare cells into every level and makes
 the first change of function in the metal layers alone, on both
 revisions. Its base layers are the layouts of both revisions with spares,
 signed off from commit c281146 (run 22). Release 1.1 stays as released at

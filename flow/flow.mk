@@ -3,7 +3,9 @@
 LAYOUT_LEVELS := dsr_lane dsr_encoder dsr_top
 LAYOUT_PARTITIONS := dsr_lane dsr_encoder
 LAYOUT_ROOT ?= $(or $(BUILD),build)
-LAYOUT_THREADS ?= $(or $(THREADS),6)
+# Every layout stage runs on six threads, whatever THREADS says, so that a
+# stage built again gives the same database
+LAYOUT_THREADS := 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 

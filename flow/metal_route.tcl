@@ -30,8 +30,15 @@ set splice [file join $flow_dir .. scripts def_splice.py]
 if {![info exists ::env(METAL_DEF_START)]} {
     error "metal_route: METAL_DEF_START is not set, so nets that keep wires above $top_layer cannot be sorted"
 }
+# Branches join their kept nets away from the points where an earlier try
+# left the router a marker
+set branch_avoid {}
+if {[info exists ::env(METAL_BRANCH_AVOID)] && [file size $::env(METAL_BRANCH_AVOID)] > 0} {
+    set branch_avoid [list --avoid $::env(METAL_BRANCH_AVOID)]
+}
 run_step trim $python $splice trim --base $def_in --start $::env(METAL_DEF_START) --nets $::env(METAL_NETS) \
-    --lef {*}[physical_views] --top-layer $top_layer --out $scratch/trimmed.def --plan $scratch/plan.txt
+    --lef {*}[physical_views] --top-layer $top_layer --out $scratch/trimmed.def --plan $scratch/plan.txt \
+    {*}$branch_avoid
 
 # Read the views and the trimmed layout
 read_physical_views
@@ -229,21 +236,32 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 if {![file exists $scratch/route_drc.rpt]} {
     error "metal_route: the router wrote no $scratch/route_drc.rpt"
 }
-# Markers between a kept net and its branch, or on the kept net's pieces
-# around the branch pin, exist only in this session, where the two are
-# separate nets. They are left to the check of the result.
+# Markers on a kept net exist only in this session, where its shapes under
+# a branch pin are left out and the branch is a separate net: its held
+# wires are not changed here, so those markers are left to the check of
+# the result. A branch's marker against any other net stands.
 set channel [open $scratch/route_drc.rpt]
 set markers 0
 set deferred 0
 foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
-    set kept_only 1
+    set on_kept 0
+    set branch_against_other 0
+    set branches_here {}
+    set others_here 0
     foreach source $sources {
-        if {![regexp {^net:(.*)$} $source -> source_net]
-                || !([dict exists $kept $source_net] || [string match metal_branch_* $source_net])} {
-            set kept_only 0
+        if {![regexp {^net:(.*)$} $source -> source_net]} {
+            incr others_here
+        } elseif {[string match metal_branch_* $source_net]} {
+            lappend branches_here $source_net
+        } elseif {[dict exists $kept $source_net]} {
+            set on_kept 1
+        } else {
+            incr others_here
         }
     }
-    if {$kept_only} {
+    if {[llength $branches_here] > 0 && $others_here > 0} {
+        incr markers
+    } elseif {$on_kept || ([llength $branches_here] > 0 && $others_here == 0)} {
         incr deferred
     } else {
         incr markers
@@ -254,7 +272,7 @@ if {$markers + $deferred != [llength [regexp -all -inline -line {^violation type
     error "metal_route: unread markers in $scratch/route_drc.rpt"
 }
 close $channel
-puts "metal_route: $deferred router markers between kept nets and their branches, left to the check of the result"
+puts "metal_route: $deferred router markers on kept nets or between them and their branches, left to the check of the result"
 set open_nets {}
 dict for {name net} [dict merge $listed $branch_nets] {
     if {[dict exists $kept $name] && ![dict exists $branch_nets $name]} {

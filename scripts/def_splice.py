@@ -537,9 +537,31 @@ def prune(name, elements, lost_shapes, kept_shapes, shapes, movable):
     return removed
 
 
-def nearest_wire(pin, elements, shapes, layers, shortest, margin=150):
+def clear_pieces(box, avoid, reach):
+    """The pieces of a wire's box along its length that lie farther than
+    reach from every point to avoid."""
+    along = 0 if box[2] - box[0] > box[3] - box[1] else 1
+    pieces = [(box[along], box[along + 2])]
+    for point in avoid:
+        across = point[1 - along]
+        if across < box[1 - along] - reach or across > box[3 - along] + reach:
+            continue
+        low, high = point[along] - reach, point[along] + reach
+        pieces = [piece for start, end in pieces
+                  for piece in ((start, min(end, low)), (max(start, high), end)) if piece[1] > piece[0]]
+    result = []
+    for start, end in pieces:
+        if along == 0:
+            result.append((start, box[1], end, box[3]))
+        else:
+            result.append((box[0], start, box[2], end))
+    return result
+
+
+def nearest_wire(pin, elements, shapes, layers, shortest, margin=150, avoid=(), reach=0):
     """Nearest point of a net's wires on the given layers to a pin, on a
-    wire long enough to give the router a few ways onto it."""
+    wire long enough to give the router a few ways onto it, and clear of
+    the points where an earlier try left the router a marker."""
     boxes = [box for layer, box in pin]
     px = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) // 2
     py = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) // 2
@@ -555,14 +577,32 @@ def nearest_wire(pin, elements, shapes, layers, shortest, margin=150):
                 box = (box[0] + margin, box[1], box[2] - margin, box[3])
             else:
                 box = (box[0], box[1] + margin, box[2], box[3] - margin)
-            if max(box[2] - box[0], box[3] - box[1]) < shortest:
-                continue
-            x = min(max(px, box[0]), box[2])
-            y = min(max(py, box[1]), box[3])
-            distance = abs(x - px) + abs(y - py)
-            if best is None or distance < best[0]:
-                best = (distance, layer, box, x, y)
+            for piece in clear_pieces(box, avoid, reach):
+                if max(piece[2] - piece[0], piece[3] - piece[1]) < shortest:
+                    continue
+                x = min(max(px, piece[0]), piece[2])
+                y = min(max(py, piece[1]), piece[3])
+                distance = abs(x - px) + abs(y - py)
+                if best is None or distance < best[0]:
+                    best = (distance, layer, piece, x, y)
     return best
+
+
+def read_branch_avoid(path, units):
+    """Points on a kept net's wires where a branch left the router a
+    marker in an earlier try: lines 'branch NET X Y' in um."""
+    avoid = {}
+    if not path:
+        return avoid
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] != "branch" or len(words) != 4:
+                raise DefError(f"{path}:{number}: not a line 'branch NET X Y': {line.strip()}")
+            avoid.setdefault(words[1], []).append((round(float(words[2]) * units), round(float(words[3]) * units)))
+    return avoid
 
 
 def trim(args):
@@ -584,6 +624,8 @@ def trim(args):
             instances.update(instance for instance, _ in connections(split_statement(base_text[name])[0]))
     instances.discard("PIN")
     components = read_components(base_lines, args.base, instances)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(base_lines[:200])).group(1))
+    branch_avoid = read_branch_avoid(args.avoid, units)
 
     def shapes_of(pins):
         return [shape for instance, pin in pins if instance != "PIN"
@@ -615,11 +657,14 @@ def trim(args):
             plan.append(f"trimmed {name}")
             print(f"def_trim: {name} lost {' '.join('/'.join(pin) for pin in lost)}, "
                   f"{len(removed)} of {len(removed) + len(elements)} paths pruned")
+        avoid = branch_avoid.get(name, [])
         for instance, pin in gained:
             # Fall back to a short wire where the net has no long one low enough
             pin_boxes = shapes_of([(instance, pin)])
-            best = (nearest_wire(pin_boxes, elements, shapes, branch_layers, args.shortest)
-                    or nearest_wire(pin_boxes, elements, shapes, branch_layers, 0, 0))
+            best = (nearest_wire(pin_boxes, elements, shapes, branch_layers, args.shortest,
+                                 avoid=avoid, reach=args.avoid_reach)
+                    or nearest_wire(pin_boxes, elements, shapes, branch_layers, 0, 0,
+                                    avoid=avoid, reach=args.avoid_reach))
             if best is None:
                 raise DefError(f"net {name} has no wire on {branch_layers[0]} to {args.top_layer} for {instance}/{pin}")
             distance, layer, box, x, y = best
@@ -809,6 +854,8 @@ def main():
     trim_command.add_argument("--top-layer", required=True)
     trim_command.add_argument("--window", type=int, default=2000)
     trim_command.add_argument("--shortest", type=int, default=200)
+    trim_command.add_argument("--avoid", help="points where a branch must not join its kept net")
+    trim_command.add_argument("--avoid-reach", type=int, default=1500)
     trim_command.add_argument("--out", required=True)
     trim_command.add_argument("--plan", required=True)
     compare_command = commands.add_parser("compare")

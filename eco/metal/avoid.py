@@ -1,4 +1,5 @@
-"""Clusters to leave out after a reroute that left router markers"""
+"""Clusters to leave out, and points where a branch must not join its
+kept net, after a reroute that left router markers"""
 
 import argparse
 import re
@@ -11,10 +12,12 @@ def main():
     parser.add_argument("--used", required=True, help="the spares that the change used")
     parser.add_argument("--report", action="append", default=[], help="router marker reports")
     parser.add_argument("--reach", type=float, default=15.0, help="um from a marker to a spare")
+    parser.add_argument("--branches", required=True, help="file to add the branch points to avoid to")
     arguments = parser.parse_args()
 
     # Read the markers' boxes
     markers = []
+    branches = []
     for path in arguments.report:
         try:
             text = open(path).read()
@@ -23,12 +26,26 @@ def main():
         # Only a marker between two nets says where the new wires crowd;
         # one on a single kept net is left to the check of the result
         for match in re.finditer(r"srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
-            if len(re.findall(r"net:", match.group(1))) < 2:
+            nets = re.findall(r"net:(\S+)", match.group(1))
+            if len(nets) < 2:
                 continue
             x0, y0, x1, y1 = map(float, match.groups()[1:])
+            # A marker at a kept net's branch moves the branch's join, and
+            # leaves the clusters as they are
+            branch = [net[len("metal_branch_"):] for net in nets if net.startswith("metal_branch_")]
+            if branch:
+                branches.extend(f"branch {net} {(x0 + x1) / 2:.4f} {(y0 + y1) / 2:.4f}" for net in branch)
+                continue
             markers.append(((x0 + x1) / 2, (y0 + y1) / 2))
+    if branches:
+        with open(arguments.branches, "a") as handle:
+            handle.write("\n".join(branches) + "\n")
+        sys.stderr.write(f"avoid: {len(branches)} markers at branches, moving their joins\n")
+    if not markers and not branches:
+        sys.exit("avoid: no marker between two nets in the reports, so nothing to change")
+
     if not markers:
-        sys.exit("avoid: no marker in the reports, so no cluster to leave out")
+        return
 
     # Place the used spares
     used = [line.split()[0] for line in open(arguments.used) if line.strip()]

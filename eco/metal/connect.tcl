@@ -224,6 +224,7 @@ proc net_driver_centre {net} {
 set changed {}
 set used {}
 set outputs {}
+set chains {}
 foreach edit $metal_edits {
     lassign $edit register_name pin gates output_gate
     set register [find_inst $register_name]
@@ -237,15 +238,20 @@ foreach edit $metal_edits {
     foreach gate $gates {
         lassign $gate gate_name kind inputs
 
-        # Take an inverter where its input's value comes nearest the
-        # register, so that its input's new wire stays short; any other
-        # gate next to the register
+        # An inverter of a value that the layout already carries is made
+        # later, as a chain of spares from the value's nearest copy to the
+        # gates that read it; any other gate stands next to the register
         set x $rx
         set y $ry
         set source [lindex $inputs 1]
-        if {$kind eq "inverter" && ![dict exists $outputs $source]} {
-            lassign [nearest_copy $source $rx $ry] source x y
-            set inputs [list [lindex $inputs 0] $source]
+        if {$kind eq "inverter" && ![dict exists $outputs $source] && ![dict exists $outputs $gate_name]} {
+            set output_net [odb::dbNet_create $block metal_$gate_name]
+            dict set changed [$output_net getName] 1
+            dict set outputs $gate_name $output_net
+            dict set chains $gate_name [list $source $register_name]
+            continue
+        } elseif {[dict exists $outputs $gate_name]} {
+            continue
         }
         set choices [dict get [expr {$strong ? $metal_strong_cells : $metal_cells}] $kind]
         lassign [take_spare $choices $x $y] spare distance pin_map
@@ -286,12 +292,320 @@ foreach edit $metal_edits {
     $iterm connect [dict get $outputs $output_gate]
 }
 
+# Connect a spare's inputs to a net and its output to another, freeing the
+# spare and its tie net from the repairs' keep while it is connected
+proc connect_spare {spare input_pins input_net output_net} {
+    global changed
+    regexp {^spare_(\d+)_} [$spare getName] -> cluster
+    set tie_net [find_net spare_${cluster}_tie_lo]
+    $tie_net setDoNotTouch 0
+    $spare setDoNotTouch 0
+    foreach pin $input_pins {
+        set iterm [$spare findITerm $pin]
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    [$spare findITerm Y] connect $output_net
+    $spare setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    dict set changed spare_${cluster}_tie_lo 1
+    dict set changed [$input_net getName] 1
+    dict set changed [$output_net getName] 1
+}
+
+# Plan each chain: the spares that carry a value from one of its copies in
+# the layout to the gates that read its inverse, with an odd count of
+# inverting stages. The cheapest chain by a stage delay estimate is taken
+# (Dijkstra over spares and polarity): each stage costs its gate delay and
+# its wire, a*L + b*L^2 for L um of new wire, and no stage may drive more
+# wire than its strength allows. Each input of a spare gate is tied to the
+# stage's input, so that a NAND or NOR is an inverter, an AND or OR a
+# buffer. A spare of a cluster that the change already uses costs more, so
+# that the new wires spread.
+proc chain_spares {} {
+    global free metal_chain_cells metal_avoid_clusters cluster_use metal_cluster_penalty
+    set nodes {}
+    foreach {master entry} $metal_chain_cells {
+        lassign $entry inverting strength pins
+        if {![dict exists $free $master]} {
+            continue
+        }
+        foreach inst [dict get $free $master] {
+            regexp {^spare_(\d+)_} [$inst getName] -> cluster
+            if {$cluster in $metal_avoid_clusters} {
+                continue
+            }
+            lassign [centre $inst] x y
+            lappend nodes [list $inst $master $inverting $strength $pins [expr {$x / 1000.0}] [expr {$y / 1000.0}] $cluster]
+        }
+    }
+    return $nodes
+}
+
+proc stage_cost {strength length} {
+    global metal_chain_strengths metal_chain_gate_delay metal_chain_wire_square
+    lassign [dict get $metal_chain_strengths $strength] per_um longest
+    if {$length > $longest} {
+        return -1
+    }
+    return [expr {$metal_chain_gate_delay + $per_um * $length + $metal_chain_wire_square * $length * $length}]
+}
+
+proc plan_chain {gate_name source sinks} {
+    global metal_chain_source cluster_use metal_cluster_penalty
+    set nodes [chain_spares]
+    set count [llength $nodes]
+
+    # The copies of the value, with a point on each that is nearest a node
+    set copies [value_copies $source]
+    lassign $metal_chain_source source_per_um source_longest
+
+    # Start: each node reached from its nearest copy, with the polarity
+    # that its own stage gives
+    set cost {}
+    set previous {}
+    set entry_net {}
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $nodes $index] inst master inverting strength pins nx ny cluster
+        set best -1
+        foreach copy $copies {
+            set point [nearest_copy_point $copy [expr {round($nx * 1000)}] [expr {round($ny * 1000)}]]
+            if {$point eq {}} {
+                continue
+            }
+            lassign $point px py
+            set length [expr {(abs($px / 1000.0 - $nx) + abs($py / 1000.0 - $ny))}]
+            if {$length > $source_longest} {
+                continue
+            }
+            set value [expr {$source_per_um * $length + $::metal_chain_wire_square * $length * $length}]
+            if {$best < 0 || $value < $best} {
+                set best $value
+                dict set entry_net $index [list [$copy getName] $length]
+            }
+        }
+        if {$best >= 0} {
+            set taken [expr {[dict exists $cluster_use $cluster] ? [dict get $cluster_use $cluster] : 0}]
+            dict set cost [list $index $inverting] [expr {$best + $taken * $metal_cluster_penalty}]
+            dict set previous [list $index $inverting] start
+        }
+    }
+
+    # The sinks' bounding box, which the last stage's wire spans with it
+    set sx1 1e9; set sy1 1e9; set sx2 -1e9; set sy2 -1e9
+    foreach sink $sinks {
+        lassign $sink x y
+        set sx1 [expr {min($sx1, $x)}]; set sy1 [expr {min($sy1, $y)}]
+        set sx2 [expr {max($sx2, $x)}]; set sy2 [expr {max($sy2, $y)}]
+    }
+
+    # Settle states in order of cost
+    set done {}
+    set best_end -1
+    set best_state {}
+    while {1} {
+        set state {}
+        set state_cost -1
+        dict for {key value} $cost {
+            if {![dict exists $done $key] && ($state_cost < 0 || $value < $state_cost)} {
+                set state $key
+                set state_cost $value
+            }
+        }
+        if {$state eq {} || ($best_end >= 0 && $state_cost >= $best_end)} {
+            break
+        }
+        dict set done $state 1
+        lassign $state index parity
+        lassign [lindex $nodes $index] inst master inverting strength pins nx ny cluster
+
+        # End here: this stage drives the sinks
+        if {$parity == 1} {
+            set length [expr {max($sx2, $nx) - min($sx1, $nx) + max($sy2, $ny) - min($sy1, $ny)}]
+            set value [stage_cost $strength $length]
+            if {$value >= 0 && ($best_end < 0 || $state_cost + $value < $best_end)} {
+                set best_end [expr {$state_cost + $value}]
+                set best_state $state
+            }
+        }
+
+        # Or drive the next spare
+        for {set next 0} {$next < $count} {incr next} {
+            if {$next == $index} {
+                continue
+            }
+            lassign [lindex $nodes $next] - - next_inverting - - mx my next_cluster
+            set length [expr {abs($mx - $nx) + abs($my - $ny)}]
+            set value [stage_cost $strength $length]
+            if {$value < 0} {
+                continue
+            }
+            # A spare on the way back to a node of the chain is no help
+            set key [list $next [expr {$parity ^ $next_inverting}]]
+            if {[dict exists $done $key] || [chain_holds $previous $state $next]} {
+                continue
+            }
+            set taken [expr {[dict exists $cluster_use $next_cluster] ? [dict get $cluster_use $next_cluster] : 0}]
+            set total [expr {$state_cost + $value + $taken * $metal_cluster_penalty}]
+            if {![dict exists $cost $key] || $total < [dict get $cost $key]} {
+                dict set cost $key $total
+                dict set previous $key $state
+            }
+        }
+    }
+    if {$best_state eq {}} {
+        puts "metal: sinks $sinks box $sx1 $sy1 $sx2 $sy2"
+        puts "metal: $count spares, [dict size $cost] states reached, [dict size $done] settled, [llength $copies] copies"
+        error "metal: no chain of spares carries $source to the readers of $gate_name"
+    }
+
+    # Walk the chain back to its start
+    set chain {}
+    set state $best_state
+    while {$state ne "start"} {
+        set chain [linsert $chain 0 [lindex $nodes [lindex $state 0]]]
+        set first [lindex $state 0]
+        set state [dict get $previous $state]
+    }
+    return [list $chain [dict get $entry_net $first] $best_end]
+}
+
+proc chain_holds {previous state node} {
+    while {$state ne "start"} {
+        if {[lindex $state 0] == $node} {
+            return 1
+        }
+        set state [dict get $previous $state]
+    }
+    return 0
+}
+
+# A net and its copies behind buffers, which carry the same value
+proc value_copies {name} {
+    set copies {}
+    set pending [list [find_net $name]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        lappend copies $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $copies
+}
+
+# The point of a copy nearest a place: on a net that keeps wires above the
+# top layer, its nearest wire on M2 to the top layer, where a new branch
+# joins it; on a net that is routed again whole, its nearest pin's cell
+proc nearest_copy_point {net x y} {
+    global tech metal_top_layer
+    set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
+    if {[top_wire_level $net] > $top_level} {
+        return [nearest_long_wire_point $net $x $y]
+    }
+    set best {}
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best [list $px $py]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# The point nearest a place on a net's wires on M2 to the top layer, kept
+# 0.15 um clear of each wire's ends and on wires at least 0.5 um long, as
+# the reroute joins a branch; none where the net has no such wire
+proc nearest_long_wire_point {net x y} {
+    global tech metal_top_layer
+    set low [[$tech findLayer M2] getRoutingLevel]
+    set high [[$tech findLayer $metal_top_layer] getRoutingLevel]
+    set best {}
+    set best_distance 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level < $low || $level > $high} {
+            continue
+        }
+        set x1 [$shape xMin]; set y1 [$shape yMin]; set x2 [$shape xMax]; set y2 [$shape yMax]
+        if {$x2 - $x1 >= $y2 - $y1} {
+            incr x1 150; incr x2 -150
+        } else {
+            incr y1 150; incr y2 -150
+        }
+        if {max($x2 - $x1, $y2 - $y1) < 200} {
+            continue
+        }
+        set px [expr {min(max($x, $x1), $x2)}]
+        set py [expr {min(max($y, $y1), $y2)}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best [list $px $py]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Build each chain
+foreach gate_name [dict keys $chains] {
+    lassign [dict get $chains $gate_name] source register_name
+    set output_net [dict get $outputs $gate_name]
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend sinks [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    lassign [plan_chain $gate_name $source $sinks] chain entry estimate
+    lassign $entry copy_name entry_length
+    puts [format "metal: %s chain of %d spares from %s (%.1f um), estimate %.1f ps" $gate_name [llength $chain] \
+        $copy_name $entry_length $estimate]
+    set feed [find_net $copy_name]
+    set step 0
+    foreach node $chain {
+        lassign $node spare master inverting strength pins nx ny cluster
+        incr step
+        if {$step == [llength $chain]} {
+            set next_net $output_net
+        } else {
+            set next_net [odb::dbNet_create $block metal_${gate_name}_stage_$step]
+        }
+        connect_spare $spare $pins $feed $next_net
+        set rest {}
+        foreach inst [dict get $free $master] {
+            if {$inst ne $spare} {
+                lappend rest $inst
+            }
+        }
+        dict set free $master $rest
+        dict incr cluster_use $cluster
+        lappend used [list [$spare getName] $master $register_name $gate_name 0.0]
+        puts [format "metal: %s stage %d on %s (%s) at %.1f %.1f" $gate_name $step [$spare getName] $master $nx $ny]
+        set feed $next_net
+    }
+}
+
 # Repeat a new net that runs farther than the repeat length from its
 # driver, with spare buffers taken nearest the points that split the way
 # to its loads' middle evenly
 set repeat [expr {round($metal_repeat_length * 1000)}]
 set buffer_index 0
 foreach gate_name [dict keys $outputs] {
+    if {[dict exists $chains $gate_name]} {
+        continue
+    }
     set net [dict get $outputs $gate_name]
     set driver NULL
     set loads {}

@@ -34,7 +34,7 @@ set metal_cluster_penalty 10
 # Clusters that no change takes spares from. The tie net of cluster 0 in
 # the central channel could not be routed again among the held wires
 # there (five router markers against net4352 on M2 in every try).
-set metal_avoid_clusters {0}
+set metal_avoid_clusters {}
 
 # The stronger spares, for registers whose path is short of slack
 set metal_strong_cells {
@@ -46,3 +46,36 @@ set metal_strong_cells {
     inverter {INVx4_ASAP7_75t_R {A A}}
 }
 set metal_strong_registers {}
+
+# Chains that carry a value the layout already has to the gates that read
+# its inverse: the spares a chain may use, each as inverting (1) or not,
+# its strength, and the pins tied to the stage's input
+set metal_chain_cells {
+    INVx4_ASAP7_75t_R {1 strong {A}}
+    BUFx6f_ASAP7_75t_R {0 strong {A}}
+    AND2x4_ASAP7_75t_R {0 strong {A B}}
+    NAND2x2_ASAP7_75t_R {1 medium {A B}}
+    NOR2x2_ASAP7_75t_R {1 medium {A B}}
+    BUFx2_ASAP7_75t_R {0 medium {A}}
+    AND2x2_ASAP7_75t_R {0 medium {A B}}
+    OR2x2_ASAP7_75t_R {0 medium {A B}}
+    INVx1_ASAP7_75t_R {1 weak {A}}
+    NAND2x1_ASAP7_75t_R {1 weak {A B}}
+    NOR2x1_ASAP7_75t_R {1 weak {A B}}
+}
+
+# A stage's delay estimate at SS in ps: a gate delay, the driver's
+# resistance times the wire's capacitance per um of wire (about 0.2 fF/um
+# of M3 and M4), and half the wire's own RC per um squared (about 40 ohm/um).
+# The longest wire each strength may drive, in um of distance between the
+# cells, keeps the slew at the next input well inside the limit of 320 ps:
+# a BUFx6f spare driving 186 um had 400 ps there (run 24).
+set metal_chain_gate_delay 25.0
+set metal_chain_wire_square 0.004
+set metal_chain_strengths {
+    strong {0.25 140}
+    medium {0.5 60}
+    weak {1.0 30}
+}
+# The copy's own driver, which drives its old loads too
+set metal_chain_source {0.5 40}

@@ -139,44 +139,6 @@ proc top_wire_level {net} {
     return $top
 }
 
-# Find, among a net and its copies behind buffers, the one that reaches
-# nearest a point: a net that keeps its wires above the top layer by the
-# nearest shape on M2 to the top layer, where a new branch joins it, and
-# a net that is routed again whole by its driver. The copies carry the
-# same value.
-proc nearest_copy {name x y} {
-    global tech metal_top_layer
-    set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
-    set best ""
-    set best_distance 0
-    set best_point {}
-    set pending [list [find_net $name]]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        if {[top_wire_level $net] > $top_level} {
-            lassign [nearest_wire_point $net $x $y] px py
-        } else {
-            lassign [net_driver_centre $net] px py
-        }
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [$net getName]
-            set best_distance $distance
-            set best_point [list $px $py]
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    if {$best ne $name} {
-        puts "metal: $name is taken from its buffered copy $best"
-    }
-    return [list $best {*}$best_point]
-}
-
 # The centre of a net's wire shape on M2 to the top layer nearest a point
 proc nearest_wire_point {net x y} {
     global tech metal_top_layer
@@ -480,13 +442,17 @@ proc chain_holds {previous state node} {
     return 0
 }
 
-# A net and its copies behind buffers, which carry the same value
+# A net and its copies behind buffers, which carry the same value. A copy
+# that feeds scan pins alone, such as a hold buffer's output on a scan
+# hop, belongs to the scan chain and is not read.
 proc value_copies {name} {
     set copies {}
     set pending [list [find_net $name]]
     while {[llength $pending] > 0} {
         set pending [lassign $pending net]
-        lappend copies $net
+        if {[feeds_function $net]} {
+            lappend copies $net
+        }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
@@ -495,6 +461,42 @@ proc value_copies {name} {
         }
     }
     return $copies
+}
+
+# Whether a net, or a copy of it behind buffers, reaches a load that is
+# neither a scan pin nor a spare
+proc feeds_function {net} {
+    set pending [list $net]
+    set seen [list [$net getName]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match spare_* [$inst getName]] || $pin in {SI SE}
+                    || ([[$inst getMaster] isBlock] && [regexp {^scan_(in|en)} $pin])} {
+                continue
+            }
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [$output getName] ni $seen} {
+                    lappend seen [$output getName]
+                    lappend pending $output
+                }
+                continue
+            }
+            return 1
+        }
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && ![regexp {^scan_out} [$bterm getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # The point of a copy nearest a place: on a net that keeps wires above the

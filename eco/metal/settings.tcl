@@ -74,7 +74,7 @@ set metal_chain_gate_delay 25.0
 set metal_chain_wire_square 0.004
 set metal_chain_strengths {
     strong {0.25 140}
-    medium {0.5 60}
+    medium {0.5 135}
     weak {1.0 30}
 }
 # The copy's own driver, which drives its old loads too

@@ -462,6 +462,36 @@ def scan_nets(layout, macros):
     return reasons
 
 
+def functional_load(layout, macros, net, spare_names):
+    """Whether a net, or a copy of it behind buffers, reaches a load that is
+    neither a scan pin nor a spare: a metal change may read such a net's
+    value even where the net also feeds a scan pin"""
+    seen = {net}
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for instance, pin in layout.nets[current].pins:
+            if instance == "PIN":
+                continue
+            component = layout.components[instance]
+            direction = macros[component.master].pins.get(pin, {}).get("direction")
+            is_block = (macros[component.master].lef_class or "").startswith("BLOCK")
+            if (direction != "INPUT" or instance in spare_names or pin in ("SI", "SE")
+                    or (is_block and SCAN_PORT.match(pin))):
+                continue
+            if pin == "A" and BUFFER.match(FLAVOR.sub("", component.master)):
+                output = component.pins.get("Y")
+                if output and output not in seen:
+                    seen.add(output)
+                    pending.append(output)
+                continue
+            return True
+        for port, view in layout.ports.items():
+            if view["net"] == current and view["direction"] == "OUTPUT" and not SCAN_PORT.match(port):
+                return True
+    return False
+
+
 def nearest(points, targets):
     """Manhattan distance from each point to its nearest target, and that target's index"""
     best = numpy.full(len(points), numpy.inf)
@@ -568,7 +598,16 @@ def check_level(arguments, check):
                 else:
                     hits.append(f"{name} pin {pin} on clock net {net} ({clocks[net]})")
             if net in scans:
-                hits.append(f"{name} pin {pin} on scan net {net} ({scans[net]})")
+                # A used spare may read a functional value whose net also
+                # feeds a scan pin; it may not drive a scan net, nor read a
+                # net that serves the scan chains alone
+                direction = macros[component.master].pins[pin]["direction"]
+                if (name in listed and direction == "INPUT"
+                        and functional_load(layout, macros, net, spare_names)):
+                    check.note(f"{name} pin {pin} reads {net}, a functional net that also feeds a scan pin "
+                               f"({scans[net]})")
+                else:
+                    hits.append(f"{name} pin {pin} on scan net {net} ({scans[net]})")
     if hits:
         check.result(False, f"clock and scan: {len(hits)} pins of spares or tie cells on a clock or scan net")
     else:
@@ -600,9 +639,14 @@ def check_level(arguments, check):
         beyond = int((distances > limit).sum())
         cell = functional[far]
         x, y = points[far]
-        check.result(worst <= limit,
-                     f"distance {kind}: worst {worst:.1f} um (limit {limit:g}) from {cell} at ({x:.1f}, {y:.1f}) "
-                     f"to {names[index[far]]}, {beyond} cells beyond the limit, {len(names)} unused spares")
+        text = (f"distance {kind}: worst {worst:.1f} um (limit {limit:g}) from {cell} at ({x:.1f}, {y:.1f}) "
+                f"to {names[index[far]]}, {beyond} cells beyond the limit, {len(names)} unused spares")
+        # The stated distance holds on the base layers; a metal revision's
+        # change uses spares, and the distance left is reported, not judged
+        if listed:
+            check.note(f"left after the change, not judged: {text}")
+        else:
+            check.result(worst <= limit, text)
 
     # Counts by kind and share of the placed cells
     placed = len(functional) + len(spares) + len(ties) + other["tie cells of the logic"]

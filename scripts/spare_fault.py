@@ -91,9 +91,18 @@ def main():
                  if name not in clocks and name not in scans and not name.startswith("spare_")
                  and layout.nets[name].use in (None, "SIGNAL") and layout.nets[name].pins)
     clock = min(clocks, key=lambda name: (layout.nets[name].use != "CLOCK", name))
-    scan = sorted(name for name in scans if not layout.nets[name].ports)[0]
+    # One scan net that serves the chains alone, and one functional net that
+    # also feeds a scan pin, which only a used spare may read
+    spare_names = set(spares) | set(ties.values())
+    scan_only = [name for name in sorted(scans) if not layout.nets[name].ports
+                 and not check_spares.functional_load(layout, macros, name, spare_names)]
+    scan_functional = [name for name in sorted(scans) if not layout.nets[name].ports
+                       and check_spares.functional_load(layout, macros, name, spare_names)]
+    if not scan_only or not scan_functional:
+        raise RuntimeError(f"found {len(scan_only)} scan-only and {len(scan_functional)} functional scan nets")
+    scan = scan_only[0]
     moves = [(f"spare_{target}_4_nand", "B", plain), (f"spare_{target}_0_inverter", "A", clock),
-             (f"spare_{target}_2_buffer", "A", scan)]
+             (f"spare_{target}_2_buffer", "A", scan), (f"spare_{target}_3_buffer", "A", scan_functional[0])]
     for instance, pin, net in moves:
         if instance not in spares:
             raise RuntimeError(f"no spare {instance}")

@@ -59,15 +59,20 @@ check-spares-fault:
 	    && grep -q "FAIL clock and scan: spare_[0-9]*_0_inverter pin A on clock net" $(SPARES_FAULT)/dsr_lane.log \
 	    && grep -q "FAIL clock and scan: spare_[0-9]*_2_buffer pin A on scan net" $(SPARES_FAULT)/dsr_lane.log \
 	    || { echo "check-spares-fault: FAIL, a moved spare input went unreported"; exit 1; }
-	@echo "check-spares-fault: the same lane with the moved NAND listed as used"
-	@sed -n 's/^spare fault: \(spare_[0-9]*_4_nand\) B moved .*/\1/p' $(SPARES_FAULT)/fault.log > $(SPARES_FAULT)/used.txt
+	@echo "check-spares-fault: the same lane with the moved NAND and buffers listed as used"
+	@sed -n 's/^spare fault: \(spare_[0-9]*_[234]_[a-z]*\) [AB] moved .*/\1/p' $(SPARES_FAULT)/fault.log > $(SPARES_FAULT)/used.txt
 	@! $(call spares_check,dsr_lane,$(SPARES_FAULT)/dsr_lane.def) --allow-used $(SPARES_FAULT)/used.txt \
 	    > $(SPARES_FAULT)/dsr_lane_used.log 2>&1 \
 	    || { cat $(SPARES_FAULT)/dsr_lane_used.log; echo "check-spares-fault: FAIL, the faulty lane passed"; exit 1; }
 	@grep "listed as used" $(SPARES_FAULT)/dsr_lane_used.log
-	@! grep -q "FAIL tie: $$(cat $(SPARES_FAULT)/used.txt):" $(SPARES_FAULT)/dsr_lane_used.log \
+	@test $$(wc -l < $(SPARES_FAULT)/used.txt) -eq 3 \
+	    && ! grep -q "FAIL tie: $$(head -1 $(SPARES_FAULT)/used.txt):" $(SPARES_FAULT)/dsr_lane_used.log \
 	    && grep -q "FAIL clock and scan: spare_[0-9]*_0_inverter pin A on clock net" $(SPARES_FAULT)/dsr_lane_used.log \
-	    || { echo "check-spares-fault: FAIL, the listed NAND was not judged as used"; exit 1; }
+	    && grep -q "FAIL clock and scan: spare_[0-9]*_2_buffer pin A on scan net" $(SPARES_FAULT)/dsr_lane_used.log \
+	    && grep -q "note: spare_[0-9]*_3_buffer pin A reads .*, a functional net that also feeds a scan pin" \
+	        $(SPARES_FAULT)/dsr_lane_used.log \
+	    && ! grep -q "FAIL distance" $(SPARES_FAULT)/dsr_lane_used.log \
+	    || { echo "check-spares-fault: FAIL, the listed spares were not judged as used"; exit 1; }
 	@echo "check-spares-fault: a lane DEF cut in the middle of its nets"
 	@head -c $$(( $$(grep -b -m1 "^NETS " $(SPARES_DEF_dsr_lane) | cut -d: -f1) + 100000 )) $(SPARES_DEF_dsr_lane) \
 	    > $(SPARES_FAULT)/dsr_lane_cut.def

@@ -78,7 +78,7 @@ signoff-$(1): $(METAL_SYNTH) $$(SIGNOFF_INPUTS_$(1))
 	signoff run signoff/$(1).toml $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
 equiv-$(1): $(LAYOUT_ROOT)/$(1)/layout/final.v $(METAL_SYNTH)
-	@$(call metal_equiv,dsr_top,$$<,$(BUILD)/$(1)/equiv)
+	@$$(call metal_equiv,dsr_top,$$<,$(BUILD)/$(1)/equiv)
 
 .PHONY: $(1) signoff-$(1) equiv-$(1)
 endef

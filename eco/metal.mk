@@ -69,6 +69,15 @@ $(LAYOUT_ROOT)/$(1)/layout/final.gds: $(LAYOUT_ROOT)/$(1)/layout/final.def $(cal
 		-r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_ROOT)/$(1)/layout/final_gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT_ROOT)/$(1)/layout/final_gds.log; rm -f $$@; exit 1; }
 
+# A picture of the change: the changed nets' wires and the spares used
+runs/img/$(1)_change.png: $(call stamp,flow/picture.tcl) $(LAYOUT_ROOT)/$(1)/layout/final.def
+	@mkdir -p $(LAYOUT_ROOT)/pictures
+	$(call layout_env,dsr_top) FLOW_PICTURE_DEF=$(LAYOUT_ROOT)/$(1)/layout/final.def \
+		FLOW_PICTURE=$(LAYOUT_ROOT)/pictures/$(1)_change.png FLOW_PICTURE_RESOLUTION=0.25 \
+		FLOW_PICTURE_NETS=$(LAYOUT_ROOT)/$(1)/layout/nets.txt FLOW_PICTURE_CELLS=$(LAYOUT_ROOT)/$(1)/layout/used_spares.txt \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
+	convert $(LAYOUT_ROOT)/pictures/$(1)_change.png -colors 32 $$@
+
 SIGNOFF_INPUTS_$(1) := $(LAYOUT_ROOT)/$(1)/layout/final.def $(LAYOUT_ROOT)/$(1)/layout/final.gds \
 	$(LAYOUT_ROOT)/$(1)/layout/final.v views
 
@@ -86,6 +95,7 @@ $(eval $(call metal_revision,dsr_top_metal,$(call layout_dir,dsr_top)))
 $(eval $(call metal_revision,dsr_top_eco_metal,$(ECO_LAYOUT)))
 
 metal: dsr_top_metal dsr_top_eco_metal
+metal-pictures: runs/img/dsr_top_metal_change.png runs/img/dsr_top_eco_metal_change.png
 equiv-metal: equiv-dsr_top_metal equiv-dsr_top_eco_metal
 
-.PHONY: metal equiv-metal
+.PHONY: metal equiv-metal metal-pictures

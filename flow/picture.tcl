@@ -142,6 +142,38 @@ gui::show {
         }
     }
 
+    # Draw only the wires of the listed nets, such as a metal change's, and
+    # mark the listed cells, such as the spares that it uses
+    if {[info exists ::env(FLOW_PICTURE_NETS)]} {
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+        set channel [open $::env(FLOW_PICTURE_NETS)]
+        set shown 0
+        foreach name [split [read $channel] \n] {
+            set name [string trim $name]
+            set net [$block findNet $name]
+            if {$name eq "" || $net eq "NULL"} {
+                continue
+            }
+            gui::focus_net $net
+            gui::highlight_net $name 4
+            incr shown
+        }
+        close $channel
+        if {$shown == 0} {
+            error "picture: no net of $::env(FLOW_PICTURE_NETS) in the layout"
+        }
+    }
+    if {[info exists ::env(FLOW_PICTURE_CELLS)]} {
+        set channel [open $::env(FLOW_PICTURE_CELLS)]
+        foreach line [split [read $channel] \n] {
+            set name [lindex $line 0]
+            if {$name ne ""} {
+                gui::highlight_inst $name 5
+            }
+        }
+        close $channel
+    }
+
     # Name the partitions in a large font at the top, and let the viewer
     # name the SRAMs inside a partition, which are too narrow for it
     if {$block_lefs ne {}} {

@@ -47,6 +47,7 @@ include scripts/checks.mk
 include scripts/spares.mk
 include scripts/flat.mk
 include scripts/eco_checks.mk
+include scripts/metal_checks.mk
 include scripts/handoff.mk
 
 # Repair cells and power by class
@@ -105,11 +106,12 @@ signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
 signoff-checks-eco: $(SIGNOFF_INPUTS_dsr_top_eco)
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) checks-eco check-faults-eco check-spares-dsr_top_eco
 
-# The spares left on the metal revisions, and their netlists' equivalence
-# with the patched RTL
+# The spares left on the metal revisions, their netlists' equivalence with
+# the patched RTL, scan, the four-state check and flat timing
 .PHONY: signoff-checks-metal
 signoff-checks-metal: $(SIGNOFF_INPUTS_dsr_top_metal) $(SIGNOFF_INPUTS_dsr_top_eco_metal)
-	$(MAKE) --no-print-directory check-spares-dsr_top_metal check-spares-dsr_top_eco_metal equiv-metal
+	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) check-spares-dsr_top_metal check-spares-dsr_top_eco_metal \
+	    equiv-metal checks-metal
 
 # Bench and mutants on the RTL: the top's bench, which tests the lanes where
 # they stand, and the encoder's own bench

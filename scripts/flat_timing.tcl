@@ -139,8 +139,8 @@ guarded {
 
 # Check the annotation. The extraction writes no net for some full-adder
 # outputs that feed a neighbouring cell, for an input port that drives
-# nothing, nor for the open output of an unused spare cell, so those are
-# listed and allowed.
+# nothing, for the open output of an unused spare cell, nor for a net that
+# a metal change left without loads, so those are listed and allowed.
 guarded {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
@@ -152,6 +152,7 @@ guarded {
         set partial 0
     }
     set others {}
+    set loadless {}
     foreach line [split $annotation \n] {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
@@ -164,15 +165,28 @@ guarded {
             && [llength [get_nets -quiet -of_objects $pin]] == 0} {
             continue
         }
-        if {$pin eq "" || ![string match FAx1_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend others $name
+        if {$pin ne "" && [string match FAx1_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
         }
+        if {$pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 1} {
+            set net [get_nets -of_objects $pin]
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                    && [llength [get_ports -quiet -of_objects $net]] == 0} {
+                lappend loadless $name
+                continue
+            }
+        }
+        lappend others $name
     }
     set channel [open $out/unannotated.txt w]
     puts $channel $annotation
     close $channel
     figure unannotated_drivers $unannotated
     figure unannotated_drivers_not_adder [llength $others]
+    figure drivers_without_loads [llength $loadless]
+    if {[llength $loadless]} {
+        puts "flat: [llength $loadless] drivers of nets without loads: [join [lrange $loadless 0 9] { }]"
+    }
     figure partially_annotated_drivers $partial
     if {[llength $others] || $partial} {
         fail "[llength $others] unannotated and $partial partially annotated drivers beyond the adder outputs (unannotated.txt)"

@@ -9,7 +9,9 @@ the first top placement added R12, a change to the floorplan that was
 worked through the same way. The I/O ECO plan was reviewed the same way,
 by one reviewer given only the requirements and the specification with
 the plan, and added E1 to E7. The spare cells and the metal revisions of
-release 1.2 were reviewed the same way and added M1 to M9. The
+release 1.2 were reviewed the same way and added M1 to M9, and the
+chains of spares that replaced the metal revisions' repeaters added M10 to
+M17. The
 last column names the bench run or layout run that covers the case; a run
 that does not exist yet is marked as planned.
 
@@ -332,6 +334,70 @@ that does not exist yet is marked as planned.
      - The plan states that neither the Liberty nor the constraints set
        one; sign-off's electrical check passes every level.
      - sign-off electrical, run 20
+   * - M10
+     - high
+     - The reach of an x2 stage (135 um) does not follow from the stage
+       estimate, by which an x2 reaches about 60 um at the slew of an x4
+       at 140 um. The fourth sensing bit crosses 105 um on an OR2x2, and
+       no stronger spare is left in cluster 0. The lane example of 20 to
+       30 ps for 58 um gives 42 ps by the same estimate.
+     - The plan says that the reaches are the crossing that the layout
+       needs, not derived figures, and that sign-off's slew check judges
+       every stage. The example now reads about 40 ps.
+     - sign-off electrical of both metal revisions, runs 24 and 25
+   * - M11
+     - high
+     - The channel holds no cluster between x = 126 and 231 um, so a
+       point at x = 178 um lies 52 um from a spare, over the stated 44 um.
+     - No change: the rows between x = 150 and 220 um hold no functional
+       cell, and the distance is stated for functional cells. The plan
+       says so, and that a signal along the channel must span the
+       stretch.
+     - make check-spares on the top, runs 20 and 22
+   * - M12
+     - medium
+     - A change that uses the spare flip-flop connects it to a clock
+       leaf, which the frozen clock tree and the scan statement forbid.
+     - The plan says what such a change needs (frozen and scan entries, a
+       bench test of the new state); release 1.2 uses no flip-flop.
+     - sign-off frozen (clock tree) of both metal revisions, run 25
+   * - M13
+     - medium
+     - The metal revisions' setup goal could be missed on paths that the
+       change never touches, if a base layout had less than +10 ps.
+     - The goal holds over the whole revision, and the plan names the
+       base layers' margins (+72.6 and +36.0 ps).
+     - sign-off slack of both metal revisions, run 25
+   * - M14
+     - medium
+     - The sampling rule names the core's copy of CONTROL, which a bench
+       at the ports cannot see.
+     - No change: the interface states the rule in port terms, with the
+       outcome free within 64 ring_clk cycles of a CONTROL write (M6).
+     - patched bench run misc
+   * - M15
+     - medium
+     - The plan did not say what happens when the fourth try still
+       leaves router markers.
+     - The build stops without a layout after four tries.
+     - make rule of the metal revisions, run 24
+   * - M16
+     - medium
+     - The project's own scan, four-state and flat timing checks were not
+       required on the metal revisions, although a chain may read a net
+       that also feeds a scan pin.
+     - ``make checks-metal`` runs scan shift and capture (against the
+       patched RTL's netlist), the four-state check and flat timing in
+       every mode at SS and FF on both metal revisions, within ``make
+       signoff``.
+     - make checks-metal, runs 24 and 25
+   * - M17
+     - low
+     - An odd count of inverting stages is right only from an inverted
+       tap, while a chain may start on a copy.
+     - The plan says that a chain starts on the derived source net or a
+       copy of it behind buffers only, which has the same sense.
+     - sign-off equiv and make equiv-metal, run 25
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

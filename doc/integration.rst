@@ -233,6 +233,15 @@ differ, and you read them from the hand-off folders ``metal`` and
 ``eco_metal``. The low byte of ``ID`` tells software which metal
 revision it talks to; every later metal change steps it.
 
+Both metal revisions use the same 20 of the top's 320 spares, in clusters
+0, 6, 12, 15, 18 and 19 (the hand-off's spare lists mark them), and
+leave the rest as they were. A later change starts from a metal
+revision's spare list, not the base's. The top's central channel holds no
+cluster between x = 126 and 231 um, and the change of release 1.2 has
+used cluster 0's strongest spares (INVx4, BUFx6f, AND2x4) and its OR2x2
+to cross it, so a later signal that must cross that stretch finds only
+cluster 0's x1 and x2 spares left.
+
 Power and IR drop
 -----------------
 

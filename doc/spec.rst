@@ -604,7 +604,10 @@ cluster's tie cell, and every output is open, so a spare draws leakage
 only. The flip-flop has its data and clock pins on the tie net. It is no
 scan flop, so it joins no chain, and it is on no clock net, so it joins no
 tree. A change that uses it connects its clock to a leaf of the tree
-beside it.
+beside it, which changes a clock net and adds an unscanned register, so
+such a change needs its own entries in the metal revision's frozen clock
+tree and in the scan statement, and a bench test of the new state. The
+change of release 1.2 uses no spare flip-flop.
 
 Placement
 ~~~~~~~~~
@@ -675,10 +678,21 @@ short, so 5 um is added to the farthest point from a centre.
 The figures come from the placement step of the base layers of release
 1.2. A spare at the stated distance adds at most twice that length of
 wire to a changed net, for example 58 um of M2 to M4 in the lane, about
-12 fF and 20 to 30 ps at SS for an x2 gate. A change on a path with less
+12 fF and 40 ps at SS for an x2 gate by the stage estimate of the metal
+revisions below. A change on a path with less
 slack than that takes the stronger spare or a nearer spare of a related
 kind. The project check ``make check-spares`` measures the distance on the
-final layout of every level and revision.
+final layout of every level and of the ECO revision. On a metal revision
+the change has used spares, so the check reports the distance to the
+spares left unused without holding it to the stated distance, which is a
+property of the base layers; it still judges the ties, the counts and the
+clock and scan nets of every spare.
+
+A spare stays off the clock network and the scan chains. A used spare may
+read a functional net that also feeds a scan pin, such as a register's
+output that is the next flop's scan input, but not a net that serves the
+scan chains alone, such as a hold buffer's output on a scan hop, and no
+spare output may drive a scan or clock pin.
 
 Metal revisions
 ---------------
@@ -707,28 +721,50 @@ metal script realizes each changed register's new next state from its old
 data net and nets that already exist, with spare gates:
 
 * an event register's data pin moves to an AND of its old data net and the
-  net that carries the carrier's sensing bit (from the bit's register, in
-  its true sense, through an inverter that already drives it or else a
-  spare inverter);
+  carrier's sensing bit in its true sense, which a chain of spares (an odd
+  count of inverting stages) carries from the bit's register output, or a
+  buffered copy of it that reaches a functional load, to the ANDs;
 * the ID bits take their old data net and a term that is true when the
   ring node replaces the low byte of a read of address 0x00, so that bit
   0 is cleared and bit 1 set in that byte alone. The term is a new gate on
   existing nets, shared by both bits.
 
 Gates are shared between registers: each carrier's sensing bit takes one
-spare inverter for both of its event registers. An AND may be an AND2 of
-either strength or an AO22 with its second pair tied low, so the three
-clusters nearest the status block supply the nine ANDs that the change
-needs. A kind that comes in one strength only (OR, XOR, AOI, OAI, AO22)
-is followed by a spare buffer where its path is short of slack. The tie
-net of a cluster takes 32 input pins, and neither the kit's Liberty nor
-the constraints set a fanout limit.
+chain for both of its event registers. An AND may be an AND2 of either
+strength or an AO22 with its second pair tied low, so the three clusters
+nearest the status block supply the nine ANDs that the change needs. The
+tie net of a cluster takes 32 input pins, and neither the kit's Liberty
+nor the constraints set a fanout limit.
+
+The sensing bits' registers stand at x = 133 to 142 um in the central
+channel, and their event registers at x = 230 to 325 um. The channel
+holds no cluster between x = 126 and 231 um. Its rows between x = 150 and
+220 um hold no functional cell (only fill), so the stated distance, which
+is measured from functional cells, holds there, but a signal that runs
+along the channel must span that stretch, and each chain crosses it in
+one stage from cluster 0 (x = 122 to 126 um). A chain is the
+cheapest by a stage delay estimate at SS: each stage costs a gate delay
+(25 ps), the driver's resistance times the new wire's capacitance (0.25
+ps/um for an x4 or x6f spare, 0.5 ps/um for an x2, 1 ps/um for an x1) and
+half the wire's own RC (0.004 ps/um2), and no stage may drive farther than
+140, 135 or 30 um of cell distance for those strengths. The reaches are
+not derived from the estimate. They are the crossing that the layout
+needs, and sign-off's slew check at every corner judges each stage
+against the 320 ps limit. Any inverter,
+NAND2 or NOR2 spare serves as an inverting stage and any buffer, AND2 or
+OR2 spare as a buffering one, each with all its inputs on the stage's
+input. A chain starts on the net that the derivation names or on a copy
+of it behind buffers only, which has the same sense, so its count of
+inverting stages follows from the derived gate. Cluster 0 holds three
+spares of the strongest kinds (INVx4, BUFx6f, AND2x4) for four bits, so
+one bit crosses on an OR2x2.
 
 The script finds the registers, nets and spares by query on each
 revision's routed database, searches the spare kinds and existing nets
 for gates whose function equals the resynthesized next state (by
 simulation of both netlists from random register states, then proved by
-equivalence), and takes the nearest unused spare of each kind it needs.
+equivalence), takes the nearest unused spare of each kind it needs for the
+gates next to the registers, and plans the chains as above.
 It changes only pin connections. No cell is added, removed, resized or
 moved, and the fill stays.
 
@@ -743,7 +779,11 @@ wires reach above M4 keeps them: the branch that served a pin it loses is
 cut back on M4 and below, and a pin it gains is joined to its wires by a
 new branch on M2 to M4. The run record lists every changed net with its
 length, and sign-off's slew, capacitance and slack checks judge the new
-branches, whose length no rule bounds.
+branches, whose length no rule bounds. Where the router leaves a marker
+at a branch, the next try joins the branch to its net at least 1.5 um
+away from the marker; where it leaves one between other nets, the next
+try leaves out the clusters of the spares near it. After four tries with
+markers the build stops without a layout.
 
 Sign-off of a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,7 +794,11 @@ layers (the same cells in the same places, fill too), ports, pins, pin
 order, outline, clock tree, and the layers from M5 up with their vias.
 Its goals are no cell added, removed, resized or moved and at most 100
 nets routed again. Timing is met with no sizing: setup at SS at least
-+10 ps and hold at FF met. A spare too weak for its path is exchanged for
++10 ps and hold at FF met, over the whole revision, so the base layers
+must leave that margin (release 1.2: +72.6 ps on ``dsr_top``, +36.0 ps on
+``dsr_top_eco``, run 22). The project's own scan shift and capture
+checks, the four-state check and flat timing in every mode at SS and FF
+run on both metal revisions as on their base revisions. A spare too weak for its path is exchanged for
 a stronger spare. The final netlists are proved equal to the resynthesized
 patched RTL, and the patched bench passes on the patched RTL and on both
 metal revisions' netlists, while the base bench passes on the base

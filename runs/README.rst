@@ -597,3 +597,47 @@ test, and gets a row here.
      - 0
      - 2,902
      - 23_release_1_2
+   * - 24
+     - b760c7e and the first part of 85e7778
+     - dsr_top_metal, dsr_top_eco_metal
+     - try 1: branch joins moved, old repeaters; routed clean on the second try, flow setup -1.7 ps, slew 401 ps
+     - -1.7
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - 24_metal_chains
+   * - 24
+     - 85e7778
+     - dsr_top_metal, dsr_top_eco_metal
+     - try 2: chains of spares; routed clean, spare check failed on scan-only copies
+     - +57.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - -
+     - 24_metal_chains
+   * - 24
+     - ca5de08
+     - dsr_top_metal
+     - try 3: whole sign-off, all passed but the record
+     - +72.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,892
+     - 24_metal_chains
+   * - 24
+     - ca5de08
+     - dsr_top_eco_metal
+     - try 3: whole sign-off, all passed but the record
+     - +37.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,902
+     - 24_metal_chains

@@ -641,3 +641,69 @@ test, and gets a row here.
      - 0
      - 2,902
      - 24_metal_chains
+   * - 25
+     - 2c028b8
+     - dsr_lane
+     - clean make signoff, SIGNOFF PASS
+     - +14.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,622
+     - 25_clean_signoff_1_2
+   * - 25
+     - 2c028b8
+     - dsr_encoder
+     - clean make signoff, SIGNOFF PASS
+     - +26.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 3,538
+     - 25_clean_signoff_1_2
+   * - 25
+     - 2c028b8
+     - dsr_top
+     - clean make signoff, SIGNOFF PASS
+     - +72.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,892
+     - 25_clean_signoff_1_2
+   * - 25
+     - 2c028b8
+     - dsr_top_eco
+     - clean make signoff, SIGNOFF PASS
+     - +36.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,902
+     - 25_clean_signoff_1_2
+   * - 25
+     - 2c028b8
+     - dsr_top_metal
+     - clean make signoff, SIGNOFF PASS
+     - +72.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,892
+     - 25_clean_signoff_1_2
+   * - 25
+     - 2c028b8
+     - dsr_top_eco_metal
+     - clean make signoff, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,902
+     - 25_clean_signoff_1_2

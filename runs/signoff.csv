@@ -59,3 +59,35 @@ dsr_top_eco,setup_slack_ns,0.036004
 dsr_top_eco,synth_cells,12914
 dsr_top_eco,timed_endpoints,18350
 dsr_top_eco,wire_length_um,311325
+dsr_top_eco_metal,bench_echo_latency_cycles,10
+dsr_top_eco_metal,bench_encoder_bits_per_cycle,37.535
+dsr_top_eco_metal,bench_readout_re_per_cycle,1
+dsr_top_eco_metal,cell_area_um2,2901.9
+dsr_top_eco_metal,core_area_um2,82128.5
+dsr_top_eco_metal,die_area_um2,82784.7
+dsr_top_eco_metal,excepted_endpoints,712
+dsr_top_eco_metal,exceptions,15
+dsr_top_eco_metal,hold_slack_ns,0.003848
+dsr_top_eco_metal,max_delays_ns,15.889
+dsr_top_eco_metal,period_ns,0.889
+dsr_top_eco_metal,power_mw,180.249
+dsr_top_eco_metal,setup_slack_ns,0.037163
+dsr_top_eco_metal,synth_cells,12894
+dsr_top_eco_metal,timed_endpoints,18350
+dsr_top_eco_metal,wire_length_um,312725
+dsr_top_metal,bench_echo_latency_cycles,10
+dsr_top_metal,bench_encoder_bits_per_cycle,37.535
+dsr_top_metal,bench_readout_re_per_cycle,1
+dsr_top_metal,cell_area_um2,2892.38
+dsr_top_metal,core_area_um2,82128.5
+dsr_top_metal,die_area_um2,82784.7
+dsr_top_metal,excepted_endpoints,712
+dsr_top_metal,exceptions,15
+dsr_top_metal,hold_slack_ns,0.008147
+dsr_top_metal,max_delays_ns,15.889
+dsr_top_metal,period_ns,0.889
+dsr_top_metal,power_mw,180.351
+dsr_top_metal,setup_slack_ns,0.072553
+dsr_top_metal,synth_cells,12894
+dsr_top_metal,timed_endpoints,18350
+dsr_top_metal,wire_length_um,293630

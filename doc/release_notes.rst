@@ -4,11 +4,14 @@ Secunda-DSR release notes
 Release 1.2
 -----------
 
-Release 1.2, commit ecc44f2, puts spare cells into every level and makes
-the first change of function in the metal layers alone, on both
-revisions. Its base layers are the layouts of both revisions with spares,
-signed off from commit c281146 (run 22). Release 1.1 stays as released at
-commit d32a72b, which still builds its own layouts with ``make``.
+Release 1.2, the commit titled "Release 1.2 with both metal revisions signed off", puts spare cells into every level and
+makes the first change of function in the metal layers alone, on both
+revisions. All six configurations are signed off from commit
+2c028b8 (run 25): the base layers of both revisions with spares and
+both metal revisions. The base layers are byte-identical to those of
+commit ecc44f2, which released them first without the metal revisions.
+Release 1.1 stays as released at commit d32a72b, which still builds its
+own layouts with ``make``.
 
 What changed
 ~~~~~~~~~~~~
@@ -26,30 +29,24 @@ What changed
   events only while its sensing bit is set in the core's copy of
   ``CONTROL``, and ``ID`` reads 0x44535202. The change is a patch to a
   copy of the frozen RTL and bench (``eco/metal/``), derived into spare
-  connections on each revision's routed top: 24 spares and 50 nets on
-  M1 to M4, with no cell added, removed, resized or moved and V4 to M9
-  unchanged.
+  connections on each revision's routed top: 20 spares, with each
+  sensing bit carried across the central channel by a chain of spares,
+  and 43 nets on M1 to M4, with no cell added, removed, resized or moved
+  and V4 to M9 unchanged. ``make handoff`` writes the views of both
+  metal revisions.
+* Every layout stage runs on six threads whatever ``THREADS`` says, so a
+  stage built again gives the same database.
 * The encoder's limits add 2.57 mW to each 64x256 instead of 2.85 mW, so a
   64x256 counts the specification's 6 mW exactly.
 
 Open items
 ~~~~~~~~~~
 
-The metal revisions are not signed off. Two repeater inputs on the
-change's new nets of ``dsr_top_metal`` (worst 347 ps at SS) and one on
-``dsr_top_eco_metal`` (340 ps) exceed the 320 ps slew limit, because the
-sensing registers lie 190 um from the event registers and few spare
-buffers stand between them; every other check passes on the layouts of
-run 21, the patched bench on both metal netlists and their equivalence
-with the patched RTL included. On the clean layouts of run 22 the
-reroute of the change left router markers in every try, so ``make
-signoff`` builds no metal layout from a clean checkout and ends with
-their failure, and ``make handoff`` writes the views of the base and
-ECO revisions only.
-
-The base layers pass the release bars on all four configurations (run
-23), the hand-off views of both revisions build, ``make equiv-eco``
-proves the ECO netlist equal to the frozen RTL, and CI passes.
+One fault of the sign-off command stays pending (its constraint check
+holds the ECO revision's ports to the base budgets); the project's own
+budget check stands in. The metal change leaves cluster 0's strongest
+spares used, so a later change that crosses the central channel between
+x = 126 and 231 um finds only x1 and x2 spares there.
 
 Release 1.1
 -----------

@@ -707,3 +707,69 @@ test, and gets a row here.
      - 0
      - 2,902
      - 25_clean_signoff_1_2
+   * - 26
+     - 2c028b8
+     - dsr_lane
+     - release bars on the layouts of run 25, SIGNOFF PASS
+     - +14.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,622
+     - 26_release_1_2
+   * - 26
+     - 2c028b8
+     - dsr_encoder
+     - release bars on the layouts of run 25, SIGNOFF PASS
+     - +26.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 3,538
+     - 26_release_1_2
+   * - 26
+     - 2c028b8
+     - dsr_top
+     - release bars on the layouts of run 25, SIGNOFF PASS
+     - +72.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,892
+     - 26_release_1_2
+   * - 26
+     - 2c028b8
+     - dsr_top_eco
+     - release bars on the layouts of run 25, SIGNOFF PASS
+     - +36.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,902
+     - 26_release_1_2
+   * - 26
+     - 2c028b8
+     - dsr_top_metal
+     - release bars on the layouts of run 25, SIGNOFF PASS
+     - +72.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,892
+     - 26_release_1_2
+   * - 26
+     - 2c028b8
+     - dsr_top_eco_metal
+     - release bars on the layouts of run 25, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,902
+     - 26_release_1_2

@@ -4,7 +4,7 @@ Secunda-DSR release notes
 Release 1.2
 -----------
 
-Release 1.2, the commit titled "Release 1.2 with both metal revisions signed off", puts spare cells into every level and
+Release 1.2, commit 6ae980c, puts spare cells into every level and
 makes the first change of function in the metal layers alone, on both
 revisions. All six configurations are signed off from commit
 2c028b8 (run 25): the base layers of both revisions with spares and

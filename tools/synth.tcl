@@ -51,7 +51,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $threads
 
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+# Read the constraints of the level's grade
+set sdc_file [expr {[info exists env(SYNTH_SDC)] ? $env(SYNTH_SDC) : "constraints/$level.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Take the clocks as ideal at the registers. Port budgets count from the mean
 # arrival there, and gatesyn would otherwise take the tree off every output.

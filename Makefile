@@ -1,6 +1,12 @@
 # Secunda-DSR build
 
 LEVELS := dsr_lane dsr_encoder dsr_top
+
+# The 1.2 GHz grade of every level: the same design with its own clock, port
+# budgets and settings where they differ, built in a folder of its own
+GRADE_LEVELS := $(LEVELS:%=%_1200)
+design_of = $(patsubst %_1200,%,$(1))
+grade_of = $(if $(filter %_1200,$(1)),_1200)
 BUILD := build
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,6 +24,8 @@ RTL_dsr_encoder := $(call design_files,designs/dsr_encoder.json)
 SDC_dsr_lane := constraints/dsr_lane.sdc constraints/partition.sdc
 SDC_dsr_encoder := constraints/dsr_encoder.sdc constraints/partition.sdc
 SDC_dsr_top := constraints/dsr_top.sdc
+$(foreach level,$(LEVELS),$(eval RTL_$(level)_1200 := $(RTL_$(level))))
+$(foreach level,$(LEVELS),$(eval SDC_$(level)_1200 := constraints/$(level)_1200.sdc constraints/grade_1200.sdc $(SDC_$(level))))
 
 # Count a committed file as changed only when its content changes, so that a
 # fresh checkout over an old build folder redoes only what differs. A stamp
@@ -56,27 +64,34 @@ include scripts/repair.mk
 # Flow timing against sign-off's on the final layouts
 include scripts/correlate.mk
 
+# Setup paths by cause
+include scripts/path_classes.mk
+
 # Synthesis
 synth: $(LEVELS:%=synth-%)
-.PHONY: $(LEVELS:%=synth-%)
-$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
+synth_1200: $(GRADE_LEVELS:%=synth-%)
+.PHONY: synth_1200 $(LEVELS:%=synth-%) $(GRADE_LEVELS:%=synth-%)
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(call design_of,$(level)).v))
 
 # Sign-off of each level: whole, and early on the placed DEF of the lane and
 # the synthesized netlist of the other levels
 EARLY_dsr_lane := $(BUILD)/dsr_lane/layout/placed.def
 EARLY_dsr_encoder := $(BUILD)/dsr_encoder/synth/dsr_encoder.v
 EARLY_dsr_top := $(BUILD)/dsr_top/synth/dsr_top.v
+EARLY_dsr_lane_1200 := $(BUILD)/dsr_lane_1200/layout/placed.def
+EARLY_dsr_encoder_1200 := $(BUILD)/dsr_encoder_1200/synth/dsr_encoder.v
+EARLY_dsr_top_1200 := $(BUILD)/dsr_top_1200/synth/dsr_top.v
 
 # A whole run needs the layout; flow/flow.mk names its files in SIGNOFF_INPUTS_<level>
 define signoff_rules
 .PHONY: signoff-$(1) early-$(1)
-signoff-$(1): $(BUILD)/$(1)/synth/$(1).v $$(SIGNOFF_INPUTS_$(1))
+signoff-$(1): $(BUILD)/$(1)/synth/$(call design_of,$(1)).v $$(SIGNOFF_INPUTS_$(1))
 	signoff run signoff/$(1).toml $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
 early-$(1): $(EARLY_$(1))
 	signoff run signoff/$(1).toml --early $(EARLY_$(1)) --out $(BUILD)/signoff/early_$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # Whole sign-off: every level to GDS with the partitions' views, the
 # command on each level, and the project's own checks on the final layouts.

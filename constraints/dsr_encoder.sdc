@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] partition.sdc]
 # Give the job, payload and scan inputs 30% of the period inside. These
 # paths need three or four hold buffers at FF behind the pin, which left
 # 4 ps of the 25% at SS, while the top reaches the pins in 220 to 330 ps.
-set input_outside_delay [expr {round(0.70 * 889)}]
+set input_outside_delay [expr {round(0.70 * $core_clock_period)}]
 
 # Code-block jobs
 set_input_delay {*}$core_edge -max $input_outside_delay [get_ports {enc_job_valid enc_job_data[*]}]

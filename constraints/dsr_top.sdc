@@ -4,8 +4,16 @@ if {![info exists scan_shift]} {
     set scan_shift 0
 }
 
-# Core clock
-set core_period [expr {$scan_shift ? 10000 : 889}]
+# Core clock and port budgets of the 1.125 GHz grade, unless a faster
+# grade has set them: 50% of the period for the AXI4-Stream, 45% for the
+# echo strobes and 40% for the output bus and the rest
+if {![info exists core_clock_period]} {
+    set core_clock_period 889
+    set stream_delay 445
+    set strobe_delay 400
+    set port_delay 356
+}
+set core_period [expr {$scan_shift ? 10000 : $core_clock_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -41,17 +49,17 @@ set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # AXI4-Stream input
-set_input_delay {*}$core_edge -max 445 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tkeep[*]}]
+set_input_delay {*}$core_edge -max $stream_delay [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tkeep[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tkeep[*]}]
-set_output_delay {*}$core_edge -max 445 [get_ports {s_axis_tready s_axis_carrier_ready[*] s_axis_weight_ready[*]}]
+set_output_delay {*}$core_edge -max $stream_delay [get_ports {s_axis_tready s_axis_carrier_ready[*] s_axis_weight_ready[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {s_axis_tready s_axis_carrier_ready[*] s_axis_weight_ready[*]}]
 
 # Echo strobes
-set_input_delay {*}$core_edge -max 400 [get_ports {echo_strobe[*] echo_slot[*] echo_symbol[*]}]
+set_input_delay {*}$core_edge -max $strobe_delay [get_ports {echo_strobe[*] echo_slot[*] echo_symbol[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {echo_strobe[*] echo_slot[*] echo_symbol[*]}]
 
 # Output bus to the echo divider
-set_output_delay {*}$core_edge -max 356 [get_ports {ref_data[*] ref_valid[*] ref_first[*] ref_last[*] ref_miss[*]}]
+set_output_delay {*}$core_edge -max $port_delay [get_ports {ref_data[*] ref_valid[*] ref_first[*] ref_last[*] ref_miss[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {ref_data[*] ref_valid[*] ref_first[*] ref_last[*] ref_miss[*]}]
 
 # Register ring, 40% of the ring period
@@ -61,7 +69,7 @@ set_output_delay {*}$ring_edge -max 2000 [get_ports {ring_out_data[*] ring_out_f
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # Scan controls
-set_input_delay {*}$core_edge -max 356 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max $port_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
 
 # Scan chains, chain 7 on the ring clock and the rest on the core clock
@@ -73,13 +81,13 @@ for {set chain 0} {$chain < 48} {incr chain} {
         lappend core_scan_out "scan_out\[$chain\]"
     }
 }
-set_input_delay {*}$core_edge -max 356 [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -max $port_delay [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_edge -max 356 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -max $port_delay [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_edge -max 356 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_edge -max $port_delay [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_edge -max 356 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_edge -max $port_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[7]}]
 
 # Bound the raw core reset to one core period on its way to the synchronizer

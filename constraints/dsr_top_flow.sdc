@@ -12,4 +12,4 @@ set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
 
 # The same bound into the ring clock's scan flops, in place of the one
 # core period that the crossings into the ring clock get
-set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk] 9779
+set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk] [expr {11 * [get_property [get_clocks core_clk] period]}]

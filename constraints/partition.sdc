@@ -4,8 +4,11 @@ if {![info exists scan_shift]} {
     set scan_shift 0
 }
 
-# Core clock
-set core_period [expr {$scan_shift ? 10000 : 889}]
+# Core clock of the 1.125 GHz grade, unless a faster grade has set it
+if {![info exists core_clock_period]} {
+    set core_clock_period 889
+}
+set core_period [expr {$scan_shift ? 10000 : $core_clock_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -38,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
 # Every registered port keeps a quarter of the period inside the partition
-set outside_delay [expr {round(0.75 * 889)}]
+set outside_delay [expr {round(0.75 * $core_clock_period)}]
 
 # Every functional data input comes from a register of the top, whose
 # clock-to-output at FF is at least 21.8 ps after the early derate (SDFHx1
@@ -52,9 +55,9 @@ set inside_min_delay 20
 # The reset copy is the exception. It feeds every register of the partition
 # through a buffer tree, while the top's copy flop stands at the partition pin,
 # so the split is turned round and the partition keeps three quarters.
-set reset_delay [expr {round(0.25 * 889)}]
+set reset_delay [expr {round(0.25 * $core_clock_period)}]
 
 # The scan controls reach every scan flop through a tree in the top and one
 # in the partition, after the top's own 356 ps at its pins, so the partition
 # keeps three eighths of the period and the top 200 ps.
-set scan_control_delay [expr {round(0.625 * 889)}]
+set scan_control_delay [expr {round(0.625 * $core_clock_period)}]

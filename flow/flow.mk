@@ -1,6 +1,6 @@
 # Layout: floorplan, power grid, scan and placement
 
-LAYOUT_LEVELS := dsr_lane dsr_encoder dsr_top
+LAYOUT_LEVELS := $(LEVELS) $(GRADE_LEVELS)
 LAYOUT_PARTITIONS := dsr_lane dsr_encoder
 LAYOUT_ROOT ?= $(or $(BUILD),build)
 # Every layout stage runs on six threads, whatever THREADS says, so that a
@@ -9,17 +9,25 @@ LAYOUT_THREADS := 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
+# A level of the 1.2 GHz grade is its design with the grade's own
+# constraints and the settings that differ, in a folder of its own
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
-layout_netlist = $(or $($(1)_NETLIST),$(LAYOUT_ROOT)/$(1)/synth/$(1).v)
-layout_inputs = $(call layout_netlist,$(1)) $(call stamp,constraints/$(1).sdc $(wildcard constraints/partition.sdc constraints/$(1)_flow.sdc) \
-	flow/load.tcl flow/extract_routed.tcl flow/settings/$(1).tcl $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))
+layout_netlist = $(or $($(1)_NETLIST),$(LAYOUT_ROOT)/$(1)/synth/$(call design_of,$(1)).v)
+layout_settings = flow/settings/$(call design_of,$(1)).tcl $(if $(call grade_of,$(1)),flow/settings/$(1).tcl)
+layout_inputs = $(call layout_netlist,$(1)) $(call stamp,$(SDC_$(1)) $(wildcard constraints/$(1)_flow.sdc \
+	constraints/$(call design_of,$(1))_flow.sdc) flow/load.tcl flow/extract_routed.tcl $(call layout_settings,$(1)) \
+	$(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(call design_of,$(1))))
 
-# Read the partitions' views at the top
-TOP_BLOCK_LEFS ?= $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block).lef)
-TOP_BLOCK_LIBS ?= $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ss.lib)
-layout_blocks = $(if $(filter dsr_top,$(1)),$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS))
-layout_blocks_lef = $(if $(filter dsr_top,$(1)),$(TOP_BLOCK_LEFS))
-layout_blocks_gds = $(if $(filter dsr_top,$(1)),$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/final.gds))
+# Read the partitions of the same grade at the top
+top_block_lefs = $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block)$(call grade_of,$(1)))/$(block).lef)
+top_block_libs = $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block)$(call grade_of,$(1)))/$(block)_$(or $(2),ss).lib)
+top_block_gds = $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block)$(call grade_of,$(1)))/final.gds)
+TOP_BLOCK_LEFS ?= $(call top_block_lefs,dsr_top)
+TOP_BLOCK_LIBS ?= $(call top_block_libs,dsr_top)
+is_top = $(filter dsr_top,$(call design_of,$(1)))
+layout_blocks = $(if $(call is_top,$(1)),$(call top_block_lefs,$(1)) $(call top_block_libs,$(1)))
+layout_blocks_lef = $(if $(call is_top,$(1)),$(call top_block_lefs,$(1)))
+layout_blocks_gds = $(if $(call is_top,$(1)),$(call top_block_gds,$(1)))
 
 # Stream the cells as instances with the platform's layer map. The SRAMs
 # have no layout and stay empty cells.
@@ -30,11 +38,12 @@ LAYOUT_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f
 LAYOUT_GDS_ALLOW_EMPTY = fakeram.*
 PYTHON_EXE ?= python3
 
-layout_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(call layout_dir,$(1)) \
+layout_env = FLOW_LEVEL=$(call design_of,$(1)) FLOW_RESULTS=$(call layout_dir,$(1)) \
 	FLOW_NETLIST=$(call layout_netlist,$(1)) FLOW_SDC=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_BLOCK_LEFS="$(if $(filter dsr_top,$(1)),$(TOP_BLOCK_LEFS))" \
-	FLOW_BLOCK_LIBS="$(if $(filter dsr_top,$(1)),$(TOP_BLOCK_LIBS))" \
-	FLOW_TOOL_SETUP="$(strip $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(1)))" FLOW_OPENROAD=$(OPENROAD)
+	FLOW_GRADE_SETTINGS="$(if $(call grade_of,$(1)),flow/settings/$(1).tcl)" \
+	FLOW_BLOCK_LEFS="$(if $(call is_top,$(1)),$(if $(call grade_of,$(1)),$(call top_block_lefs,$(1)),$(TOP_BLOCK_LEFS)))" \
+	FLOW_BLOCK_LIBS="$(if $(call is_top,$(1)),$(if $(call grade_of,$(1)),$(call top_block_libs,$(1)),$(TOP_BLOCK_LIBS)))" \
+	FLOW_TOOL_SETUP="$(strip $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_$(call design_of,$(1))))" FLOW_OPENROAD=$(OPENROAD)
 
 layout_run = $(call layout_env,$(1)) $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 	-log $(call layout_dir,$(1))/$(2).log -exit $(3)
@@ -68,14 +77,14 @@ $(call layout_dir,$(1))/placed_report.txt: $(call stamp,flow/report_place.tcl) $
 
 $(call layout_dir,$(1))/placed.png: $(call stamp,flow/picture.tcl) $(call layout_dir,$(1))/placed.odb
 	$(call layout_env,$(1)) FLOW_PICTURE_DEF=$(call layout_dir,$(1))/placed.def \
-		FLOW_PICTURE=$$@ FLOW_PICTURE_RESOLUTION=$(if $(filter dsr_top,$(1)),0.25,0.1) \
+		FLOW_PICTURE=$$@ FLOW_PICTURE_RESOLUTION=$(if $(call is_top,$(1)),0.25,0.1) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 $(call layout_dir,$(1))/check_placed.txt: $(call stamp,scripts/check_floorplan.tcl) $(call layout_dir,$(1))/placed.odb
 	$(call layout_env,$(1)) CHECK_DB=placed $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 		-log $(call layout_dir,$(1))/check_placed.log -exit scripts/check_floorplan.tcl || { rm -f $$@; exit 1; }
 
-$(call layout_dir,$(1))/cts.odb: $(call stamp,flow/cts.tcl flow/scan_order.tcl) $(call stamp,flow/corners.tcl flow/settings/$(1).tcl) $(call layout_dir,$(1))/placed.odb
+$(call layout_dir,$(1))/cts.odb: $(call stamp,flow/cts.tcl flow/scan_order.tcl) $(call stamp,flow/corners.tcl $(call layout_settings,$(1))) $(call layout_dir,$(1))/placed.odb
 	$(call layout_run,$(1),cts,flow/cts.tcl)
 
 $(call layout_dir,$(1))/routed.odb: $(call stamp,flow/route.tcl) $(call stamp,flow/corners.tcl) $(call layout_dir,$(1))/cts.odb
@@ -92,7 +101,7 @@ $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(call layo
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(call layout_dir,$(1))/final.lyt --reference-dir $(call layout_dir,$(1)) \
 		--lef-files $(LAYOUT_LEFS) $(call layout_blocks_lef,$(1))
-	GDS_ALLOW_EMPTY='$(LAYOUT_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) \
+	GDS_ALLOW_EMPTY='$(LAYOUT_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(call design_of,$(1)) \
 		-rd in_def=$(call layout_dir,$(1))/final.def \
 		-rd in_files="$(LAYOUT_CELL_GDS) $(call layout_blocks_gds,$(1))" -rd seal_file="" \
 		-rd out_file=$$@ -rd tech_file=$(call layout_dir,$(1))/final.lyt -rd layer_map="" \
@@ -101,7 +110,7 @@ $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(call layo
 
 $(call layout_dir,$(1))/final.png: $(call stamp,flow/picture.tcl) $(call layout_dir,$(1))/final.def
 	$(call layout_env,$(1)) FLOW_PICTURE_DEF=$(call layout_dir,$(1))/final.def \
-		FLOW_PICTURE=$$@ FLOW_PICTURE_RESOLUTION=$(if $(filter dsr_top,$(1)),0.25,0.1) \
+		FLOW_PICTURE=$$@ FLOW_PICTURE_RESOLUTION=$(if $(call is_top,$(1)),0.25,0.1) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 SIGNOFF_INPUTS_$(1) := $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.gds
@@ -128,33 +137,41 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
 # Write each partition's views for the top from its final database, one
 # corner a session
 define layout_views
-$(call layout_dir,$(1))/$(1).lef $(call layout_dir,$(1))/$(1)_ss.lib &: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
+$(call layout_dir,$(1))/$(2).lef $(call layout_dir,$(1))/$(2)_ss.lib &: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
 	FLOW_CORNER=ss $(call layout_run,$(1),write_views_ss,flow/write_views.tcl)
 
-$(call layout_dir,$(1))/$(1)_tt.lib: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
+$(call layout_dir,$(1))/$(2)_tt.lib: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
 	FLOW_CORNER=tt $(call layout_run,$(1),write_views_tt,flow/write_views.tcl)
 
-$(call layout_dir,$(1))/$(1)_ff.lib: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
+$(call layout_dir,$(1))/$(2)_ff.lib: $(call stamp,flow/write_views.tcl) $(call layout_dir,$(1))/final.odb
 	FLOW_CORNER=ff $(call layout_run,$(1),write_views_ff,flow/write_views.tcl)
 
-views-$(1): $(call layout_dir,$(1))/$(1).lef $(foreach corner,ss tt ff,$(call layout_dir,$(1))/$(1)_$(corner).lib)
+views-$(1): $(call layout_dir,$(1))/$(2).lef $(foreach corner,ss tt ff,$(call layout_dir,$(1))/$(2)_$(corner).lib)
 
 .PHONY: views-$(1)
 endef
-$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level),$(level))))
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level)_1200,$(level))))
 
 views: $(LAYOUT_PARTITIONS:%=views-%)
 
-.PHONY: views
+views_1200: $(LAYOUT_PARTITIONS:%=views-%_1200)
+
+.PHONY: views views_1200
 
 # Top level: its own clock step, both corners of the partitions' views,
 # the slack run and the picture for the run records
 TOP_LAYOUT := $(call layout_dir,dsr_top)
 
-$(TOP_LAYOUT)/floorplan.odb: $(call stamp,flow/top_central_rows.tcl)
+$(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/floorplan.odb): $(call stamp,flow/top_central_rows.tcl)
 
 $(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow/top_port_buffers.tcl) \
-	$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ff.lib)
+	$(call top_block_libs,dsr_top,ff)
+
+$(call layout_dir,dsr_top_1200)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow/top_port_buffers.tcl) \
+	$(call top_block_libs,dsr_top_1200,ff)
+
+SIGNOFF_INPUTS_dsr_top_1200 += views_1200
 
 signoff-slack-dsr_top: $(SIGNOFF_INPUTS_dsr_top)
 	signoff run signoff/dsr_top.toml -j $(LAYOUT_THREADS) --only slack,electrical,clocks --out $(LAYOUT_ROOT)/signoff/top_slack

@@ -10,6 +10,11 @@ set threshold_flavors {R L SL}
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
 source $flow_dir/settings/$level.tcl
 
+# Then the settings in which a faster grade differs
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
+
 proc physical_views {} {
     global platform threshold_flavors sram_masters block_lefs
     set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -69,12 +74,16 @@ proc read_constraints {} {
     }
 }
 
-# Set wire parasitics and keep repairs off the cells that synthesis avoids;
-# repairs add no SLVT, whose share synthesis already spends.
+# Set wire parasitics and keep repairs off the cells that synthesis avoids.
+# Repairs add SLVT only where the level's settings allow it, because its
+# leakage is about ten times LVT's.
 proc prepare_timing {} {
     global platform
     source $platform/setRC.tcl
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+    if {![info exists ::repair_slvt] || !$::repair_slvt} {
+        set_dont_use {*_ASAP7_75t_SL}
+    }
 
     # Load the router's own commands and the level's tool settings
     if {[info exists ::env(FLOW_TOOL_SETUP)]} {

@@ -1,0 +1,3 @@
+# Scan controls in the flow, 1.2 GHz grade
+
+source [file join [file dirname [info script]] dsr_top_flow.sdc]

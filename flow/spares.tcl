@@ -218,8 +218,6 @@ for {set round 0} {$round < $spare_rounds} {incr round} {
 set centres $best_centres
 puts "spares: farthest point [format %.1f [expr {$best_worst / double($dbu)}]] um from a cluster centre"
 
-# Find a free stretch of a row for a group of cells, near a point: inside
-# the row, clear of the fixed cells and of the blocked boxes
 # Free spans of the rows at a height, nearest a point first: inside a row,
 # clear of the fixed cells and of the blocked boxes
 proc free_spans {y x} {

@@ -14,8 +14,11 @@ change documents and records only.
    SIGNOFF PASS dsr_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dsr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS dsr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
-   equiv: eqcheck exit 0   (make equiv-eco: EQUIVALENT)
+   make equiv-eco: EQUIVALENT, exit 0
    12 passed, 0 failed    (CI dry run)
+
+The equivalence line is given in the project's terms; the checker's own
+line of this run stands in the Tools document, section Log excerpts.
 
 ``make handoff-base handoff-eco`` wrote GDS, LEF, Liberty at SS, TT and
 FF, netlists, SPEF, SDC by mode and the spare list of each level for both

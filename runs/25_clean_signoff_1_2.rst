@@ -17,8 +17,11 @@ failed as it must.
    SPARES PASS dsr_top_metal: 0 failures
    SPARES PASS dsr_top_eco_metal: 0 failures
    check-spares-fault: PASS, the check fails on each faulty lane
-   equiv: eqcheck exit 0   (both metal netlists, EQUIVALENT)
+   make equiv-metal: both metal netlists EQUIVALENT, exit 0
    MAKE-EXIT 0
+
+The equivalence line is given in the project's terms; the checker's own
+line of this run stands in the Tools document, section Log excerpts.
 
 The final DEFs of ``dsr_lane``, ``dsr_encoder``, ``dsr_top`` and
 ``dsr_top_eco`` are byte-identical to run 22's, and those of both metal

@@ -1,7 +1,8 @@
-# Hand-off views of both revisions of the top and of their metal revisions
+# Hand-off views of both revisions of the top and of their metal revisions,
+# and of both revisions of the 1.2 GHz grade
 
 HANDOFF := $(LAYOUT_ROOT)/handoff
-HANDOFF_REVISIONS := base eco metal eco_metal
+HANDOFF_REVISIONS := base eco metal eco_metal base_1200 eco_1200
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS ?= $(LAYOUT_THREADS)
 
@@ -11,22 +12,36 @@ HANDOFF_LAYOUT_base ?= $(call layout_dir,dsr_top)
 HANDOFF_LAYOUT_eco ?= $(LAYOUT_ROOT)/dsr_top_eco/layout
 HANDOFF_LAYOUT_metal ?= $(LAYOUT_ROOT)/dsr_top_metal/layout
 HANDOFF_LAYOUT_eco_metal ?= $(LAYOUT_ROOT)/dsr_top_eco_metal/layout
+HANDOFF_LAYOUT_base_1200 ?= $(call layout_dir,dsr_top_1200)
+HANDOFF_LAYOUT_eco_1200 ?= $(LAYOUT_ROOT)/dsr_top_eco_1200/layout
 HANDOFF_SDC_base := constraints/dsr_top.sdc
 HANDOFF_SDC_eco := constraints/dsr_top_eco.sdc
 HANDOFF_SDC_metal := constraints/dsr_top.sdc
 HANDOFF_SDC_eco_metal := constraints/dsr_top_eco.sdc
+HANDOFF_SDC_base_1200 := constraints/dsr_top_1200.sdc
+HANDOFF_SDC_eco_1200 := constraints/dsr_top_eco_1200.sdc
 HANDOFF_CONFIG_base := signoff/dsr_top.toml
 HANDOFF_CONFIG_eco := signoff/dsr_top_eco.toml
 HANDOFF_CONFIG_metal := signoff/dsr_top_metal.toml
 HANDOFF_CONFIG_eco_metal := signoff/dsr_top_eco_metal.toml
+HANDOFF_CONFIG_base_1200 := signoff/dsr_top_1200.toml
+HANDOFF_CONFIG_eco_1200 := signoff/dsr_top_eco_1200.toml
 
-HANDOFF_INPUTS := $(call stamp,scripts/write_handoff.tcl flow/load.tcl flow/settings/dsr_top.tcl \
-	$(wildcard constraints/dsr_top*.sdc) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
+# Constraints and settings of one grade's views: grade suffix, empty at
+# 1.125 GHz. The 1.125 GHz views depend on none of the faster grade's files.
+handoff_sdc = $(if $(1),$(wildcard constraints/dsr_top*.sdc) constraints/grade$(1).sdc,\
+	$(filter-out $(wildcard constraints/*_1200*.sdc),$(wildcard constraints/dsr_top*.sdc)))
+handoff_inputs = $(call stamp,scripts/write_handoff.tcl flow/load.tcl $(call layout_settings,dsr_top$(1)) \
+	$(call handoff_sdc,$(1)) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
+HANDOFF_INPUTS := $(call handoff_inputs,)
+
+# Partition abstracts of the same grade, for the spare list of the top
+handoff_block_lefs = $(if $(1),$(call top_block_lefs,dsr_top$(1)),$(TOP_BLOCK_LEFS))
 
 # One session of the router at one corner: run name, corner, constraints,
-# database, extraction, output folder
-handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
-	FLOW_SDC=$(3) HANDOFF_CORNER=$(2) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) \
+# database, extraction, output folder, grade suffix
+handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(7)) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
+	FLOW_SDC=$(3) HANDOFF_CORNER=$(2) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) HANDOFF_GRADE=$(7) \
 	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff.tcl \
 	> $(HANDOFF)/work/$(1)_$(2).log 2>&1
 
@@ -35,10 +50,12 @@ define handoff_extraction
 $(1)/final.spef: $(1)/final.odb ;
 endef
 $(foreach layout,$(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_LAYOUT_$(revision))) \
-	$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block)))),$(eval $(call handoff_extraction,$(layout))))
+	$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block)) $(call layout_dir,$(block)_1200))),\
+	$(eval $(call handoff_extraction,$(layout))))
 
-# Views of one revision: revision, layout. A note of the layout folder
-# changes when another layout is named, so that its views are written anew.
+# Views of one revision: revision, layout, grade suffix. A note of the
+# layout folder changes when another layout is named, so that its views are
+# written anew.
 define handoff_revision
 $(HANDOFF)/work/$(1)_layout.txt: FORCE
 	@mkdir -p $$(@D)
@@ -57,45 +74,45 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dsr_top_$(corner).spef): $(H
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib &: $(HANDOFF_INPUTS) $(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt \
-		$(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ss.lib)
+$(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib &: $(call handoff_inputs,$(3)) $(2)/final.odb $(2)/final.spef \
+		$(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),ss)
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) abstract and SS model"
-	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D)) \
+	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D),$(3)) \
 		|| { tail -20 $(HANDOFF)/work/$(1)_ss.log; rm -f $(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib; exit 1; }
 	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_ss.log
 
-$(foreach corner,tt ff,$(HANDOFF)/$(1)/dsr_top_$(corner).lib): $(HANDOFF)/$(1)/dsr_top_%.lib: $(HANDOFF_INPUTS) \
-		$(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_%.lib)
+$(foreach corner,tt ff,$(HANDOFF)/$(1)/dsr_top_$(corner).lib): $(HANDOFF)/$(1)/dsr_top_%.lib: $(call handoff_inputs,$(3)) \
+		$(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),%)
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $$* model"
-	@$(call handoff_run,$(1),$$*,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D)) \
+	@$(call handoff_run,$(1),$$*,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D),$(3)) \
 		|| { tail -20 $(HANDOFF)/work/$(1)_$$*.log; rm -f $$@; exit 1; }
 	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_$$*.log
 
 $(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block).v): $(HANDOFF)/$(1)/partitions/%.v: \
-		$(LAYOUT_ROOT)/%/layout/final.v
+		$(LAYOUT_ROOT)/%$(3)/layout/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block).spef): $(HANDOFF)/$(1)/partitions/%.spef: \
-		$(LAYOUT_ROOT)/%/layout/final.spef
+		$(LAYOUT_ROOT)/%$(3)/layout/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Spare cells of the top and of each partition, from the final DEFs
 $(HANDOFF)/$(1)/dsr_top_spares.csv: $(2)/final.def $(HANDOFF)/work/$(1)_layout.txt $(call stamp,scripts/check_spares.py) \
-		$(TOP_BLOCK_LEFS)
+		$(call handoff_block_lefs,$(3))
 	@mkdir -p $$(@D)
 	python3 scripts/check_spares.py dsr_top $$< --list-only --list $$@ \
-		$(addprefix --lef ,$(LAYOUT_LEFS) $(TOP_BLOCK_LEFS))
+		$(addprefix --lef ,$(LAYOUT_LEFS) $(call handoff_block_lefs,$(3)))
 
 $(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block)_spares.csv): \
-		$(HANDOFF)/$(1)/partitions/%_spares.csv: $(LAYOUT_ROOT)/%/layout/final.def $(call stamp,scripts/check_spares.py)
+		$(HANDOFF)/$(1)/partitions/%_spares.csv: $(LAYOUT_ROOT)/%$(3)/layout/final.def $(call stamp,scripts/check_spares.py)
 	@mkdir -p $$(@D)
 	python3 scripts/check_spares.py $$* $$< --list-only --list $$@ $(addprefix --lef ,$(LAYOUT_LEFS))
 
-$(HANDOFF)/$(1)/sdc/modes.txt: $(call stamp,scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(wildcard constraints/dsr_top*.sdc))
+$(HANDOFF)/$(1)/sdc/modes.txt: $(call stamp,scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(call handoff_sdc,$(3)))
 	python3 scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(HANDOFF)/$(1)/sdc
 
 HANDOFF_FILES_$(1) := dsr_top.gds dsr_top.v dsr_top.lef $(foreach corner,$(HANDOFF_CORNERS),dsr_top_$(corner).lib \
@@ -112,7 +129,7 @@ handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
 
 .PHONY: handoff-$(1)
 endef
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_LAYOUT_$(revision)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_LAYOUT_$(revision)),$(call grade_of,$(revision)))))
 
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 

@@ -47,13 +47,16 @@ read_spef $::env(HANDOFF_SPEF)
 read_constraints
 prepare_timing
 set_propagated_clock [all_clocks]
-puts "handoff: $level at $tag"
+puts "handoff: $level at $tag, core clock period [format %g [get_property [get_clocks core_clk] period]] ps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Write the timing model and check that it has every port
 set lib_file $out/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner $lib_file
+# Name the library after the grade too, so that the chip can tell the
+# grades' views apart: dsr_top_ss at 1.125 GHz, dsr_top_1200_ss at 1.2 GHz
+set grade [expr {[info exists ::env(HANDOFF_GRADE)] ? $::env(HANDOFF_GRADE) : ""}]
+write_timing_model -library_name ${level}${grade}_$corner $lib_file
 set channel [open $lib_file]
 set lib_text [read $channel]
 close $channel

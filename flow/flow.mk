@@ -159,17 +159,17 @@ views_1200: $(LAYOUT_PARTITIONS:%=views-%_1200)
 
 .PHONY: views views_1200
 
-# Top level: its own clock step, both corners of the partitions' views,
+# Top level: its own clock step, every corner of the partitions' views,
 # the slack run and the picture for the run records
 TOP_LAYOUT := $(call layout_dir,dsr_top)
 
 $(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/floorplan.odb): $(call stamp,flow/top_central_rows.tcl)
 
 $(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow/top_port_buffers.tcl) \
-	$(call top_block_libs,dsr_top,ff)
+	$(call top_block_libs,dsr_top,ff) $(call top_block_libs,dsr_top,tt)
 
 $(call layout_dir,dsr_top_1200)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow/top_port_buffers.tcl) \
-	$(call top_block_libs,dsr_top_1200,ff)
+	$(call top_block_libs,dsr_top_1200,ff) $(call top_block_libs,dsr_top_1200,tt)
 
 SIGNOFF_INPUTS_dsr_top_1200 += views_1200
 

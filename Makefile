@@ -55,6 +55,7 @@ include scripts/checks.mk
 include scripts/spares.mk
 include scripts/flat.mk
 include scripts/eco_checks.mk
+include scripts/grade_checks.mk
 include scripts/metal_checks.mk
 include scripts/handoff.mk
 
@@ -101,7 +102,9 @@ FINAL_CHECK_VARS := $(foreach level,$(LEVELS),CHECK_NETLIST_$(level)=$(BUILD)/$(
 	CHECK_LAYOUT_$(level)=$(BUILD)/$(level)/layout/final.def)
 
 signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal \
-	signoff-dsr_top_eco_metal signoff-checks signoff-checks-eco signoff-checks-metal
+	signoff-dsr_top_eco_metal signoff-checks signoff-checks-eco signoff-checks-metal \
+	signoff-dsr_lane_1200 signoff-dsr_encoder_1200 signoff-dsr_top_1200 signoff-dsr_top_eco_1200 \
+	signoff-checks-1200 signoff-checks-eco-1200
 
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -110,6 +113,7 @@ SIGNOFF_ARGS ?=
 # signoff both revisions of the top run after both partitions
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal: | signoff-dsr_lane signoff-dsr_encoder
+signoff-dsr_top_1200 signoff-dsr_top_eco_1200: | signoff-dsr_lane_1200 signoff-dsr_encoder_1200
 endif
 
 .PHONY: signoff-checks signoff-checks-eco
@@ -142,7 +146,17 @@ bench-dsr_encoder:
 # unless tb/pending lists it, by the check's name for the project's own
 # checks, or by its sign-off key (the run then says OPEN).
 CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder synth-dsr_top \
-	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane
+	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane \
+	lock-1200 synth-dsr_lane_1200 synth-dsr_encoder_1200 synth-dsr_top_1200 early-dsr_encoder_1200 \
+	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200
+
+# The 1.2 GHz grade's configurations against their locked limits
+GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200
+.PHONY: lock-1200
+lock-1200:
+	@for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config || exit 1; \
+	done
 
 ci:
 	@mkdir -p $(BUILD)/ci

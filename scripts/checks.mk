@@ -19,7 +19,7 @@ checks_stitched = $(or $(CHECK_NETLIST_$(1)),$(call checks_newest,$(addprefix $(
 checks_synthesized = $(or $(CHECK_SYNTH_$(1)),$(BUILD)/$(1)/synth/$(1).v)
 
 # Say so when the placed database has changed since the netlist was written
-checks_stale = netlist=$(call checks_stitched,$(1)); database=$(BUILD)/$(1)/layout/placed.odb; \
+checks_stale = netlist=$(call checks_stitched,$(1)); database=$$(dirname $$netlist)/placed.odb; \
 	if [ -e $$database ] && [ $$database -nt $$netlist ]; then \
 	    echo "check-scan: note: $$netlist is older than $$database"; fi
 
@@ -28,10 +28,15 @@ checks_stale = netlist=$(call checks_stitched,$(1)); database=$(BUILD)/$(1)/layo
 
 checks: check-xcheck check-slvt check-scan
 
-# No control output unknown after the resets, on the RTL and the netlists
+# No control output unknown after the resets, on the RTL and the netlists.
+# A netlist named in CHECK_SYNTH_<level> takes the place of the one under
+# $(BUILD), and every netlist must then exist.
+xcheck_netlists = $(strip $(foreach level,$(CHECK_LEVELS),$(if $(CHECK_SYNTH_$(level)),--netlist $(level)=$(CHECK_SYNTH_$(level)))))
+
 check-xcheck:
 	@mkdir -p $(CHECKS_OUT)
-	$(CHECKS_PYTHON) scripts/xcheck.py --out $(CHECKS_OUT)/xcheck --build $(BUILD)
+	$(CHECKS_PYTHON) scripts/xcheck.py --out $(CHECKS_OUT)/xcheck --build $(BUILD)$(if $(xcheck_netlists), \
+	    $(xcheck_netlists) --require-netlists)
 
 # SLVT at most 32% of the cells of each level
 check-slvt:

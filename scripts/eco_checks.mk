@@ -5,6 +5,8 @@ ECO_CHECKS_OUT := $(BUILD)/checks_eco
 ECO_FLAT_OUT := $(BUILD)/flat_eco
 ECO_CHECK_THREADS ?= 4
 ECO_BASE_DEF ?= $(BUILD)/dsr_top/layout/final.def
+ECO_BASE_LEVEL ?= dsr_top
+ECO_FLAT_SDC_PREFIX ?= dsr_top_eco
 
 # ECO top and the final partitions, which the ECO leaves untouched
 CHECK_NETLIST_dsr_top_eco ?= $(ECO_LAYOUT)/final.v
@@ -25,7 +27,7 @@ check-faults-eco: check-floorplan-fault-eco check-xcheck-fault-eco check-slvt-fa
 	check-scan-capture-fault-eco check-flat-fault-eco check-eco-budgets-fault
 
 # Flat timing with the ECO top and the ECO constraints
-ECO_FLAT_ENV = FLAT_NETLIST_TOP=$(ECO_NETLIST) FLAT_SPEF_TOP=$(ECO_SPEF) FLAT_SDC_PREFIX=dsr_top_eco
+ECO_FLAT_ENV = FLAT_NETLIST_TOP=$(ECO_NETLIST) FLAT_SPEF_TOP=$(ECO_SPEF) FLAT_SDC_PREFIX=$(ECO_FLAT_SDC_PREFIX)
 ECO_FLAT_RUNS := $(FLAT_RUNS:%=flat-eco-%)
 .PHONY: $(ECO_FLAT_RUNS)
 
@@ -41,6 +43,7 @@ check-flat-fault-eco:
 	@$(FLAT_PYTHON) scripts/flat_fault.py slow-clock $(FLAT_SPEF_LANE) $(FLAT_FAULT)/dsr_lane_slow_clock.spef --factor 3
 	@$(call flat_expect_fail,skew,ss,$(ECO_FLAT_ENV) FLAT_SPEF_u_lane2=$(FLAT_FAULT)/dsr_lane_slow_clock.spef,skew across the levels,lane 2 with its clock wires three times slower)
 	@$(call flat_expect_fail,func,ff,$(ECO_FLAT_ENV) FLAT_SPEF_u_lane2=$(FLAT_FAULT)/dsr_lane_slow_clock.spef,hold slack,lane 2 with its clock wires three times slower)
+	@$(if $(FLAT_CORE_PERIOD),$(call flat_expect_fail,func,ss,$(ECO_FLAT_ENV) FLAT_SDC_PREFIX=dsr_top_eco,core_clk period,the 1.125 GHz constraints))
 	@echo "check-flat-fault-eco: PASS, the flat checks fail on the slow lane clock"
 
 # Shift every chain of the top with its partitions, then a whole pattern
@@ -66,7 +69,7 @@ check-slvt-eco:
 # Pins, M7 reservation, channels and chains of the ECO database
 check-floorplan-eco:
 	@mkdir -p $(ECO_CHECKS_OUT)/floorplan
-	$(call layout_env,dsr_top) FLOW_RESULTS=$(ECO_LAYOUT) CHECK_DB=final CHECK_TARGET=dsr_top_eco \
+	$(call layout_env,$(ECO_BASE_LEVEL)) FLOW_RESULTS=$(ECO_LAYOUT) CHECK_DB=final CHECK_TARGET=dsr_top_eco \
 	    CHECK_BASE_DEF=$(ECO_BASE_DEF) CHECK_OUT=$(ECO_CHECKS_OUT)/floorplan \
 	    $(PNR) -threads $(ECO_CHECK_THREADS) -no_splash -log $(ECO_CHECKS_OUT)/floorplan/check.log \
 	    -exit scripts/check_floorplan.tcl
@@ -78,7 +81,7 @@ ECO_FLOORPLAN_FAULTS := $(ECO_CHECKS_OUT)/floorplan_faults
 check-floorplan-fault-eco:
 	@mkdir -p $(ECO_FLOORPLAN_FAULTS)/base $(ECO_FLOORPLAN_FAULTS)/moved
 	@echo "check-floorplan-fault-eco: the base database against the ECO targets"
-	@! $(call layout_env,dsr_top) FLOW_RESULTS=$(dir $(ECO_BASE_DEF)) CHECK_DB=final CHECK_TARGET=dsr_top_eco \
+	@! $(call layout_env,$(ECO_BASE_LEVEL)) FLOW_RESULTS=$(dir $(ECO_BASE_DEF)) CHECK_DB=final CHECK_TARGET=dsr_top_eco \
 	    CHECK_BASE_DEF=$(ECO_BASE_DEF) CHECK_OUT=$(ECO_FLOORPLAN_FAULTS)/base \
 	    $(PNR) -threads $(ECO_CHECK_THREADS) -no_splash -log $(ECO_FLOORPLAN_FAULTS)/base/check.log \
 	    -exit scripts/check_floorplan.tcl > $(ECO_FLOORPLAN_FAULTS)/base.log 2>&1 \
@@ -88,12 +91,12 @@ check-floorplan-fault-eco:
 	    && grep -q "^FAIL: 324 moved ports of ref_\* echo_\* have their pins on M7" $(ECO_FLOORPLAN_FAULTS)/base/check_final.txt \
 	    || { echo "check-floorplan-fault-eco: FAIL, the east pins went unreported"; exit 1; }
 	@echo "check-floorplan-fault-eco: three pins of the ECO database displaced"
-	@$(call layout_env,dsr_top) FLOW_RESULTS=$(ECO_FLOORPLAN_FAULTS)/moved FAULT_SOURCE_DB=$(ECO_LAYOUT)/final.odb \
+	@$(call layout_env,$(ECO_BASE_LEVEL)) FLOW_RESULTS=$(ECO_FLOORPLAN_FAULTS)/moved FAULT_SOURCE_DB=$(ECO_LAYOUT)/final.odb \
 	    $(PNR) -threads $(ECO_CHECK_THREADS) -no_splash -log $(ECO_FLOORPLAN_FAULTS)/moved/fault.log \
 	    -exit scripts/floorplan_fault_eco.tcl > $(ECO_FLOORPLAN_FAULTS)/moved.out 2>&1 \
 	    || { cat $(ECO_FLOORPLAN_FAULTS)/moved.out; exit 1; }
 	@grep "^fault:" $(ECO_FLOORPLAN_FAULTS)/moved.out
-	@! $(call layout_env,dsr_top) FLOW_RESULTS=$(ECO_FLOORPLAN_FAULTS)/moved CHECK_DB=final_fault \
+	@! $(call layout_env,$(ECO_BASE_LEVEL)) FLOW_RESULTS=$(ECO_FLOORPLAN_FAULTS)/moved CHECK_DB=final_fault \
 	    CHECK_TARGET=dsr_top_eco CHECK_BASE_DEF=$(ECO_BASE_DEF) CHECK_OUT=$(ECO_FLOORPLAN_FAULTS)/moved \
 	    $(PNR) -threads $(ECO_CHECK_THREADS) -no_splash -log $(ECO_FLOORPLAN_FAULTS)/moved/check.log \
 	    -exit scripts/check_floorplan.tcl > $(ECO_FLOORPLAN_FAULTS)/moved.log 2>&1 \

@@ -13,13 +13,20 @@ FLAT_SPEF_TOP ?= $(BUILD)/dsr_top/layout/final.spef
 FLAT_SPEF_ENCODER ?= $(BUILD)/dsr_encoder/layout/final.spef
 FLAT_SPEF_LANE ?= $(BUILD)/dsr_lane/layout/final.spef
 
+# Constraints of the top by name, as constraints/<prefix>.sdc and
+# <prefix>_shift.sdc. Give FLAT_CORE_PERIOD to hold the functional runs to
+# a speed grade's clock, so that a wrong prefix fails.
+FLAT_SDC_PREFIX ?= dsr_top
+FLAT_CORE_PERIOD ?=
+
 FLAT_MODES := func shift shift_free skew
 FLAT_CORNERS := ss ff
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 # One run of the router's timer: mode, corner, output folder, extra environment
 flat_run = mkdir -p $(3) && { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLAT_CONSTRAINTS=constraints FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	FLAT_CONSTRAINTS=constraints FLAT_SDC_PREFIX=$(FLAT_SDC_PREFIX) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	$(if $(FLAT_CORE_PERIOD),FLAT_CORE_PERIOD=$(FLAT_CORE_PERIOD)) \
 	FLAT_NETLIST_TOP=$(FLAT_NETLIST_TOP) FLAT_NETLIST_ENCODER=$(FLAT_NETLIST_ENCODER) \
 	FLAT_NETLIST_LANE=$(FLAT_NETLIST_LANE) FLAT_SPEF_TOP=$(FLAT_SPEF_TOP) \
 	FLAT_SPEF_ENCODER=$(FLAT_SPEF_ENCODER) FLAT_SPEF_LANE=$(FLAT_SPEF_LANE) $(4) \
@@ -54,4 +61,5 @@ check-flat-fault:
 	@$(call flat_expect_fail,skew,ss,FLAT_SPEF_u_lane2=$(FLAT_SLOW_SPEF),skew across the levels,lane 2 with its clock wires three times slower)
 	@$(call flat_expect_fail,func,ff,FLAT_SPEF_u_lane2=$(FLAT_SLOW_SPEF),hold slack,lane 2 with its clock wires three times slower)
 	@$(call flat_expect_fail,shift_free,ff,FLAT_NETLIST_TOP=$(FLAT_OPEN_NETLIST),scan flops without a clock,a top scan flop with an open clock pin)
+	@$(if $(FLAT_CORE_PERIOD),$(call flat_expect_fail,func,ss,FLAT_SDC_PREFIX=dsr_top,core_clk period,the 1.125 GHz constraints))
 	@echo "check-flat-fault: PASS, every flat check fails on its bad input"

@@ -245,6 +245,17 @@ guarded {
     set_propagated_clock [all_clocks]
 }
 
+# Hold the functional clock to the speed grade's period, where one is given
+if {[info exists ::env(FLAT_CORE_PERIOD)] && $mode in {func skew}} {
+    guarded {
+        set period [get_property [get_clocks core_clk] period]
+        figure core_clk_period [format %.1f $period]
+        if {abs($period - $::env(FLAT_CORE_PERIOD)) > 0.5} {
+            fail [format "core_clk period %.1f ps where the grade has %s ps" $period $::env(FLAT_CORE_PERIOD)]
+        }
+    }
+}
+
 # Double the derate on the SRAMs, as each partition's own constraints do,
 # because their Liberty is a typical view at every corner
 guarded {

@@ -168,7 +168,7 @@ $(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/floorplan.odb): $(c
 $(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow/top_port_buffers.tcl) \
 	$(call top_block_libs,dsr_top,ff) $(call top_block_libs,dsr_top,tt)
 
-$(call layout_dir,dsr_top_1200)/cts.odb: $(call stamp,flow/top_clock_levels.tcl) $(call stamp,flow/top_port_buffers.tcl) \
+$(call layout_dir,dsr_top_1200)/cts.odb: $(call stamp,flow/top_clock_levels.tcl flow/top_port_buffers.tcl flow/top_port_clocks.tcl) \
 	$(call top_block_libs,dsr_top_1200,ff) $(call top_block_libs,dsr_top_1200,tt)
 
 SIGNOFF_INPUTS_dsr_top_1200 += views_1200

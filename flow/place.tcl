@@ -7,6 +7,12 @@ load_stage spares
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Cap the fanout where the level asks for it, so that the repairs keep
+# each net of the scan enable's tree within the floorplan's 64 loads
+if {[info exists place_max_fanout]} {
+    set_max_fanout $place_max_fanout [current_design]
+}
+
 # Repair slew and load, then setup; scan_en got its tree in global placement
 repair_design
 repair_timing -setup

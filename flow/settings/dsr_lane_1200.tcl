@@ -2,3 +2,8 @@
 
 # Let repairs use SLVT, within the specification's share
 set repair_slvt 1
+
+# Cap every net at 56 loads in placement. The scan enable's tree from
+# global placement hung 64 enables and a buffer on one net, one load over
+# the floorplan's limit.
+set place_max_fanout 56

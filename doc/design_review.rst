@@ -11,7 +11,9 @@ by one reviewer given only the requirements and the specification with
 the plan, and added E1 to E7. The spare cells and the metal revisions of
 release 1.2 were reviewed the same way and added M1 to M9, and the
 chains of spares that replaced the metal revisions' repeaters added M10 to
-M17. The
+M17. The 1.2 GHz speed grade's plan was reviewed the same way, by one
+reviewer given only the requirements and the specification with the
+plan, and added G1 to G8. The
 last column names the bench run or layout run that covers the case; a run
 that does not exist yet is marked as planned.
 
@@ -398,6 +400,81 @@ that does not exist yet is marked as planned.
      - The plan says that a chain starts on the derived source net or a
        copy of it behind buffers only, which has the same sense.
      - sign-off equiv and make equiv-metal, run 25
+   * - G1
+     - high
+     - A metal revision needs +10 ps of setup at SS with no sizing. At
+       833 ps release 1.2's tops keep +16.6 ps (base) and +8.0 ps (ECO,
+       whose ``ref_`` outputs lose 28 ps with the budget), so a metal
+       change of the grade on those margins would fail, and the plan
+       claimed the spare plan without saying so.
+     - The plan states that release 1.3 has no metal revision of the
+       grade and that a metal change of it needs +10 ps on its base
+       layers; the grade's records give each base layer's margin.
+     - run 28, run 29
+   * - G2
+     - medium
+     - Both grades have the same module names, pins and outlines and the
+       same ``ID``, so a chip can bind a 1.125 GHz lane GDS to 1.2 GHz
+       timing views without any check noticing, and the grade reads the
+       base revisions' ``ID`` and counting, not the metal revisions'.
+     - The hand-off keeps each grade in a folder of its own and names the
+       grade's Liberty libraries after it (``dsr_top_1200_ss``); the
+       specification and integration notes say that ``ID`` does not tell
+       the grades apart and which behaviour the grade has.
+     - make handoff, run 30
+   * - G3
+     - medium
+     - Synthesis at 833 ps gives the lane 22,583 cells against 21,437,
+       which, counted by cells, would start the lane near 57% in the
+       same outline against the specification's 54%.
+     - Counted by area, as the floorplan check does, the lane grows by
+       72 um2 and the encoder by 22 um2; the floorplan check runs on the
+       grade against the same tolerance, and the plan gives both figures.
+     - check-floorplan of the grade, run 28
+   * - G4
+     - medium
+     - The encoder's SLVT step after routing could turn the hold buffers
+       behind its inputs SLVT, which are 8 to 22 ps faster over four
+       buffers at FF, with no hold repair after it.
+     - None needed in the flow: the step leaves registers, clock cells
+       and hold buffers in their flavor, and hold repair follows it. The
+       plan says so, and the grade's hold at FF is reported from
+       sign-off.
+     - sign-off hold at FF, run 28
+   * - G5
+     - low
+     - The plan gave 2.57 mW as the 1.125 GHz addition to a 64x256 where
+       the Power section said 2.85 mW, and did not state how the SRAM
+       figures scale with the clock.
+     - The Power section now gives 2.57 mW (the locked limit since
+       release 1.2, on the 64x256's 3.43 mW at the encoder's workload),
+       and the plan states the rule: the specification's figures scale
+       with the clock and the limits add the rest to the Liberty's
+       figure at the workload (1.97 and 2.74 mW, nothing to a 256x64).
+     - sign-off power and ir of the grade, run 29
+   * - G6
+     - low
+     - The grade's budget table left out the encoder's scan inputs, which
+       keep 30% inside like its job and payload inputs.
+     - The table lists the encoder's job, payload and scan inputs at
+       250 / 583 ps, as the grade's configuration already held them.
+     - sign-off sdc of ``dsr_encoder_1200``, run 28
+   * - G7
+     - low
+     - The ECO's budgets pay for longer chip routes in fixed wire. Scaled
+       with the period they cover 6 ps less for ``ref_`` (417 against
+       334 + 89 = 423 ps) and 2 ps less for ``s_axis_``.
+     - The locked limits set 459 and 417 ps and stay. The plan says so,
+       and the records report the ECO's ``ref_`` slack against 423 ps as
+       well.
+     - sign-off slack of ``dsr_top_eco_1200``, run 29
+   * - G8
+     - low
+     - The SRAM read and write classes rest on a typical-only SRAM view,
+       and the macro's own clock-to-output cannot gain from SLVT.
+     - The plan marks them as estimates and names the macro's share of a
+       read path (218 ps, 240 ps with the derate).
+     - run 27
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

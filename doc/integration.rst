@@ -276,7 +276,7 @@ typical view only, so they are estimates.
 Each SRAM counts the power of its Liberty view at the workload (3.16 mW
 for a 256x64 or a 256x128, 3.43 mW for a 64x256) and what the sign-off
 limits add to reach the specification's figure: 1.85 mW to a 256x128 and
-2.85 mW to a 64x256. Release 1.0's figures (a lane 62.0 mW, the encoder
+2.57 mW to a 64x256 (2.85 mW up to release 1.1). Release 1.0's figures (a lane 62.0 mW, the encoder
 30.3 mW, the whole design 286.5 mW) added the specification's whole 3, 5
 and 6 mW on top of the Liberty share, so they counted the SRAMs about
 twice. The top's drop fell from 0.95% to 0.57% with its M5 straps at half
@@ -304,13 +304,55 @@ from constraints without the slow driving cell. The top reads those views.
 Views written from a placed partition carry no clock tree and no routing,
 so timing figures that rest on them are estimates.
 
+Speed grades
+------------
+
+From release 1.3 the block comes in two speed grades of the same design:
+1.125 GHz (889 ps) and 1.2 GHz (833 ps). Both grades have the same LEF
+outline, pin places, pin layers, supply pins and M7 reservation, and the
+same cell names (``dsr_top``, ``dsr_lane``, ``dsr_encoder``), so either
+drops into the same chip floorplan. What differs is everything that
+timing made: the netlists, the placement and routing inside the outline,
+the GDS, the parasitics, the timing models and the constraints. Take
+every view of a revision from one grade's folder, because a view of one
+grade read with another grade's GDS or netlist passes every abstract
+check and still misses timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - revisions (hand-off folders)
+     - Liberty libraries
+     - constraints
+   * - 1.125 GHz
+     - ``base``, ``eco``, ``metal``, ``eco_metal``
+     - ``dsr_top_ss``, ``dsr_top_tt``, ``dsr_top_ff``
+     - ``core_clk`` 889 ps; ``s_axis_`` 445, ``echo_`` 400, ``ref_`` 356
+       ps; after the ECO 489 and 445 ps
+   * - 1.2 GHz
+     - ``base_1200``, ``eco_1200``
+     - ``dsr_top_1200_ss``, ``dsr_top_1200_tt``, ``dsr_top_1200_ff``
+     - ``core_clk`` 833 ps; ``s_axis_`` 417, ``echo_`` 375, ``ref_`` 334
+       ps; after the ECO 459 and 417 ps
+
+The grade cannot be read from the silicon: ``ID`` reads 0x44535201 in both
+revisions of both grades and 0x44535202 in the 1.125 GHz metal revisions.
+The 1.2 GHz grade has no metal revision, so it counts every miss and
+overrun, as the 1.125 GHz base revisions do. The latency is 10 core
+cycles in both grades (8.9 ns at 1.125 GHz, 8.3 ns at 1.2 GHz), and the
+SRAM power of the specification scales with the clock (3.2, 5.33 and 6.4
+mW a macro at 1.2 GHz).
+
 Hand-off views
 --------------
 
-Both revisions of the top are handed over as the same set of views. You
-write them with ``make handoff``, which puts the base revision's views in
-``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``.
-``make handoff-base`` and ``make handoff-eco`` write one revision each.
+Both revisions of the top are handed over as the same set of views, in
+both speed grades. You write them with ``make handoff``, which puts the
+base revision's views in ``build/handoff/base`` and the ECO revision's in
+``build/handoff/eco``, the metal revisions' in ``metal`` and
+``eco_metal``, and the 1.2 GHz grade's in ``base_1200`` and ``eco_1200``.
+``make handoff-REVISION`` writes one revision.
 The views are made from each revision's final layout
 (``build/dsr_top/layout`` and ``build/dsr_top_eco/layout``), which make
 builds first where it is missing or out of date. A missing input stops the

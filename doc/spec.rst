@@ -328,9 +328,10 @@ shared as 1.0% for the top and 1.5% for each partition, because the drops
 of the levels add. SRAM power is 3 mW for each 256x64, 5 mW for each
 256x128 and 6 mW for each 64x256: 32 mW a lane and 12 mW for the encoder,
 140 mW in all. The kit's Liberty already gives each SRAM about 3.16 mW at
-1.125 GHz (1.345 pJ on each edge of ``clk`` and 0.13 mW of leakage), so
-the sign-off limits add only the rest: nothing to a 256x64, 1.85 mW to a
-256x128 and 2.85 mW to a 64x256. SLVT cells stay within 32% of the cells
+1.125 GHz (1.345 pJ on each edge of ``clk`` and 0.13 mW of leakage), and
+each 64x256 3.43 mW on the encoder's workload, so the sign-off limits add
+only the rest: nothing to a 256x64, 1.85 mW to a 256x128 and 2.57 mW to a
+64x256. SLVT cells stay within 32% of the cells
 at each level.
 
 Sizes
@@ -817,3 +818,189 @@ is added.
    * - ``dsr_top_metal``, ``dsr_top_eco_metal``
      - 0x44535202
      - the same, metal changed
+
+1.2 GHz speed grade
+-------------------
+
+Release 1.3 adds a faster grade of the same block for a chip whose sector
+fabric runs at 1.2 GHz. It is the same RTL (frozen at commit e5b7b20) with
+the same function, ``ID``, latency in cycles, outlines, pin places, macro
+places and spare plan, built again by the same flow with the grade's
+clock, budgets and the few settings named below. Both revisions of the top
+exist in both grades. The 1.125 GHz grade stays as released in release
+1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` at SS
+     - 889 ps
+     - 833 ps
+   * - ``s_axis_``, ``echo_``, ``ref_`` and other top ports (base)
+     - 445, 400, 356, 356 ps
+     - 417, 375, 334, 334 ps
+   * - ``s_axis_`` and ``ref_`` after the ECO
+     - 489, 445 ps
+     - 459, 417 ps
+   * - partition data ports inside / outside
+     - 222 / 667 ps
+     - 208 / 625 ps
+   * - encoder job, payload and scan inputs inside / outside
+     - 267 / 622 ps
+     - 250 / 583 ps
+   * - partition reset copy and scan controls outside
+     - 222 and 556 ps
+     - 208 and 521 ps
+   * - SRAM power of the specification (256x64, 256x128, 64x256)
+     - 3, 5 and 6 mW
+     - 3.2, 5.33 and 6.4 mW
+   * - SRAM power added to the Liberty's (256x128, 64x256)
+     - 1.85 and 2.57 mW
+     - 1.97 and 2.74 mW
+   * - configurations
+     - ``dsr_lane``, ``dsr_encoder``, ``dsr_top``, ``dsr_top_eco``
+     - ``dsr_lane_1200``, ``dsr_encoder_1200``, ``dsr_top_1200``,
+       ``dsr_top_eco_1200``
+
+The specification's SRAM power scales with the clock. The kit's Liberty
+gives a 256x64 or a 256x128 3.36 mW at 1.2 GHz (1.345 pJ an edge and 0.13
+mW of leakage) and a 64x256 3.66 mW on the encoder's workload, so the
+limits add the rest to the 256x128 and the 64x256 and nothing to the
+256x64, whose Liberty figure already exceeds 3.2 mW.
+
+The ring clock (5 ns), the scan shift clock (10 ns), the uncertainties,
+the derates and every other target stay, the IR-drop shares too, though
+the grid carries more current at the faster clock. The ECO's budgets keep
+their shares of the period as the locked limits give them (459 and 417
+ps). If the chip's longer routes to the north stay as long in ps as at
+1.125 GHz (44 ps more for ``s_axis_`` and 89 ps more for ``ref_`` than
+the base revision), they need 461 and 423 ps, so the ECO's ``ref_``
+outputs are reported against 423 ps as well. The partitions' budgets keep
+their shares of the period, so a path between two partitions through the
+top keeps 833 - 2 x 208 - 27 = 390 ps for the top's wire and buffers,
+against 418 ps at 1.125 GHz. The latency bound stays 13 cycles and the
+design keeps 10, which is 8.3 ns at 1.2 GHz. The scan controls' flow
+multicycle of eleven core periods becomes 9.16 ns, still inside one shift
+period.
+
+Starting gap
+~~~~~~~~~~~~
+
+Release 1.2's routed layouts, timed by sign-off at 833 ps with the grade's
+constraints, miss as follows. The endpoints are sign-off's, classed by
+their launch and capture points (``make path-classes-LEVEL``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - endpoints under 0
+     - worst slack
+   * - lane
+     - precoding multiply (weights times mapped REs)
+     - 196
+     - -32.8 ps
+   * - lane
+     - QAM map into the precoding products
+     - 32
+     - -31.7 ps
+   * - lane
+     - circular-buffer bit selection, window and records, QAM map
+     - 22
+     - -20.7 ps
+   * - encoder
+     - SRAM read cones (information bits into the held banks)
+     - 599
+     - -30.0 ps
+   * - encoder
+     - CRC
+     - 115
+     - -27.8 ps
+   * - encoder
+     - rotate network into the accumulators
+     - 31
+     - -26.0 ps
+   * - encoder
+     - SRAM address and write data, LDPC control
+     - 36
+     - -21.7 ps
+   * - top, both revisions
+     - own paths (descriptor queue, then the ECO's ``ref_`` outputs)
+     - 0
+     - +16.6 ps, ECO +8.0 ps
+   * - top, both revisions
+     - minimum period over the lane's view
+     - 1
+     - -32.8 ps
+
+The SRAMs have a typical view only, timed at every corner with a 10%
+derate, so the read and write classes are estimates. Of an encoder read
+path the macro's own clock-to-output (218 ps in its view, 240 ps with the
+derate) is out of reach of any cell choice; only the logic behind it can
+gain. No boundary path, scan enable or clock gate enable fails in any
+level, and hold at FF holds as in release 1.2. The top's only miss is the lane's
+own worst path, which its view carries, so the grade is closed inside the
+partitions.
+
+Measures
+~~~~~~~~
+
+Each measure is judged at placement or global route before the next, and
+its gain is stated against the starting gap.
+
+* Synthesis for 833 ps. Each level of the grade is synthesized with the
+  grade's constraints. Synthesis maps the lane's multiply and the
+  encoder's CRC and read cones for the shorter period, which raises the
+  SLVT share of the synthesized lane from 9.8% to 19.2% and of the
+  encoder from 5.1% to 9.2% (lane 22,583 cells against 21,437). It should
+  win most of the lane's 33 ps.
+* SLVT in repair. At 1.125 GHz the repairs add no SLVT. In the grade they
+  may, within the 32% share that synthesis and the final SLVT check hold
+  each level to. An SLVT NAND2 is about 15% faster than LVT and 32%
+  faster than RVT at SS, and leaks ten times LVT's power, so the share is
+  reported with the leakage at TT. This should win the rest of the
+  partitions' gap and give the encoder's read cones and CRC their 30 ps.
+* The encoder keeps its last SLVT step after routing (paths under 25 ps
+  made SLVT), which took back the 20 to 45 ps that its routing costs at
+  1.125 GHz.
+* Clock tree and skew. The insertion target (235 ps), the partitions'
+  skew target (25 ps) and the top's clock levels stay, so skew across the
+  levels stays near 55 ps against the 100 ps limit. The shorter period
+  needs no new target, because no class is a clock path.
+* Macros, pins and channels stay, because the grade keeps the outlines
+  and pins. The SRAM read cones are served by SLVT on the cone, not by
+  moving a macro.
+* Margins. The repair margins of each level stay, so the flow keeps the
+  margin to sign-off that it keeps at 1.125 GHz (within 3 ps).
+
+The top needs no measure of its own: its paths keep +8 to +17 ps at
+833 ps, and its minimum period follows the lane's view.
+
+Hold is repaired after the encoder's SLVT step, as at 1.125 GHz, and the
+step leaves registers, clock cells and hold buffers in their flavor, so
+the hold buffers behind the encoder's inputs keep their delay at FF.
+Sign-off's hold at FF on the grade's layouts is the figure that counts.
+
+The grade's starting utilization differs a little from the specification's
+54% and 46%, because the outlines are those of 1.125 GHz and synthesis at
+833 ps gives other cells: the lane's standard-cell area grows by 72 um2
+(22,583 cells against 21,437) and the encoder's by 22 um2 (23,527 cells
+against 23,079). The floorplan check reports the grade's figure against
+the same tolerance.
+
+Release 1.3 has no metal revision of the grade, so both revisions of the
+grade read the base revisions' ``ID`` (0x44535201) and count every miss
+and overrun, as ``dsr_top`` and ``dsr_top_eco`` do. A metal
+change of the grade would need the same +10 ps of setup at SS on its base
+layers as a metal revision of 1.125 GHz, and the grade's records state
+the margin that each base layer leaves.
+
+The two grades have the same module names, pins and outlines, so the
+chip cannot tell their views apart by name, and ``ID`` does not tell the
+grades apart either. The hand-off keeps each grade in a folder of its
+own, and the chip must take every view of a level from one grade's
+folder (see the integration notes).

@@ -164,3 +164,14 @@ check-scan-capture-fault:
 cell-classes:
 	$(CHECKS_PYTHON) scripts/cell_classes.py --build $(BUILD) \
 	    $(addprefix --lef ,$(LAYOUT_LEFS) $(TOP_BLOCK_LEFS)) $(CHECK_LEVELS)
+
+# The same for the 1.2 GHz grade's levels
+.PHONY: cell-classes-1200
+cell-classes-1200:
+	$(CHECKS_PYTHON) scripts/cell_classes.py --build $(BUILD) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS) $(call top_block_lefs,dsr_top_1200)) \
+	    $(foreach level,$(CHECK_LEVELS),--def $(level)=$(BUILD)/$(level)_1200/layout/final.def \
+	        --netlist $(level)=$(BUILD)/$(level)_1200/layout/final.v \
+	        --report $(level)=$(BUILD)/$(level)_1200/layout/final_report.txt \
+	        --synth $(level)=$(BUILD)/$(level)_1200/synth/$(level).v) \
+	    $(CHECK_LEVELS)

@@ -58,6 +58,7 @@ ADDED = [
     (r"hold\d+", "hold", {"buffer"}, "TIMING"),
     (r"rebuffer\d+", "setup", BUFFERS, "TIMING"),
     (r"load_slew\d+", "slew", BUFFERS, "TIMING"),
+    (r"fanout\d+", "slew", BUFFERS, "TIMING"),
     (r"remap\d+", "rebuilt", BUFFERS | {"logic"}, "TIMING"),
     (r"(top_|late_)?port_buffer_\d+", "port", {"buffer"}, "TIMING"),
     (r"scan_out_buffer_\d+", "scan_buffer", {"buffer"}, None),

@@ -1004,3 +1004,47 @@ chip cannot tell their views apart by name, and ``ID`` does not tell the
 grades apart either. The hand-off keeps each grade in a folder of its
 own, and the chip must take every view of a level from one grade's
 folder (see the integration notes).
+
+Results by class
+~~~~~~~~~~~~~~~~
+
+Both measures together closed the partitions at the first layout (runs 28
+and 29). The classes' worst slack on sign-off's extraction at SS, before
+(release 1.2 at 833 ps, run 27) and after (the grade's layouts, run 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - before
+     - after
+   * - lane
+     - precoding multiply
+     - -32.8 ps
+     - +27.6 ps
+   * - lane
+     - QAM map to precoding
+     - -31.7 ps
+     - +23.9 ps
+   * - lane
+     - scan inputs into the first flop of a chain
+     - met
+     - +12.9 ps (the lane's worst)
+   * - encoder
+     - SRAM read cones (estimates)
+     - -30.0 ps
+     - +9.1 ps (the encoder's worst)
+   * - encoder
+     - CRC
+     - -27.8 ps
+     - +25.2 ps
+   * - encoder
+     - rotate network
+     - -26.0 ps
+     - +27.3 ps
+
+The SRAM read cones gained least, because the macro's own 240 ps of
+clock-to-output with the derate is fixed and only the logic behind it
+got faster. They stay the encoder's limit in the grade.
+

@@ -773,3 +773,146 @@ test, and gets a row here.
      - 0
      - 2,902
      - 26_release_1_2
+   * - 27
+     - 77a1650
+     - dsr_lane_1200 on run 25's lane
+     - sign-off slack at 833 ps
+     - -32.8
+     - -3.87
+     - +7.4
+     - -
+     - -
+     - 3,622
+     - 27_grade_gap
+   * - 27
+     - 77a1650
+     - dsr_encoder_1200 on run 25's encoder
+     - sign-off slack at 833 ps
+     - -30.0
+     - -8.89
+     - +6.9
+     - -
+     - -
+     - 3,538
+     - 27_grade_gap
+   * - 27
+     - 77a1650
+     - dsr_top_1200 on run 25's top
+     - sign-off slack at 833 ps
+     - +16.6 (min period -32.8)
+     - 0
+     - +8.5
+     - -
+     - -
+     - 2,892
+     - 27_grade_gap
+   * - 27
+     - 77a1650
+     - dsr_top_eco_1200 on run 25's ECO
+     - sign-off slack at 833 ps
+     - +8.0 (min period -32.8)
+     - 0
+     - +4.7
+     - -
+     - -
+     - 2,902
+     - 27_grade_gap
+   * - 28
+     - 3a2515c
+     - dsr_lane_1200
+     - sign-off, all but the record passed; own floorplan check failed (scan_en net with 65 loads)
+     - +9.9
+     - 0
+     - +5.4
+     - 2
+     - 0
+     - 3,653
+     - 28_grade_layouts
+   * - 28
+     - 3a2515c
+     - dsr_encoder_1200
+     - sign-off, all but the record passed
+     - +9.1
+     - 0
+     - +4.4
+     - 6
+     - 0
+     - 3,466
+     - 28_grade_layouts
+   * - 28
+     - 3a2515c
+     - dsr_top_1200
+     - sign-off, port skew at FF 42.5 ps over 41.65 ps
+     - +57.5
+     - 0
+     - +5.4
+     - 2
+     - 0
+     - 2,923
+     - 28_grade_layouts
+   * - 28
+     - 3a2515c
+     - dsr_top_eco_1200
+     - sign-off, port skew at FF 42.9 ps over 41.65 ps
+     - +31.2
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 2,934
+     - 28_grade_layouts
+   * - 29
+     - 8cbd6f7
+     - dsr_lane, dsr_encoder, dsr_top, dsr_top_eco, metal revisions
+     - clean make signoff, byte-identical to run 25, SIGNOFF PASS
+     - as run 25
+     - 0
+     - as run 25
+     - 0
+     - 0
+     - as run 25
+     - 29_clean_signoff_1_3
+   * - 29
+     - 8cbd6f7
+     - dsr_lane_1200
+     - clean make signoff, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +7.7
+     - 3
+     - 0
+     - 3,662
+     - 29_clean_signoff_1_3
+   * - 29
+     - 8cbd6f7
+     - dsr_encoder_1200
+     - clean make signoff, SIGNOFF PASS
+     - +9.1
+     - 0
+     - +4.4
+     - 6
+     - 0
+     - 3,466
+     - 29_clean_signoff_1_3
+   * - 29
+     - 8cbd6f7
+     - dsr_top_1200
+     - clean make signoff, SIGNOFF PASS
+     - +71.6
+     - 0
+     - +6.3
+     - 1
+     - 0
+     - 2,868
+     - 29_clean_signoff_1_3
+   * - 29
+     - 8cbd6f7
+     - dsr_top_eco_1200
+     - clean make signoff, SIGNOFF PASS
+     - +54.7
+     - 0
+     - +6.3
+     - -
+     - 0
+     - 2,877
+     - 29_clean_signoff_1_3

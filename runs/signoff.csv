@@ -11,6 +11,18 @@ dsr_encoder,setup_slack_ns,0.025967
 dsr_encoder,synth_cells,23079
 dsr_encoder,timed_endpoints,11406
 dsr_encoder,wire_length_um,252405
+dsr_encoder_1200,cell_area_um2,3465.97
+dsr_encoder_1200,core_area_um2,9573.87
+dsr_encoder_1200,die_area_um2,9827.15
+dsr_encoder_1200,excepted_endpoints,0
+dsr_encoder_1200,exceptions,4
+dsr_encoder_1200,hold_slack_ns,0.004444
+dsr_encoder_1200,period_ns,0.833
+dsr_encoder_1200,power_mw,25.0933
+dsr_encoder_1200,setup_slack_ns,0.009069
+dsr_encoder_1200,synth_cells,23527
+dsr_encoder_1200,timed_endpoints,11406
+dsr_encoder_1200,wire_length_um,258719
 dsr_lane,bench_echo_latency_cycles,10
 dsr_lane,bench_encoder_bits_per_cycle,37.535
 dsr_lane,bench_readout_re_per_cycle,1
@@ -26,6 +38,21 @@ dsr_lane,setup_slack_ns,0.014281
 dsr_lane,synth_cells,21437
 dsr_lane,timed_endpoints,16436
 dsr_lane,wire_length_um,150752
+dsr_lane_1200,bench_echo_latency_cycles,10
+dsr_lane_1200,bench_encoder_bits_per_cycle,37.535
+dsr_lane_1200,bench_readout_re_per_cycle,1
+dsr_lane_1200,cell_area_um2,3661.75
+dsr_lane_1200,core_area_um2,14236.6
+dsr_lane_1200,die_area_um2,14502.2
+dsr_lane_1200,excepted_endpoints,0
+dsr_lane_1200,exceptions,4
+dsr_lane_1200,hold_slack_ns,0.007674
+dsr_lane_1200,period_ns,0.833
+dsr_lane_1200,power_mw,39.8921
+dsr_lane_1200,setup_slack_ns,0.012855
+dsr_lane_1200,synth_cells,22583
+dsr_lane_1200,timed_endpoints,16436
+dsr_lane_1200,wire_length_um,152145
 dsr_top,bench_echo_latency_cycles,10
 dsr_top,bench_encoder_bits_per_cycle,37.535
 dsr_top,bench_readout_re_per_cycle,1
@@ -42,6 +69,22 @@ dsr_top,setup_slack_ns,0.072554
 dsr_top,synth_cells,12914
 dsr_top,timed_endpoints,18350
 dsr_top,wire_length_um,292232
+dsr_top_1200,bench_echo_latency_cycles,10
+dsr_top_1200,bench_encoder_bits_per_cycle,37.535
+dsr_top_1200,bench_readout_re_per_cycle,1
+dsr_top_1200,cell_area_um2,2868.06
+dsr_top_1200,core_area_um2,82128.5
+dsr_top_1200,die_area_um2,82784.7
+dsr_top_1200,excepted_endpoints,712
+dsr_top_1200,exceptions,15
+dsr_top_1200,hold_slack_ns,0.006265
+dsr_top_1200,max_delays_ns,15.833
+dsr_top_1200,period_ns,0.833
+dsr_top_1200,power_mw,193.419
+dsr_top_1200,setup_slack_ns,0.071629
+dsr_top_1200,synth_cells,12819
+dsr_top_1200,timed_endpoints,18350
+dsr_top_1200,wire_length_um,300920
 dsr_top_eco,bench_echo_latency_cycles,10
 dsr_top_eco,bench_encoder_bits_per_cycle,37.535
 dsr_top_eco,bench_readout_re_per_cycle,1
@@ -59,6 +102,23 @@ dsr_top_eco,setup_slack_ns,0.036004
 dsr_top_eco,synth_cells,12914
 dsr_top_eco,timed_endpoints,18350
 dsr_top_eco,wire_length_um,311325
+dsr_top_eco_1200,bench_echo_latency_cycles,10
+dsr_top_eco_1200,bench_encoder_bits_per_cycle,37.535
+dsr_top_eco_1200,bench_readout_re_per_cycle,1
+dsr_top_eco_1200,cell_area_um2,2876.58
+dsr_top_eco_1200,core_area_um2,82128.5
+dsr_top_eco_1200,die_area_um2,82784.7
+dsr_top_eco_1200,eco_changed_cells,491
+dsr_top_eco_1200,excepted_endpoints,712
+dsr_top_eco_1200,exceptions,15
+dsr_top_eco_1200,hold_slack_ns,0.006265
+dsr_top_eco_1200,max_delays_ns,15.833
+dsr_top_eco_1200,period_ns,0.833
+dsr_top_eco_1200,power_mw,193.311
+dsr_top_eco_1200,setup_slack_ns,0.054675
+dsr_top_eco_1200,synth_cells,12819
+dsr_top_eco_1200,timed_endpoints,18350
+dsr_top_eco_1200,wire_length_um,319392
 dsr_top_eco_metal,bench_echo_latency_cycles,10
 dsr_top_eco_metal,bench_encoder_bits_per_cycle,37.535
 dsr_top_eco_metal,bench_readout_re_per_cycle,1

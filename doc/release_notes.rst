@@ -1,6 +1,69 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3, signed off from commit 8cbd6f7 (run 29), adds a 1.2 GHz
+speed grade (833 ps) of both revisions of the top, in the same outlines
+and with the same pins, so that the faster block drops into the same
+chip floorplan. It is the RTL frozen at commit
+e5b7b20, built again by the same flow with the grade's clock, port
+budgets and a few settings of its own. Release 1.2 stays as released:
+its six configurations are built by the same ``make signoff``, and
+their layouts come out byte-identical to those of release 1.2.
+
+What changed
+~~~~~~~~~~~~
+
+* Four new configurations: ``dsr_lane_1200``, ``dsr_encoder_1200``,
+  ``dsr_top_1200`` and ``dsr_top_eco_1200``, with the locked limits of
+  the grade. The port budgets keep the specification's shares of the
+  period (``s_axis_`` 417, ``echo_`` 375, ``ref_`` and the other ports 334
+  ps; after the ECO 459 and 417 ps), and the SRAM power scales with the
+  clock.
+* Each level of the grade is synthesized with the grade's constraints,
+  and its repairs may use SLVT within the specification's 32%.
+* The grade's lane caps every net at 56 loads in placement, and the
+  grade's top moves a port register that the clock tree leaves more than
+  10 ps from the mean edge to a nearer leaf.
+* The I/O ECO runs the same script on the grade's base layout.
+* Every own check runs on the grade as on 1.125 GHz, and CI checks the
+  grade's limits, synthesis, early sign-off and the lane's placement.
+* ``make handoff`` writes the grade's two revisions (``base_1200`` and
+  ``eco_1200``), whose Liberty libraries carry the grade in their names.
+* Synthesis runs on six threads whatever ``THREADS`` says, the count of
+  every recorded run, and ``make path-classes-LEVEL`` classes sign-off's
+  setup endpoints by cause.
+
+What moved
+~~~~~~~~~~
+
+The README gives release 1.2 and the 1.2 GHz grade side by side. At 833
+ps the grade keeps +12.9 ps of setup at SS in the lane, +9.1 ps in the
+encoder (its SRAM read cones, an estimate), +71.6 ps at the top and
++54.7 ps in the ECO revision, and the top's minimum period over the
+partitions' views is 823.9 ps. Hold at FF holds at every level (+4.4 ps
+in the encoder to +7.7 ps in the lane). The grade places 138,025 cells
+without spares against 134,937, and the whole design's power at TT rises
+from 180.4 to 193.4 mW, 9.2 mW of it in the SRAMs, whose power scales
+with the clock.
+
+Still open
+~~~~~~~~~~
+
+* The sign-off command's constraint check holds both ECO revisions'
+  ``s_axis_`` and ``ref_`` ports to the base budgets; the project's own
+  budget check stands in, and the item stays pending.
+* The grade has no metal revision. A metal change of the grade's top
+  would need +10 ps of setup at SS over the revision, which its tops
+  leave (+71.6 and +54.7 ps).
+* The SRAM views are typical-only, and the mutants listed for release 1.0
+  still survive.
+* The release bars of the two 1.125 GHz metal revisions were not run
+  again to the end for this release; run 26's stand on the same,
+  byte-identical layouts.
+
 Release 1.2
 -----------
 

@@ -916,3 +916,14 @@ test, and gets a row here.
      - 0
      - 2,877
      - 29_clean_signoff_1_3
+   * - 30
+     - 8cbd6f7
+     - dsr_lane, dsr_encoder, dsr_top, dsr_top_eco and the four levels of the grade
+     - release bars on the layouts of run 29, SIGNOFF PASS on eight configurations; make handoff of six revisions
+     - as run 29
+     - 0
+     - as run 29
+     - -
+     - 0
+     - as run 29
+     - 30_release_1_3

@@ -44,8 +44,9 @@ cores:
 
 Eight of the ten configurations passed the release bars. The release
 runs of ``dsr_top_metal`` and ``dsr_top_eco_metal`` were started last, at
-14:25, and had not ended when this record was written, so their release
-bars rest on run 26, whose layouts are byte-identical to run 29's.
+14:25, and stopped unfinished at 14:37 (10 of 173 DRC windows), because
+they could not end in the time left. Their release bars rest on run 26,
+whose layouts are byte-identical to run 29's.
 
 The first release run of ``dsr_top`` ran beside five other sign-off runs
 and the memory ran out: the kernel stopped it (out of memory, 6.5 GB

@@ -44,17 +44,22 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call equivalence_rule,$(level
 SIM := poppy sim --threads 2 -nospecify --seed 1 -f {files} --top {top}
 
 # Synthesis of the metal revisions' patched copy of the RTL, which eco/metal.mk
-# writes with its design description
-METAL_SYNTH := $(BUILD)/metal/synth/dsr_top.v
-$(METAL_SYNTH): $(BUILD)/metal/src/design.json $(call stamp,$(SDC_dsr_top) tools/synth.tcl eco/metal/rtl.patch)
-	@mkdir -p $(@D)
-	@echo "synth: dsr_top, patched for the metal revisions"
-	@gatesyn tools/synth.tcl dsr_top $(@D) $(SYNTH_THREADS) \
-	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
-	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
-	@grep -E "FLOW-04[0-2]|^synth:" $(@D)/synth.log
+# writes with its design description, with the constraints of each grade
+# (grade suffix, empty at 1.125 GHz)
+define metal_synthesis_rule
+METAL_SYNTH$(1) := $(BUILD)/metal$(1)/synth/dsr_top.v
+$$(METAL_SYNTH$(1)): $(BUILD)/metal$(1)/src/design.json $$(call stamp,$$(SDC_dsr_top$(1)) tools/synth.tcl eco/metal/rtl.patch)
+	@mkdir -p $$(@D)
+	@echo "synth: dsr_top$(1), patched for the metal revisions"
+	@SYNTH_SDC=$$(firstword $$(SDC_dsr_top$(1))) gatesyn tools/synth.tcl dsr_top $$(@D) $(SYNTH_THREADS) \
+	    $$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$<) \
+	    > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; rm -f $$@; exit 1; }
+	@grep -E "FLOW-04[0-2]|^synth:" $$(@D)/synth.log
+endef
+$(eval $(call metal_synthesis_rule,))
+$(eval $(call metal_synthesis_rule,_1200))
 
 # Equivalence of a metal revision's netlist with the patched RTL
-# (level, netlist, work folder)
-metal_equiv = tools/equiv.sh dsr_top $(2) $(BUILD)/metal/synth/stages $(3) $(THREADS) \
-	$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/metal/src/design.json)
+# (level, netlist, work folder, grade suffix)
+metal_equiv = tools/equiv.sh dsr_top $(2) $(BUILD)/metal$(4)/synth/stages $(3) $(THREADS) \
+	$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/metal$(4)/src/design.json)

@@ -104,7 +104,8 @@ FINAL_CHECK_VARS := $(foreach level,$(LEVELS),CHECK_NETLIST_$(level)=$(BUILD)/$(
 signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal \
 	signoff-dsr_top_eco_metal signoff-checks signoff-checks-eco signoff-checks-metal \
 	signoff-dsr_lane_1200 signoff-dsr_encoder_1200 signoff-dsr_top_1200 signoff-dsr_top_eco_1200 \
-	signoff-checks-1200 signoff-checks-eco-1200
+	signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200 signoff-checks-1200 signoff-checks-eco-1200 \
+	signoff-checks-metal-1200
 
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -113,7 +114,8 @@ SIGNOFF_ARGS ?=
 # signoff both revisions of the top run after both partitions
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal: | signoff-dsr_lane signoff-dsr_encoder
-signoff-dsr_top_1200 signoff-dsr_top_eco_1200: | signoff-dsr_lane_1200 signoff-dsr_encoder_1200
+signoff-dsr_top_1200 signoff-dsr_top_eco_1200 signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200: | \
+	signoff-dsr_lane_1200 signoff-dsr_encoder_1200
 endif
 
 .PHONY: signoff-checks signoff-checks-eco
@@ -126,11 +128,14 @@ signoff-checks-eco: $(SIGNOFF_INPUTS_dsr_top_eco)
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) checks-eco check-faults-eco check-spares-dsr_top_eco
 
 # The spares left on the metal revisions, their netlists' equivalence with
-# the patched RTL, scan, the four-state check and flat timing
+# the patched RTL, scan, the four-state check and flat timing, and the ECO
+# metal revision's budgets
 .PHONY: signoff-checks-metal
 signoff-checks-metal: $(SIGNOFF_INPUTS_dsr_top_metal) $(SIGNOFF_INPUTS_dsr_top_eco_metal)
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) check-spares-dsr_top_metal check-spares-dsr_top_eco_metal \
 	    equiv-metal checks-metal
+	$(MAKE) --no-print-directory ECO_LAYOUT=$(LAYOUT_ROOT)/dsr_top_eco_metal/layout \
+	    ECO_CHECKS_OUT=$(BUILD)/checks_metal/dsr_top_eco_metal check-eco-budgets
 
 # Bench and mutants on the RTL: the top's bench, which tests the lanes where
 # they stand, and the encoder's own bench
@@ -151,9 +156,9 @@ CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder s
 	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200
 
 # The 1.2 GHz grade's configurations against their locked limits
-GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200
+GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200 dsr_top_metal_1200 dsr_top_eco_metal_1200
 .PHONY: lock-1200
-lock-1200:
+lock-1200: metal-src_1200
 	@for config in $(GRADE_CONFIGS); do \
 	    signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config || exit 1; \
 	done

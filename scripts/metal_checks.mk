@@ -2,8 +2,11 @@
 
 METAL_CHECKS_OUT := $(BUILD)/checks_metal
 METAL_CHECK_REVISIONS := dsr_top_metal dsr_top_eco_metal
+METAL_CHECK_SYNTH := $(METAL_SYNTH)
 METAL_SDC_PREFIX_dsr_top_metal := dsr_top
 METAL_SDC_PREFIX_dsr_top_eco_metal := dsr_top_eco
+METAL_SDC_PREFIX_dsr_top_metal_1200 := dsr_top_1200
+METAL_SDC_PREFIX_dsr_top_eco_metal_1200 := dsr_top_eco_1200
 metal_check_netlist = $(BUILD)/$(1)/layout/final.v
 METAL_BLOCKS = --block dsr_encoder=$(call checks_stitched,dsr_encoder) --block dsr_lane=$(call checks_stitched,dsr_lane)
 
@@ -21,8 +24,8 @@ $(METAL_CHECK_REVISIONS:%=check-scan-%): check-scan-%:
 	$(CHECKS_PYTHON) scripts/scan_shift.py dsr_top $(call metal_check_netlist,$*) $(METAL_BLOCKS) \
 	    --out $(METAL_CHECKS_OUT)/$*/scan
 
-$(METAL_CHECK_REVISIONS:%=check-scan-capture-%): check-scan-capture-%: $(METAL_SYNTH)
-	$(CHECKS_PYTHON) scripts/scan_capture.py dsr_top $(call metal_check_netlist,$*) $(METAL_SYNTH) $(METAL_BLOCKS) \
+$(METAL_CHECK_REVISIONS:%=check-scan-capture-%): check-scan-capture-%: $(METAL_CHECK_SYNTH)
+	$(CHECKS_PYTHON) scripts/scan_capture.py dsr_top $(call metal_check_netlist,$*) $(METAL_CHECK_SYNTH) $(METAL_BLOCKS) \
 	    --reference-block dsr_encoder=$(call checks_synthesized,dsr_encoder) \
 	    --reference-block dsr_lane=$(call checks_synthesized,dsr_lane) --out $(METAL_CHECKS_OUT)/$*/scan_capture
 

@@ -1,7 +1,8 @@
 # Spare cells of every level
 
 SPARES_OUT := $(BUILD)/checks/spares
-SPARES_LEVELS := dsr_lane dsr_encoder dsr_top dsr_top_eco dsr_top_metal dsr_top_eco_metal
+SPARES_METAL_REVISIONS := dsr_top_metal dsr_top_eco_metal dsr_top_metal_1200 dsr_top_eco_metal_1200
+SPARES_LEVELS := dsr_lane dsr_encoder dsr_top dsr_top_eco $(SPARES_METAL_REVISIONS)
 
 # Final layout and settings of each level. The ECO revision keeps the base
 # top's spares, so it is held to the top's distance.
@@ -14,7 +15,7 @@ SPARES_SETTINGS_dsr_top_eco ?= flow/settings/dsr_top.tcl
 
 # The metal revisions are judged on the spares that their change leaves
 # unused
-$(foreach revision,dsr_top_metal dsr_top_eco_metal,$(eval SPARES_DEF_$(revision) ?= $(BUILD)/$(revision)/layout/final.def) \
+$(foreach revision,$(SPARES_METAL_REVISIONS),$(eval SPARES_DEF_$(revision) ?= $(BUILD)/$(revision)/layout/final.def) \
 	$(eval SPARES_SETTINGS_$(revision) ?= flow/settings/dsr_top.tcl) \
 	$(eval SPARES_USED_$(revision) ?= $(BUILD)/$(revision)/layout/used_spares.txt))
 
@@ -23,6 +24,8 @@ SPARES_BLOCK_LEFS_dsr_top := $(TOP_BLOCK_LEFS)
 SPARES_BLOCK_LEFS_dsr_top_eco := $(TOP_BLOCK_LEFS)
 SPARES_BLOCK_LEFS_dsr_top_metal := $(TOP_BLOCK_LEFS)
 SPARES_BLOCK_LEFS_dsr_top_eco_metal := $(TOP_BLOCK_LEFS)
+SPARES_BLOCK_LEFS_dsr_top_metal_1200 := $(call top_block_lefs,dsr_top_1200)
+SPARES_BLOCK_LEFS_dsr_top_eco_metal_1200 := $(call top_block_lefs,dsr_top_1200)
 spares_lefs = $(addprefix --lef ,$(LAYOUT_LEFS) $(SPARES_BLOCK_LEFS_$(1)))
 
 # A metal revision lists the spares that it uses in SPARES_USED_<level>,

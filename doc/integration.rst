@@ -3,7 +3,7 @@ Secunda-DSR integration notes
 
 These notes give chip integration what it needs to place Secunda-DSR: the
 outline and its derivation, the pin sides, the views and what they were
-made from. Figures name the run that made them (see the table of runs).
+made from, and the make targets and folders of the repository. Figures name the run that made them (see the table of runs).
 
 Outlines
 --------
@@ -205,6 +205,48 @@ whose pins change; the partitions' spares serve a change inside a
 partition the same way. ``eco/metal/`` does this for the change of
 release 1.2 and is the model for the next one.
 
+Every cluster holds one tie cell (TIELOx1) and the sixteen spares below,
+so each level carries as many of each cell as it has clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells in a cluster
+     - lane (23 clusters)
+     - encoder (26)
+     - top (20)
+   * - inverter
+     - INVx1, INVx4
+     - 46
+     - 52
+     - 40
+   * - buffer
+     - BUFx2, BUFx6f
+     - 46
+     - 52
+     - 40
+   * - NAND, NOR
+     - NAND2x1, NAND2x2, NOR2x1, NOR2x2
+     - 92
+     - 104
+     - 80
+   * - AND, OR
+     - AND2x2, AND2x4, OR2x2
+     - 69
+     - 78
+     - 60
+   * - AOI, OAI, XOR, multiplexer (AO22)
+     - AOI21x1, OAI21x1, XOR2x1, AO22x1
+     - 92
+     - 104
+     - 80
+   * - flip-flop
+     - DFFHQNx1
+     - 23
+     - 26
+     - 20
+
 Each revision of the top has a metal revision on the same base layers:
 
 .. list-table::
@@ -241,6 +283,28 @@ cluster between x = 126 and 231 um, and the change of release 1.2 has
 used cluster 0's strongest spares (INVx4, BUFx6f, AND2x4) and its OR2x2
 to cross it, so a later signal that must cross that stretch finds only
 cluster 0's x1 and x2 spares left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - spares used
+     - nets routed again
+     - layers changed
+   * - ``dsr_top_metal`` (on ``dsr_top``)
+     - 20: 4 INVx4, 3 BUFx6f, 3 AND2x4, 4 AND2x2, 3 AO22x1, 2 OR2x2,
+       1 NAND2x2
+     - 43: 36 routed whole, 6 keep their wires above M4 (1 cut back,
+       6 branched), and the register data net that lost its only load
+     - M1 to M4 and V1 to V3: 44.8 um of new M2, 455.4 um of M3,
+       992.8 um of M4
+   * - ``dsr_top_eco_metal`` (on ``dsr_top_eco``)
+     - the same 20
+     - 43, the same
+     - M1 to M4 and V1 to V3: 52.4 um of M2, 458.0 um of M3, 983.6 um of M4
+
+``runs/img/dsr_top_metal_change.png`` shows the changed nets' wires over
+the base revision.
 
 Power and IR drop
 -----------------
@@ -504,3 +568,133 @@ top's own registers. The SRAMs keep the partitions' doubled derate, since
 their Liberty is a typical view at every corner. ``make check-flat-fault``
 shows each check failing on a bad input (a lane whose clock wires are
 three times slower, and a top scan flop with an open clock pin).
+
+Make targets
+------------
+
+The README gives the test command, ``make signoff`` and ``make handoff``.
+The other targets are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - builds
+   * - ``make synth-LEVEL``
+     - the synthesized netlist of ``dsr_lane``, ``dsr_encoder`` or
+       ``dsr_top``, or of a 1.2 GHz level (``dsr_lane_1200`` and so on)
+   * - ``make place-LEVEL``
+     - floorplan, power grid, scan and placement
+   * - ``make final-LEVEL``
+     - the level's layout through GDS (``make views`` and ``make
+       views_1200`` write the partitions' LEF and Liberty for the top of
+       each grade)
+   * - ``make checks``
+     - the four-state reset check, the SLVT share, the scan shift and the
+       whole scan pattern through every chain
+   * - ``make check-flat``
+     - flat timing of all levels, both modes at SS and FF, and the skew
+       across the levels
+   * - ``make eco``, ``make eco_1200``
+     - the I/O ECO revision of the top from the base revision's routed
+       database (``eco/``), through GDS, in each grade
+   * - ``make checks-eco``
+     - the project's own checks on the ECO revision
+   * - ``make signoff-checks-1200``, ``make signoff-checks-eco-1200``
+     - every own check of the 1.2 GHz grade's levels and ECO revision,
+       fault runs included
+   * - ``make equiv-eco``
+     - equivalence of the ECO revision's netlist with the frozen RTL
+   * - ``make metal``
+     - both metal revisions: the patched copy of the RTL and bench
+       (``eco/metal/``), its synthesis, the derived spare connections on
+       each revision's routed top, the reroute of the changed nets, and
+       GDS
+   * - ``make equiv-metal``
+     - equivalence of both metal revisions' netlists with the patched RTL
+   * - ``make checks-metal``
+     - the project's own scan shift and capture, four-state and flat
+       timing checks on both metal revisions
+   * - ``make metal-pictures``
+     - a picture of each metal revision's change in ``runs/img``
+   * - ``make handoff``
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and
+       the spare list of every level, for both revisions and both metal
+       revisions of 1.125 GHz and both revisions of 1.2 GHz, in
+       ``build/handoff``
+   * - ``make check-spares``
+     - the spare cells of every level and of every revision: the distance
+       from every cell to a spare of each kind (reported, not judged, on
+       the metal revisions), their ties, clock and scan nets, and their
+       counts (``make check-spares-fault`` shows it failing)
+   * - ``make cell-classes``, ``make cell-classes-1200``
+     - the placed cells of every level by class, and their growth from
+       synthesis, in each grade
+   * - ``make path-classes-LEVEL``
+     - sign-off's setup endpoints of a level by cause (launch and
+       capture point), under ``CLASS_SLACK`` ps
+   * - ``make repair-classes``
+     - the hold buffers of every level by the paths that they fix, the
+       setup repair by where it stands, and the standard-cell power by
+       class, from the final layouts and the sign-off power reports
+   * - ``make correlate``
+     - the flow's setup at SS and hold at FF on sign-off's worst 20
+       endpoints of each level, against sign-off's slack
+   * - ``make signoff``
+     - every level, both revisions of the top and both metal revisions,
+       and every level and both revisions of the 1.2 GHz grade, from a
+       clean checkout through GDS and the sign-off command, then the
+       project's own checks on the final layouts of every revision, the
+       metal ones included (``make -k signoff`` shows
+       every verdict; ``SIGNOFF_ARGS=--record`` renews
+       ``runs/signoff.csv``)
+   * - ``python3 -m model.gen_cases``
+     - the top-level testbench vectors in ``tests/cases``
+   * - ``python3 -m model.gen_encoder_cases``
+     - the encoder testbench vectors in ``tests/encoder_cases``
+
+The project's own checks are the floorplan checks of every level and of
+the ECO's moved pins, the four-state reset check, the SLVT share, scan
+shift and a whole scan pattern through every chain, flat timing of all
+levels in both modes at SS and FF, the ECO's port budgets, and the spare
+cells of every level and revision (``make check-spares``). They run on
+every revision, the metal ones included (``make checks-metal``), and on
+the 1.2 GHz grade (``make signoff-checks-1200`` and
+``signoff-checks-eco-1200``). Each is shown failing on a bad input.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - Verilog of the top, the encoder, the lane and the shared wrappers
+   * - ``sim/``
+     - simulation models of the SRAM macros and the clock-gate cell
+   * - ``model/``
+     - the bit-exact reference model and the vector generator
+   * - ``tb/``, ``tests/``
+     - the top-level testbench, the encoder's own testbench, their vectors
+       and the lane's unit bench, and the pending list (``tb/pending``)
+   * - ``constraints/``
+     - SDC by level and mode, for both revisions of the top, in both
+       grades (the 1.2 GHz files set the grade's clock and budgets and
+       read the 1.125 GHz ones)
+   * - ``eco/``
+     - the I/O ECO script on the base revision's routed top, its settings
+       and make rules, and in ``eco/metal/`` the change of function's
+       patches, its derivation and the spare connections
+   * - ``flow/``, ``scripts/``
+     - the layout stages and the project's own checks
+   * - ``signoff/``
+     - sign-off configurations and the locked limits
+   * - ``doc/``
+     - specification, interface, integration notes, release notes and
+       design review
+   * - ``runs/``
+     - the table of runs and their records
+   * - ``tools/``
+     - everything that names the tools

@@ -49,6 +49,37 @@ without spares against 134,937, and the whole design's power at TT rises
 from 180.4 to 193.4 mW, 9.2 mW of it in the SRAMs, whose power scales
 with the clock.
 
+The rise is 7.2%. The standard cells give 3.8 mW of it (37.8 to 41.6 mW,
+10.2%), of which the clock's 6.7% accounts for 2.5 mW. The rest comes
+from the clock trees and sizing, not from leakage. SLVT raises the
+standard cells' leakage at TT from 0.11 to 0.32 mW in all, while the
+encoder's clock power rises by 17% and its logic by 15% with its sized
+and SLVT paths, and the lane's by 11% and 13% (run 29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard-cell power at TT
+     - release 1.2 (run 25)
+     - 1.2 GHz grade (run 29)
+   * - lane
+     - 4.68 mW
+     - 5.14 mW
+   * - encoder
+     - 10.82 mW
+     - 12.28 mW
+   * - top
+     - 8.17 mW
+     - 8.76 mW
+   * - ECO revision
+     - 8.07 mW
+     - 8.65 mW
+
+The flow's setup at SS and hold at FF agree with sign-off's within 1.0 ps
+on the worst 20 endpoints of every level at 1.125 GHz (``make
+correlate``, run 25) and within 1.2 ps at 1.2 GHz (lane 0.4, encoder 1.2,
+top 0.4 ps, run 29). The bar is 3 ps.
+
 Still open
 ~~~~~~~~~~
 
@@ -85,13 +116,17 @@ What changed
   level's placed cells, placed within the specification's stated
   distance of every functional cell (lane 29, encoder 23, top 44 um).
   ``make check-spares`` measures it, and the hand-off lists every spare.
+  The integration notes give the count of each cell on each level.
 * The top repairs hold at TT too, and the flow's last stage takes hold
-  buffers one size down where their paths keep hold to spare.
+  buffers one size down where their paths keep hold to spare. The hold
+  buffers grew with the spares' moves of the registers and with the top's
+  hold repair at TT (run 20).
 * The metal revisions ``dsr_top_metal`` and ``dsr_top_eco_metal`` change
   the function: ``MISS_COUNT`` and ``OVERRUN_COUNT`` count a carrier's
   events only while its sensing bit is set in the core's copy of
   ``CONTROL``, and ``ID`` reads 0x44535202. The change is a patch to a
-  copy of the frozen RTL and bench (``eco/metal/``), derived into spare
+  copy of the frozen RTL and bench (``eco/metal/rtl.patch`` and
+  ``eco/metal/bench.patch``), derived into spare
   connections on each revision's routed top: 20 spares, with each
   sensing bit carried across the central channel by a chain of spares,
   and 43 nets on M1 to M4, with no cell added, removed, resized or moved

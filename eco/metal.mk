@@ -31,29 +31,32 @@ $(LAYOUT_ROOT)/$(1)/layout/patch.tcl: $(call stamp,eco/metal/derive.py scripts/n
 	@grep -E "^derive: .*(registers|proved after|spare gates)" $(LAYOUT_ROOT)/$(1)/layout/derive.log
 
 # Connect the spares and route the changed nets. Where the router leaves
-# markers, a branch near one joins its kept net elsewhere, the clusters of
-# the other spares next to them are left out, and the change is connected
+# markers, a branch near one joins its kept net elsewhere, a kept net that a
+# new wire ran over is held outside its branch pins too, the clusters of the
+# other spares next to them are left out, and the change is connected
 # again, up to four tries.
 $(LAYOUT_ROOT)/$(1)/layout/final.def: $(call stamp,eco/metal/connect.tcl eco/metal/settings.tcl eco/metal/avoid.py \
 		flow/load.tcl flow/metal_route.tcl flow/metal_check.tcl scripts/def_splice.py) \
 		$(LAYOUT_ROOT)/$(1)/layout/patch.tcl $(2)/final.odb $(2)/final.def
-	rm -f $$@ $(LAYOUT_ROOT)/$(1)/layout/avoid.txt $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt
-	touch $(LAYOUT_ROOT)/$(1)/layout/avoid.txt $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt
+	rm -f $$@ $(LAYOUT_ROOT)/$(1)/layout/avoid.txt $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt $(LAYOUT_ROOT)/$(1)/layout/hold.txt
+	touch $(LAYOUT_ROOT)/$(1)/layout/avoid.txt $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt $(LAYOUT_ROOT)/$(1)/layout/hold.txt
 	for attempt in 1 2 3 4; do \
-	    echo "metal: $(1) try $$$$attempt, clusters left out: $$$$(cat $(LAYOUT_ROOT)/$(1)/layout/avoid.txt), joins moved: $$$$(wc -l < $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt)"; \
+	    echo "metal: $(1) try $$$$attempt, clusters left out: $$$$(cat $(LAYOUT_ROOT)/$(1)/layout/avoid.txt), joins moved: $$$$(wc -l < $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt), kept nets held: $$$$(cat $(LAYOUT_ROOT)/$(1)/layout/hold.txt)"; \
 	    rm -rf $(LAYOUT_ROOT)/$(1)/layout/metal_route; \
 	    $(call layout_env,dsr_top$(3)) FLOW_SDC=$(4) FLOW_RESULTS=$(LAYOUT_ROOT)/$(1)/layout METAL_PATCH=$(LAYOUT_ROOT)/$(1)/layout/patch.tcl \
 	        METAL_BASE_DB=$(2)/final.odb METAL_AVOID=$(LAYOUT_ROOT)/$(1)/layout/avoid.txt $(PNR) -threads $(LAYOUT_THREADS) \
 	        -no_splash -log $(LAYOUT_ROOT)/$(1)/layout/connect_$$$$attempt.log -exit eco/metal/connect.tcl || exit 1; \
 	    $(call layout_env,dsr_top$(3)) FLOW_SDC=$(4) FLOW_RESULTS=$(LAYOUT_ROOT)/$(1)/layout METAL_DEF_IN=$(LAYOUT_ROOT)/$(1)/layout/patched.def \
 	        METAL_NETS=$(LAYOUT_ROOT)/$(1)/layout/nets.txt METAL_DEF_OUT=$$@ METAL_TOP_LAYER=M4 \
-	        METAL_DEF_START=$(2)/final.def METAL_BRANCH_AVOID=$(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt PYTHON_EXE=$(PYTHON_EXE) $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+	        METAL_DEF_START=$(2)/final.def METAL_BRANCH_AVOID=$(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt \
+	        METAL_HOLD=$(LAYOUT_ROOT)/$(1)/layout/hold.txt PYTHON_EXE=$(PYTHON_EXE) $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 	        -log $(LAYOUT_ROOT)/$(1)/layout/route_$$$$attempt.log -exit flow/metal_route.tcl && break; \
 	    $(PYTHON_EXE) eco/metal/avoid.py --def $(LAYOUT_ROOT)/$(1)/layout/patched.def \
 	        --used $(LAYOUT_ROOT)/$(1)/layout/used_spares.txt \
 	        --report $(LAYOUT_ROOT)/$(1)/layout/metal_route/route_drc.rpt \
 	        --report $(LAYOUT_ROOT)/$(1)/layout/metal_route/check_drc.rpt \
-	        --branches $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt >> $(LAYOUT_ROOT)/$(1)/layout/avoid.txt || exit 1; \
+	        --branches $(LAYOUT_ROOT)/$(1)/layout/branch_avoid.txt --plan $(LAYOUT_ROOT)/$(1)/layout/metal_route/plan.txt \
+	        --holds $(LAYOUT_ROOT)/$(1)/layout/hold.txt >> $(LAYOUT_ROOT)/$(1)/layout/avoid.txt || exit 1; \
 	done; test -f $$@
 
 $(LAYOUT_ROOT)/$(1)/layout/final.odb $(LAYOUT_ROOT)/$(1)/layout/final.v &: \

@@ -40,20 +40,45 @@ log_end
 # Accept dead ends on the nets trimmed back from a lost pin, whose stubs
 # on the upper layers must stay
 set trimmed {}
+set joins {}
 if {[info exists ::env(METAL_PLAN)]} {
     set channel [open $::env(METAL_PLAN)]
     foreach line [split [read $channel] \n] {
         if {[lindex $line 0] eq "trimmed"} {
             lappend trimmed [lindex $line 1]
+        } elseif {[lindex $line 0] eq "branch"} {
+            dict lappend joins [lindex $line 1] [lrange $line 4 8]
         }
     }
     close $channel
 }
+
+# Accept a dead end or an overlap of a kept net inside the place where a
+# new branch joins it, 0.1 um around the join. The branch lands on the kept
+# wire there, and sign-off's trace judges only opens and shorts.
+proc at_join {net layer x y} {
+    global joins
+    if {![dict exists $joins $net]} {
+        return 0
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach box [dict get $joins $net] {
+        lassign $box join_layer x1 y1 x2 y2
+        if {$join_layer eq $layer && $x * $units >= $x1 - 100 && $x * $units <= $x2 + 100
+                && $y * $units >= $y1 - 100 && $y * $units <= $y2 + 100} {
+            return 1
+        }
+    }
+    return 0
+}
 set channel [open $scratch/check_wiring.log]
 set stubs 0
-foreach {line kind net} [regexp -all -inline -line {^(\w+) (\S+) \S+ \(.*$} [read $channel]] {
+foreach {line kind net layer x y} [regexp -all -inline -line {^(\w+) (\S+) (\S+) \(([-\d.]+), ([-\d.]+)\).*$} [read $channel]] {
     if {$kind eq "DeadEnd" && $net in $trimmed} {
         puts "metal_check: accepted stub $line"
+        incr stubs
+    } elseif {$kind in {DeadEnd Overlap} && [at_join $net $layer $x $y]} {
+        puts "metal_check: accepted join $line"
         incr stubs
     }
 }

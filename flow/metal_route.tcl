@@ -184,6 +184,39 @@ proc under_pin {shape pin_box} {
     return [expr {$layer_name in $names && [$box xMin] <= $x2 && $x1 <= [$box xMax]
         && [$box yMin] <= $y2 && $y1 <= [$box yMax]}]
 }
+# The parts of a wire outside a branch pin, a spacing away from it
+proc outside_pin {shape pin_box} {
+    lassign $pin_box layer_name x1 y1 x2 y2
+    set box [$shape getBox]
+    set spacing [[$shape getTechLayer] getSpacing]
+    set pieces {}
+    if {[$box dx] >= [$box dy]} {
+        if {[$box xMin] < $x1 - $spacing} {
+            lappend pieces [list [$box xMin] [$box yMin] [expr {$x1 - $spacing}] [$box yMax]]
+        }
+        if {[$box xMax] > $x2 + $spacing} {
+            lappend pieces [list [expr {$x2 + $spacing}] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    } else {
+        if {[$box yMin] < $y1 - $spacing} {
+            lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [expr {$y1 - $spacing}]]
+        }
+        if {[$box yMax] > $y2 + $spacing} {
+            lappend pieces [list [$box xMin] [expr {$y2 + $spacing}] [$box xMax] [$box yMax]]
+        }
+    }
+    return $pieces
+}
+
+# Kept nets whose wires under a branch pin an earlier try routed a new
+# wire over: the rest of those wires is held too
+set hold_outside {}
+if {[info exists ::env(METAL_HOLD)] && [file exists $::env(METAL_HOLD)]} {
+    set channel [open $::env(METAL_HOLD)]
+    set hold_outside [lsort -unique [split [string trim [read $channel]]]]
+    close $channel
+}
+
 set held 0
 set held_shapes 0
 set left_out 0
@@ -205,6 +238,12 @@ foreach net [$block getNets] {
         wire_shapes $wire {
             if {$pin_box ne "" && [under_pin $shape $pin_box]} {
                 incr left_out
+                if {$name in $hold_outside && ![$shape isVia]} {
+                    foreach piece [outside_pin $shape $pin_box] {
+                        odb::dbSBox_create $special_wire $layer {*}$piece NONE
+                        incr held_shapes
+                    }
+                }
                 continue
             }
             if {[$shape isVia]} {
@@ -222,7 +261,8 @@ foreach net [$block getNets] {
     incr held
 }
 puts "metal_route: held $held nets with $held_shapes shapes as special wires,\
-    $left_out shapes left out under [dict size $branch_boxes] branch pins"
+    $left_out shapes left out under [dict size $branch_boxes] branch pins,\
+    [llength $hold_outside] nets held outside their branch pins"
 
 # Route the listed nets between the flow's lowest signal layer and the top layer
 set bottom_layer [lindex [split $signal_layers -] 0]

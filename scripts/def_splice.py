@@ -492,7 +492,7 @@ def read_kinds(base_nets, start_nets, listed, vias, routing_layers, allowed):
     return kinds
 
 
-def prune(name, elements, lost_shapes, kept_shapes, shapes, movable):
+def prune(name, elements, lost_shapes, kept_shapes, shapes, movable, wires):
     """Remove the branch that served only the lost pins, from the pins back
     to a branch point, another pin or a wire that must stay."""
     count = len(elements)
@@ -524,8 +524,9 @@ def prune(name, elements, lost_shapes, kept_shapes, shapes, movable):
         if index in removed or not movable[index] or touches(shapes[index], kept_shapes):
             continue
         # Keep the wire that lands on an upper via, whose enclosure alone
-        # would break the minimum area
-        if any(not movable[other] for other in neighbours[index]):
+        # would break the minimum area. A via down from that wire goes,
+        # or its lower enclosure is left alone.
+        if wires[index] and any(not movable[other] for other in neighbours[index]):
             continue
         if not joined(neighbours[index] - removed, index):
             continue
@@ -535,6 +536,22 @@ def prune(name, elements, lost_shapes, kept_shapes, shapes, movable):
     if left:
         raise DefError(f"net {name} still touches a lost pin with {' '.join(elements[left[0]])}")
     return removed
+
+
+def landing_patches(elements, shapes, movable, wires, removed, routing_layers):
+    """Metal of each removed via under a landing wire, on the layers that it
+    shares with what stays, so that the landing keeps its area."""
+    patches = []
+    staying = [index for index in range(len(elements)) if index not in removed]
+    for index in sorted(removed):
+        if wires[index] or not any(not movable[other] and touches(shapes[index], shapes[other]) for other in staying):
+            continue
+        x, y = int(elements[index][2]), int(elements[index][3])
+        for layer, box in shapes[index]:
+            if layer in routing_layers and any(touches([(layer, box)], shapes[other]) for other in staying):
+                patches.append([layer, "(", str(x), str(y), ")", "RECT", "(", str(box[0] - x), str(box[1] - y),
+                                str(box[2] - x), str(box[3] - y), ")"])
+    return patches
 
 
 def clear_pieces(box, avoid, reach):
@@ -648,9 +665,12 @@ def trim(args):
         if lost:
             movable = [not (element_layers(element, vias, routing_layers) - allowed) for element in elements]
             kept_pins = [pin for pin in connections(header) if pin not in gained]
-            removed = prune(name, elements, shapes_of(lost), shapes_of(kept_pins), shapes, movable)
-            elements = [element for index, element in enumerate(elements) if index not in removed]
-            shapes = [shape for index, shape in enumerate(shapes) if index not in removed]
+            wires = [not any(word in vias for word in element[1:]) for element in elements]
+            removed = prune(name, elements, shapes_of(lost), shapes_of(kept_pins), shapes, movable, wires)
+            patches = landing_patches(elements, shapes, movable, wires, removed, routing_layers)
+            elements = [element for index, element in enumerate(elements) if index not in removed] + patches
+            shapes = [shape for index, shape in enumerate(shapes) if index not in removed] + [
+                element_shapes(patch, widths, via_shapes, routing_layers, f"{args.base}: {name}") for patch in patches]
             replacement[name] = (f"{header}\n      + ROUTED " + "\n      NEW ".join(" ".join(element) for element in elements)
                                  + " ;\n")
             counts["trimmed"] += 1

@@ -193,37 +193,100 @@ guarded {
     }
 }
 
-# Choose the constraints of the mode
+proc in_level {name} {
+    global partitions
+    foreach partition $partitions {
+        if {[string match $partition/* $name]} {
+            return $partition
+        }
+    }
+    return top
+}
+
+# Port budgets count from the register nearest the mean clock arrival, as
+# at_mean_arrival of sign-off's helper picks it. Sign-off times the top with
+# its partitions as macros, so only the top's own registers count: the
+# partitions' registers, SRAMs and clock gates are left out here too.
+set reference_pins [dict create]
+
+proc at_mean_arrival {clock} {
+    global reference_pins
+    if {![dict exists $reference_pins $clock]} {
+        set_propagated_clock [all_clocks]
+        set arrivals {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set name [get_full_name $pin]
+            set cell [get_cells -of_objects $pin]
+            if {[in_level $name] ne "top" || [string match fakeram* [get_property $cell ref_name]]} continue
+            if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} continue
+            if {[llength [get_property $pin clocks]] != 1} {
+                error "$name takes more than one clock"
+            }
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+                error "$name has no arrival of $clock"
+            }
+            lappend arrivals [list $name $pin [expr {($late + $early) / 2.0}]]
+        }
+        if {![llength $arrivals]} {
+            error "no register of the top takes $clock"
+        }
+        set total 0.0
+        foreach entry $arrivals {
+            set total [expr {$total + [lindex $entry 2]}]
+        }
+        set mean [expr {$total / [llength $arrivals]}]
+        set ranked [lmap entry $arrivals { linsert $entry 0 [expr {abs([lindex $entry 2] - $mean)}] }]
+        set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+        dict set reference_pins $clock [lindex $nearest 2]
+        figure reference_${clock}_registers [llength $arrivals]
+        figure reference_${clock}_mean [format %.2f $mean]
+        figure reference_${clock}_pin [lindex $nearest 1]
+        figure reference_${clock}_arrival [format %.2f [lindex $nearest 3]]
+    }
+    return [list -clock $clock -reference_pin [dict get $reference_pins $clock]]
+}
+
+# Copy the constraints with the line that sources sign-off's helper left
+# out, so that the procedure above sets the reference. The shift mode with
+# the scan controls free also loses the case analysis on them.
 guarded {
+    set copy_dir $out/sdc
+    file mkdir $copy_dir
+    set helper_lines 0
+    foreach sdc [glob $constraints_dir/*.sdc] {
+        set channel [open $sdc]
+        set text [read $channel]
+        close $channel
+        incr helper_lines [regsub -all -line {^[ \t]*source[ \t]+/opt/signoff/sdc\.tcl[ \t]*$} $text "" text]
+        if {$mode eq "shift_free"} {
+            foreach port {scan_en test_mode} {
+                set pattern "^\[ \t\]*set_case_analysis\[ \t\]+1\[ \t\]+\\\[get_ports\[ \t\]+$port\\\]\[ \t\]*$"
+                incr removed($port) [regsub -all -line $pattern $text "" text]
+            }
+        }
+        set channel [open $copy_dir/[file tail $sdc] w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    figure helper_lines_removed $helper_lines
+    if {$helper_lines == 0} {
+        fail "no line sourcing sign-off's helper found in $constraints_dir"
+    }
+    if {$mode eq "shift_free"} {
+        foreach port {scan_en test_mode} {
+            figure case_analysis_removed_$port $removed($port)
+            if {$removed($port) == 0} {
+                fail "no case analysis on $port found to remove"
+            }
+        }
+    }
     switch $mode {
         func - skew {
-            set sdc_files [list $constraints_dir/$sdc_prefix.sdc $constraints_dir/dsr_top_func.sdc]
+            set sdc_files [list $copy_dir/$sdc_prefix.sdc $copy_dir/dsr_top_func.sdc]
         }
-        shift {
-            set sdc_files [list $constraints_dir/${sdc_prefix}_shift.sdc]
-        }
-        shift_free {
-            # Copy the constraints without the case analysis on the scan controls
-            set copy_dir $out/sdc
-            file mkdir $copy_dir
-            foreach sdc [glob $constraints_dir/*.sdc] {
-                set channel [open $sdc]
-                set text [read $channel]
-                close $channel
-                foreach port {scan_en test_mode} {
-                    set pattern "^\[ \t\]*set_case_analysis\[ \t\]+1\[ \t\]+\\\[get_ports\[ \t\]+$port\\\]\[ \t\]*$"
-                    incr removed($port) [regsub -all -line $pattern $text "" text]
-                }
-                set channel [open $copy_dir/[file tail $sdc] w]
-                puts -nonewline $channel $text
-                close $channel
-            }
-            foreach port {scan_en test_mode} {
-                figure case_analysis_removed_$port $removed($port)
-                if {$removed($port) == 0} {
-                    fail "no case analysis on $port found to remove"
-                }
-            }
+        shift - shift_free {
             set sdc_files [list $copy_dir/${sdc_prefix}_shift.sdc]
         }
     }
@@ -233,7 +296,6 @@ guarded {
 # fail on any message that the constraints raise.
 guarded {
     report_wns
-    set ::clock_tree_built 1
     set sdc_log $out/read_sdc.log
     log_begin $sdc_log
     foreach sdc $sdc_files {
@@ -243,6 +305,14 @@ guarded {
     log_end
     check_messages $sdc_log "reading the constraints"
     set_propagated_clock [all_clocks]
+    if {[namespace exists ::clock_arrival]} {
+        fail "the constraints sourced sign-off's helper, so its reference stands"
+    }
+    foreach clock {core_clk ring_clk} {
+        if {![dict exists $reference_pins $clock]} {
+            fail "no port budget counts from $clock"
+        }
+    }
 }
 
 # Hold the functional clock to the speed grade's period, where one is given
@@ -262,16 +332,6 @@ guarded {
     set sram_lib_cells [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
     set_timing_derate -early -cell_delay 0.90 $sram_lib_cells
     set_timing_derate -late -cell_delay 1.10 $sram_lib_cells
-}
-
-proc in_level {name} {
-    global partitions
-    foreach partition $partitions {
-        if {[string match $partition/* $name]} {
-            return $partition
-        }
-    }
-    return top
 }
 
 # Worst slack of the paths that the options select, or "none"
@@ -301,7 +361,7 @@ if {$mode ne "skew"} {
             set all [worst_slack $delay]
             set registers [worst_slack $delay -from $register_clock_pins -to $register_data_pins]
             set crossing [worst_slack $delay -from $register_clock_pins -through $partition_pins -to $register_data_pins]
-            set inputs [worst_slack $delay -from [all_inputs]]
+            set inputs [worst_slack $delay -from [all_inputs -no_clocks]]
             set outputs [worst_slack $delay -to [all_outputs]]
             figure ${name}_wns $all
             figure ${name}_wns_register_to_register $registers
@@ -310,20 +370,36 @@ if {$mode ne "skew"} {
             figure ${name}_wns_to_outputs $outputs
             figure ${name}_tns [format %.1f [total_negative_slack -$delay]]
             figure ${name}_violating_endpoints [sta::endpoint_violation_count $delay]
-            foreach {label value} [list all $all register-to-register $registers "across partition pins" $crossing] {
+            set groups [list "over all paths" $all "between registers" $registers "across partition pins" $crossing \
+                "from the input ports" $inputs "to the output ports" $outputs]
+            foreach {label value} $groups {
                 if {$value eq "none"} {
-                    fail "no $label $name path timed"
+                    fail "no $name path timed $label"
                 }
             }
-            # Judge the paths between registers, across the levels too. The
-            # port budgets count from the mean register arrival, which flat
-            # timing takes over every level's registers where sign-off takes
-            # the top's own, so port paths are reported here and judged by
-            # sign-off.
-            if {$registers ne "none" && $registers < 0} {
-                fail "$name slack $registers ps between registers"
+
+            # Judge every path, and name the group that misses: between
+            # registers, across the levels too, and the port paths against
+            # the top's own reference register
+            foreach {label value} $groups {
+                if {$value ne "none" && $value < 0} {
+                    fail "$name slack $value ps $label"
+                }
             }
         }
+
+        # Write the worst port paths
+        with_output_to_variable text {
+            foreach delay {max min} {
+                report_checks -path_delay $delay -from [all_inputs -no_clocks] -group_path_count 5 -sort_by_slack \
+                    -fields {slew cap fanout} -digits 1
+                report_checks -path_delay $delay -to [all_outputs] -group_path_count 5 -sort_by_slack \
+                    -fields {slew cap fanout} -digits 1
+            }
+        }
+        set channel [open $out/port_paths.rpt w]
+        puts $channel $text
+        close $channel
 
         # Write the worst paths of each group
         with_output_to_variable text {

@@ -36,15 +36,19 @@ check-flat-eco: $(ECO_FLAT_RUNS)
 $(ECO_FLAT_RUNS): flat-eco-%:
 	@$(call flat_run,$(patsubst %_ss,%,$(patsubst %_ff,%,$*)),$(lastword $(subst _, ,$*)),$(ECO_FLAT_OUT)/$*,$(ECO_FLAT_ENV))
 
-# A lane with its clock wires three times slower under the ECO top
+# A lane with its clock wires three times slower under the ECO top, and the
+# ECO's port delays beyond what the ports leave
 check-flat-fault-eco: FLAT_FAULT := $(ECO_FLAT_OUT)/fault
 check-flat-fault-eco:
 	@mkdir -p $(FLAT_FAULT)
 	@$(FLAT_PYTHON) scripts/flat_fault.py slow-clock $(FLAT_SPEF_LANE) $(FLAT_FAULT)/dsr_lane_slow_clock.spef --factor 3
 	@$(call flat_expect_fail,skew,ss,$(ECO_FLAT_ENV) FLAT_SPEF_u_lane2=$(FLAT_FAULT)/dsr_lane_slow_clock.spef,skew across the levels,lane 2 with its clock wires three times slower)
 	@$(call flat_expect_fail,func,ff,$(ECO_FLAT_ENV) FLAT_SPEF_u_lane2=$(FLAT_FAULT)/dsr_lane_slow_clock.spef,hold slack,lane 2 with its clock wires three times slower)
+	@$(flat_late_ports)
+	@$(call flat_expect_fail,func,ss,$(ECO_FLAT_ENV) FLAT_CONSTRAINTS=$(FLAT_LATE_PORTS),setup slack -[0-9.]* ps from the input ports,AXI4-Stream inputs 300 ps later,func_ss_late_ports)
+	@$(call flat_expect_fail,func,ff,$(ECO_FLAT_ENV) FLAT_CONSTRAINTS=$(FLAT_LATE_PORTS),hold slack -[0-9.]* ps to the output ports,200 ps of hold asked at the output bus,func_ff_late_ports)
 	@$(if $(FLAT_CORE_PERIOD),$(call flat_expect_fail,func,ss,$(ECO_FLAT_ENV) FLAT_SDC_PREFIX=dsr_top_eco,core_clk period,the 1.125 GHz constraints))
-	@echo "check-flat-fault-eco: PASS, the flat checks fail on the slow lane clock"
+	@echo "check-flat-fault-eco: PASS, the flat checks fail on the slow lane clock and the late ports"
 
 # Shift every chain of the top with its partitions, then a whole pattern
 # against the synthesized netlists

@@ -423,7 +423,8 @@ once and times every corner with the same parasitics.
 copies of that one extraction, named by corner. The partitions' SPEF
 files serve every corner in the same way. To time the block flat, read
 the three netlists, link ``dsr_top`` and read each partition's SPEF with
-``-path`` for each of its instances.
+``-path`` for each of its instances. Set the port budgets against the
+top's own registers, as described under `Flat timing`_.
 
 The constraints are copies of the committed files that sign-off times,
 one set for each revision. ``modes.txt`` lists the files of each mode in
@@ -482,7 +483,8 @@ with the ten worst paths of each group.
      - fails on
    * - ``func`` at SS and FF
      - the sign-off functional mode
-     - a setup or hold miss between registers, across partition pins too
+     - a setup or hold miss on any path, named by group: between registers,
+       across partition pins, from the input ports or to the output ports
    * - ``shift`` at SS and FF
      - the sign-off shift mode
      - as ``func``
@@ -497,10 +499,23 @@ with the ten worst paths of each group.
 A run also fails on an unannotated net (the extraction writes no net for
 some full-adder outputs that drive a neighbouring cell; those are listed
 in ``unannotated.txt`` and allowed) and on any message while it reads the
-netlists, parasitics or constraints. Port paths are reported but not
-judged here: the constraints count port budgets from the mean register
-arrival, which flat timing takes over all levels and sign-off over the
-top's own registers. The SRAMs keep the partitions' doubled derate, since
-their Liberty is a typical view at every corner. ``make check-flat-fault``
-shows each check failing on a bad input (a lane whose clock wires are
-three times slower, and a top scan flop with an open clock pin).
+netlists, parasitics or constraints. The SRAMs keep the partitions' doubled
+derate, since their Liberty is a typical view at every corner.
+
+Port budgets count from the register whose clock arrival, midway between
+early and late, is nearest the mean. Sign-off sees the partitions as
+macros, so it takes that mean over the top's own registers alone. With
+every level flat, the sign-off environment's ``at_mean_arrival`` would
+also count the partitions' registers, whose mean arrival differs from the
+top's own, and would move the reference. Each run therefore reads a copy
+of the constraints without the line that sources ``sdc.tcl`` and sets the
+reference with its own ``at_mean_arrival``, over the top's own
+edge-triggered registers without the partitions' registers, SRAMs and clock
+gates. The summary names each clock's reference register, the mean and
+that register's arrival, and ``port_paths.rpt`` holds the worst port
+paths.
+
+``make check-flat-fault`` shows each check failing on a bad input: a lane
+whose clock wires are three times slower, a top scan flop with an open
+clock pin, and a copy of the constraints with the AXI4-Stream inputs
+300 ps later and 200 ps of hold asked at the output bus.

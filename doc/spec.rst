@@ -994,7 +994,8 @@ the same tolerance.
 
 Release 1.3 has no metal revision of the grade, so both revisions of the
 grade read the base revisions' ``ID`` (0x44535201) and count every miss
-and overrun, as ``dsr_top`` and ``dsr_top_eco`` do. A metal
+and overrun, as ``dsr_top`` and ``dsr_top_eco`` do. Release 1.4 adds the
+grade's metal revisions (section Metal revisions of the 1.2 GHz grade). A metal
 change of the grade would need the same +10 ps of setup at SS on its base
 layers as a metal revision of 1.125 GHz, and the grade's records state
 the margin that each base layer leaves.
@@ -1048,3 +1049,114 @@ The SRAM read cones gained least, because the macro's own 240 ps of
 clock-to-output with the derate is fixed and only the logic behind it
 got faster. They stay the encoder's limit in the grade.
 
+
+Metal revisions of the 1.2 GHz grade
+------------------------------------
+
+Release 1.4 makes the change of function of release 1.2's metal
+revisions (``ID`` 0x44535202, ``MISS_COUNT`` and ``OVERRUN_COUNT`` gated
+by ``CONTROL``) on the grade's signed-off base layers of release 1.3:
+``dsr_top_metal_1200`` on ``dsr_top_1200`` and ``dsr_top_eco_metal_1200``
+on ``dsr_top_eco_1200``. The RTL and test patch is the same (``eco/metal/``).
+The build applies it to a copy of the grade's design description and
+synthesizes the copy with the grade's constraints, so the derivation
+compares the grade's own two netlists. The metal scripts, the reroute on
+M1 to M4 and the sign-off of a metal revision are those of the section
+Metal revisions, with the grade's constraints, the grade's locked limits
+and a frozen table on the grade's base layout.
+
+Derivation on the grade's layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change's scope is again the ten registers (the eight event
+registers and bits 0 and 1 of ``ring_out_data``). The ID bits take the
+same gates as at 1.125 GHz. The event registers differ, because the
+grade's netlist carries the sensing bits differently:
+
+* The grade's top has buffered copies of the sensing bits of carriers 0
+  and 1 in their true sense (``net4510``, ``net4515``, and ``net1199``
+  for the event data of carrier 1) that already reach the status block, so
+  the ANDs of those carriers read them directly and need no chain.
+* Carriers 2 and 3 exist near the status block only in their inverse
+  sense (``_03720_`` and ``_03721_``), so each takes a chain of three spares
+  with an odd count of inverting stages across the central channel, from
+  cluster 10 over cluster 0 to clusters 12 and 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz metal revisions (run 25)
+     - 1.2 GHz metal revisions
+   * - spare gates derived
+     - 15
+     - 13
+   * - chains (stages)
+     - four (2, 2, 2, 3)
+     - two (3, 3)
+   * - spares used
+     - 20
+     - 17
+   * - nets routed again
+     - 43
+     - 39
+   * - kept nets (wires above M4)
+     - 6
+     - 5
+   * - clusters used
+     - 0, 12, 15, 18, 19
+     - 0, 10, 12, 18, 19
+
+The chains of the grade take cluster 0's AND2x4 and BUFx6f spares and
+cluster 10's, in the west of the central channel, and end on the INVx4
+spares of clusters 12 and 18. By the stage estimate of the section
+Metal revisions the chain of carrier 2 costs 321 ps and that of carrier 3
+380 ps at SS. A chain's path runs from the core's ``CONTROL`` bit register
+through the chain and the event register's AND into the event register,
+and has the whole 833 ps period. Both revisions of the grade met setup at
+SS with +71.6 ps (base) and +54.7 ps (ECO) in run 29, and the paths that
+the change adds are new, so the revision's worst setup is the lesser of
+the base layers' margin and the chains' own slack. The goal of +10 ps
+at SS asks for the chains' slack to stay above it without sizing. Hold at
+FF of the new paths is that of the event registers' old data path plus a
+gate, so it can only grow.
+
+What differs from the 1.125 GHz metal revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The base layers are the grade's (release 1.3), and the frozen table
+  holds the grade's base layout of each revision.
+* Sign-off reads the grade's constraints, its partitions' views and the
+  grade's locked limits. The ECO metal revision keeps the grade's ECO
+  budgets (459 and 417 ps).
+* The derivation gives two chains where 1.125 GHz has four, and takes
+  cluster 10 in place of cluster 15.
+* The reroute met three cases that the 1.125 GHz layouts did not. The
+  chain of carrier 3 ran along an M4 wire of ``net1199`` that the session
+  left out under that net's branch pin, ``_06006_`` was trimmed back to a
+  lone via below its M5 landing, and the joins of ``net4510`` and
+  ``net4515`` fall on short landing pieces. A try that leaves a marker
+  against a kept net then holds that net's wire outside its branch pins,
+  the trim removes a via below a landing wire but keeps its metal on the
+  landing layer, and a marker on a kept net alone near a join moves the
+  join. The check of the result accepts a dead end or an overlap of a kept
+  net within 0.1 um of its join, since the branch lands on the kept wire
+  there and sign-off's trace judges opens and shorts. None of this applies
+  to a first try that routes clean, and the 1.125 GHz metal revisions route
+  clean at their first try with trims identical to release 1.3's.
+* Both grades read ``ID`` 0x44535202 on their metal revisions, so ``ID``
+  tells the metal revisions from the base revisions but not one grade from
+  the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - base layers
+   * - ``dsr_top_1200``, ``dsr_top_eco_1200``
+     - 0x44535201
+     - release 1.3
+   * - ``dsr_top_metal_1200``, ``dsr_top_eco_metal_1200``
+     - 0x44535202
+     - the same, metal changed

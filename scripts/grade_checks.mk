@@ -42,7 +42,8 @@ signoff-checks-eco-1200: $(SIGNOFF_INPUTS_dsr_top_eco_1200)
 
 # The spares left on the grade's metal revisions, their netlists'
 # equivalence with the patched RTL, scan, the four-state check and flat
-# timing, and the ECO metal revision's budgets
+# timing, the ECO metal revision's budgets, and every other layout
+# unchanged from release 1.3
 GRADE_METAL_REVISIONS := dsr_top_metal_1200 dsr_top_eco_metal_1200
 
 signoff-checks-metal-1200: $(foreach revision,$(GRADE_METAL_REVISIONS),$(SIGNOFF_INPUTS_$(revision))) $(METAL_SYNTH_1200)
@@ -51,6 +52,7 @@ signoff-checks-metal-1200: $(foreach revision,$(GRADE_METAL_REVISIONS),$(SIGNOFF
 	    $(GRADE_METAL_REVISIONS:%=check-spares-%) equiv-metal-1200 checks-metal
 	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) ECO_LAYOUT=$(call layout_dir,dsr_top_eco_metal_1200) \
 	    ECO_CHECKS_OUT=$(BUILD)/checks_metal_1200/dsr_top_eco_metal_1200 check-eco-budgets
+	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-fault
 
 # The floorplan check on a faulty copy of the grade's placed lane and top,
 # written beside the checks and not into the layout folders

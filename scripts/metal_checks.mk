@@ -47,3 +47,27 @@ flat-$(1)-$(2): $(BUILD)/$(1)/layout/final.v
 	    FLAT_SPEF_TOP=$(BUILD)/$(1)/layout/final.spef FLAT_SDC_PREFIX=$(METAL_SDC_PREFIX_$(1)))
 endef
 $(foreach revision,$(METAL_CHECK_REVISIONS),$(foreach run,$(FLAT_RUNS),$(eval $(call metal_flat_run,$(revision),$(run),$(patsubst %_ss,%,$(patsubst %_ff,%,$(run))),$(lastword $(subst _, ,$(run)))))))
+
+# The layouts of release 1.3, which the metal revisions of the grade must
+# leave as they are: every final DEF and netlist against the checksums in
+# runs/release_1.3_layouts.sha256 (written by sha256sum on the release 1.3
+# build of commit 8cbd6f7)
+RELEASE_LAYOUTS := runs/release_1.3_layouts.sha256
+
+.PHONY: check-release-layouts check-release-layouts-fault
+check-release-layouts:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_LAYOUTS))
+	@echo "check-release-layouts: PASS, $$(wc -l < $(RELEASE_LAYOUTS)) files equal to release 1.3's"
+
+# A list with one checksum changed must fail
+check-release-layouts-fault:
+	@mkdir -p $(BUILD)/checks_metal
+	@awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASE_LAYOUTS) \
+	    > $(BUILD)/checks_metal/release_fault.sha256
+	@cmp -s $(RELEASE_LAYOUTS) $(BUILD)/checks_metal/release_fault.sha256 \
+	    && { echo "check-release-layouts-fault: FAIL, the faulty list equals the real one"; exit 1; } || true
+	@! ( cd $(BUILD) && sha256sum --strict -c $(abspath $(BUILD))/checks_metal/release_fault.sha256 ) \
+	    > $(BUILD)/checks_metal/release_fault.log 2>&1 \
+	    || { echo "check-release-layouts-fault: FAIL, a changed checksum passed"; exit 1; }
+	@grep "FAILED" $(BUILD)/checks_metal/release_fault.log
+	@echo "check-release-layouts-fault: PASS, the check fails on a changed checksum"

@@ -13,7 +13,9 @@ release 1.2 were reviewed the same way and added M1 to M9, and the
 chains of spares that replaced the metal revisions' repeaters added M10 to
 M17. The 1.2 GHz speed grade's plan was reviewed the same way, by one
 reviewer given only the requirements and the specification with the
-plan, and added G1 to G8. The
+plan, and added G1 to G8. The plan of the grade's metal revisions was
+reviewed by one reviewer given only the specification with the plan,
+and added N1 to N17. The
 last column names the bench run or layout run that covers the case; a run
 that does not exist yet is marked as planned.
 
@@ -475,6 +477,154 @@ that does not exist yet is marked as planned.
      - The plan marks them as estimates and names the macro's share of a
        read path (218 ps, 240 ps with the derate).
      - run 27
+   * - N1
+     - high
+     - The check of the reroute's result accepts dead ends and overlaps
+       near a join, and the plan named no sign-off check that would see a
+       short or an open in the geometry, so a chain wire on a kept wire
+       or a branch that stops short of its landing could pass.
+     - The accepted kinds are single-net wiring faults only. A short
+       between two nets is a router marker and an open a fault of its own
+       kind, and neither is accepted. Each accepted case is printed and
+       listed in the record. The Routing section names sign-off's routing
+       trace, drc and lvs, which compare the GDS with the database for
+       opens and shorts.
+     - sign-off routing, drc and lvs of both grade metal revisions, run
+       32
+   * - N2
+     - high
+     - The session leaves a kept wire out under a branch pin, so a new
+       wire could run there. The plan's hold rule acts only after a
+       marker.
+     - The spliced result is checked in a session of its own with every
+       wire, and a short there fails the try (it did on the first try of
+       the grade, run 31). The hold rule then keeps the rest of that wire
+       in the next try. The Routing section says so.
+     - run 31 (try 1 failed on the short, try 2 clean)
+   * - N3
+     - medium
+     - The trim rule read as removing any via below a landing wire, which
+       could open a branch that still serves a pin or touch a frozen V4,
+       and it was unclear whether it applied at every try.
+     - A wire or via goes only where the rest of the net stays connected
+       without it, never a via that touches M5, and its metal on the
+       landing layer stays as a patch. The rule applies at every try; the
+       1.125 GHz trims came out identical.
+     - trims of both 1.125 GHz metal revisions, sign-off frozen (V4 to
+       M9) of both grade metal revisions, runs 31 and 32
+   * - N4
+     - medium
+     - "Alone", "near" and the move of a join were undefined, and the
+       tries used were not recorded.
+     - A marker alone names one net, near is within 1 um of the join, and
+       the join moves at least 1.5 um along the kept wire. The record
+       gives each try's markers and the rule applied.
+     - run 31
+   * - N5
+     - medium
+     - The plan changed the shared reroute script but called it the
+       section Metal revisions, and showed no result of the 1.125 GHz
+       revisions under the new rules.
+     - The rules stand in the Routing section for both grades. Both 1.125
+       GHz metal revisions were built again: first try clean, DEFs and
+       netlists byte-identical to release 1.3's, one accepted dead end as
+       in release 1.3 and no accepted join.
+     - run 31, make check-release-layouts in run 32
+   * - N6
+     - medium
+     - The plan took the revision's worst setup as the lesser of the base
+       margin and the chains' slack, and left out the event registers'
+       lengthened data paths and the rerouted nets.
+     - The argument is dropped. The flow times every path through a used
+       spare at every corner, and the records give the worst path through
+       the change and the revision's worst slack from sign-off.
+     - run 31 and sign-off slack, run 32
+   * - N7
+     - medium
+     - The plan put the inverse-sense nets near the status block while
+       the chains start in the west, and gave no positions.
+     - The sensing registers of carriers 2 and 3 stand at x = 72 um in
+       the grade. The plan gives the registers, the stages' clusters and
+       lengths and the 40 um that a register may drive, which puts the
+       first stage at cluster 10.
+     - run 31
+   * - N8
+     - medium
+     - The chains' slack was not computed and the stage estimate is
+       uncalibrated for 100 to 135 um stages.
+     - The records give the flow's slack of every path through a chain
+       spare at each corner and sign-off's revision slack; the estimate
+       only orders the candidates.
+     - runs 31 and 32
+   * - N9
+     - medium
+     - Long stages may come near the 320 ps slew limit, and no stronger
+       spare exists for a chain stage.
+     - Sign-off's electrical check judges slew at every corner, the
+       record gives the worst slew on a chain, and the plan names the
+       spares left for a fourth stage and says the goal would stay open
+       until then.
+     - sign-off electrical, run 32
+   * - N10
+     - medium
+     - The scope of the +10 ps goal was unclear; flat timing or the
+       encoder's +9.1 ps would miss it.
+     - The goal applies to the revision's sign-off timing with the
+       partitions' views, as at 1.125 GHz. The partitions are unchanged
+       and keep their signed-off margins; flat timing passes or fails on
+       its own.
+     - sign-off slack, run 32
+   * - N11
+     - medium
+     - The cluster facts came from the 1.125 GHz layout and the grade's
+       top might have other clusters.
+     - The grade's top has the same 20 clusters at the same places (the
+       spare components of both tops' DEFs are equal); the grade's spare
+       check gives its distances.
+     - run 31
+   * - N12
+     - low
+     - The spares left for a later change were not stated.
+     - The plan names what is left in cluster 0 and clusters 10 and 15,
+       and the record lists the spares left per used cluster.
+     - run 31
+   * - N13
+     - medium
+     - The plan dropped the grade's report of the ECO's ``ref_`` outputs
+       against 423 ps and of ``s_axis_`` against 461 ps.
+     - The ECO metal revision keeps 459/417 ps in sign-off and
+       check-eco-budgets, and the record reports ``ref_`` against 423 ps and ``s_axis_``
+       against 461 ps.
+     - run 32
+   * - N14
+     - low
+     - ID and names do not tell the grades apart, so views of two grades
+       could be mixed.
+     - Each grade's views stand in their own hand-off folders with
+       checksums, the frozen table names the grade's base DEF held to
+       release 1.3's checksum, and a later metal change steps ID in both
+       grades with the same patch.
+     - make handoff, run 32
+   * - N15
+     - low
+     - The frozen table's source was not pinned.
+     - The frozen table names the grade's base DEF, and make 
+       check-release-layouts holds it to the checksum of release 1.3's build
+       (runs/release_1.3_layouts.sha256).
+     - run 32
+   * - N16
+     - low
+     - The ANDs' inputs of carriers 0 and 1 were ambiguous.
+     - The plan lists every AND's two inputs and what each net is (old
+       data, inverted copy of the sensing bit, chain).
+     - run 31
+   * - N17
+     - medium
+     - The records' content was not stated, and hold at FF was argued.
+     - Hold at FF is reported from sign-off and the flow. The run record
+       gives the tries, accepted faults, chains stage by stage, slacks,
+       spares left, ``ref_`` against 423 ps and the frozen source.
+     - run 31
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

@@ -775,16 +775,49 @@ Routing
 Only the nets whose pins change are routed again, on M1 to M4. Every
 other net keeps its wires: the router sees them as fixed shapes, and the
 new wires are spliced into the revision's routed layout, so M5 and the
-layers above with their vias stay as they are. A changed net whose old
-wires reach above M4 keeps them: the branch that served a pin it loses is
-cut back on M4 and below, and a pin it gains is joined to its wires by a
-new branch on M2 to M4. The run record lists every changed net with its
-length, and sign-off's slew, capacitance and slack checks judge the new
-branches, whose length no rule bounds. Where the router leaves a marker
-at a branch, the next try joins the branch to its net at least 1.5 um
-away from the marker; where it leaves one between other nets, the next
-try leaves out the clusters of the spares near it. After four tries with
-markers the build stops without a layout.
+layers above with their vias (V4 included) stay as they are. A changed
+net whose old wires reach above M4 keeps them: the branch that served a
+pin it loses is cut back on M4 and below, and a pin it gains is joined to
+its wires by a new branch on M2 to M4. The run record lists every changed
+net with its length, and sign-off's slew, capacitance and slack checks
+judge the new branches, whose length no rule bounds.
+
+The cut-back removes a wire or via of the lost branch only where the rest
+of the net stays connected without it, and never a via that touches M5.
+It keeps the M4 wire that lands on a kept V4, whose enclosure alone would
+break the minimum area. A via below that landing wire goes, but its metal
+on the landing layer stays as a patch, so the landing keeps its area
+(``_06006_`` of the 1.2 GHz grade kept a lone M3 enclosure there
+otherwise). The cut-back applies at every try.
+
+The router session leaves out a kept net's wire where it lies under the
+pin of that net's new branch, so that the branch can land on it. The
+spliced result is then checked in a session of its own with every wire,
+and a short there fails the try like any other marker. Where the router
+or that check leaves a marker, the next try changes as follows:
+
+* a marker at a branch (between the branch and any net), or on a kept net
+  alone within 1 um of one of its joins, moves that join at least 1.5 um
+  away from the marker along the kept wire;
+* a marker between a new wire and a kept net makes the next try hold that
+  kept net's wire outside its branch pins too, a spacing away from each
+  pin;
+* a marker between other nets leaves out the clusters of the spares near
+  it.
+
+After four tries with markers the build stops without a layout. The check
+of the result fails on any router marker, antenna violation, unrouted
+listed net or wiring fault, but for two kinds that lie on a single net:
+a dead end of a net trimmed back from a lost pin, and a dead end or an
+overlap of a kept net within 0.1 um of one of its joins, where the new
+branch lands on the kept wire. Each accepted case is printed with its net,
+layer and place, and the run record lists them. A short between two nets
+is a router marker and an open is a wiring fault of its own kind, so
+neither is accepted. Sign-off then judges the whole layout: ``routing``
+runs the router's checker afresh and traces every wire for opens and
+shorts, ``drc`` runs the kit's deck, and ``lvs`` extracts the GDS and
+compares every pin of every instance with the database for opens and
+shorts.
 
 Sign-off of a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1061,26 +1094,63 @@ on ``dsr_top_eco_1200``. The RTL and test patch is the same (``eco/metal/``).
 The build applies it to a copy of the grade's design description and
 synthesizes the copy with the grade's constraints, so the derivation
 compares the grade's own two netlists. The metal scripts, the reroute on
-M1 to M4 and the sign-off of a metal revision are those of the section
-Metal revisions, with the grade's constraints, the grade's locked limits
-and a frozen table on the grade's base layout.
+M1 to M4 (section Routing, whose rules serve both grades) and the
+sign-off of a metal revision are those of the section Metal revisions,
+with the grade's constraints, the grade's locked limits and a frozen
+table on the grade's base layout of release 1.3. That layout is the
+file that the grade's base configuration names, and
+``make check-release-layouts`` holds its checksum, and every other final
+DEF and netlist, to release 1.3's.
 
 Derivation on the grade's layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The change's scope is again the ten registers (the eight event
 registers and bits 0 and 1 of ``ring_out_data``). The ID bits take the
-same gates as at 1.125 GHz. The event registers differ, because the
-grade's netlist carries the sensing bits differently:
+same gates as at 1.125 GHz. The grade places the core's ``CONTROL``
+copy differently, so the event registers take other inputs:
 
-* The grade's top has buffered copies of the sensing bits of carriers 0
-  and 1 in their true sense (``net4510``, ``net4515``, and ``net1199``
-  for the event data of carrier 1) that already reach the status block, so
-  the ANDs of those carriers read them directly and need no chain.
-* Carriers 2 and 3 exist near the status block only in their inverse
-  sense (``_03720_`` and ``_03721_``), so each takes a chain of three spares
-  with an odd count of inverting stages across the central channel, from
-  cluster 10 over cluster 0 to clusters 12 and 18.
+.. list-table::
+   :header-rows: 1
+
+   * - carrier
+     - AND of ``miss_event`` (old data net, sensing bit)
+     - AND of ``overrun_event``
+     - sensing bit at the ANDs
+   * - 0
+     - ``_06006_``, ``net4510``
+     - ``_12679_``, ``net4510``
+     - ``net4510``, an inverted copy of the bit that the grade's top already
+       carries to the status block (INVx8 at x = 230 um)
+   * - 1
+     - ``net1199``, ``net4515``
+     - ``_12680_``, ``net4515``
+     - ``net4515``, likewise (INVx4 at x = 230 um)
+   * - 2
+     - ``_06008_``, chain
+     - ``_12681_``, chain
+     - a chain from ``_03720_``, the QN of ``sensing_on[2]`` at x = 72 um
+   * - 3
+     - ``_06009_``, chain
+     - ``_12682_``, chain
+     - a chain from ``_03721_``, the QN of ``sensing_on[3]`` at x = 72 um
+
+``net1199`` is carrier 1's old event data, behind a buffer that the
+repair added. Every input is a functional net. A net that serves the scan
+chains alone is never read, and the spare check holds the used spares to
+that rule.
+
+The registers of carriers 2 and 3 stand in the west at x = 72 um, so each
+chain starts at cluster 10 (x = 69 to 72 um, 15 and 17 um from the
+register's net, within the 40 um that a register's output may drive),
+crosses to cluster 0 (106 um) and then over the empty stretch of the
+central channel to clusters 12 and 18 (130 and 134 um), where an INVx4
+drives the two ANDs of the carrier. Each chain has one inverting stage on
+a QN, so the ANDs see the bit in its true sense. The stage estimate gives
+321 ps for carrier 2 and 380 ps for carrier 3 at SS. The top keeps its 20
+clusters at the places that the 1.125 GHz top has (the spare step places
+them on the same rows and outline), and the grade's spare check of run 29
+gives the distances.
 
 .. list-table::
    :header-rows: 1
@@ -1107,19 +1177,48 @@ grade's netlist carries the sensing bits differently:
      - 0, 12, 15, 18, 19
      - 0, 10, 12, 18, 19
 
-The chains of the grade take cluster 0's AND2x4 and BUFx6f spares and
-cluster 10's, in the west of the central channel, and end on the INVx4
-spares of clusters 12 and 18. By the stage estimate of the section
-Metal revisions the chain of carrier 2 costs 321 ps and that of carrier 3
-380 ps at SS. A chain's path runs from the core's ``CONTROL`` bit register
-through the chain and the event register's AND into the event register,
-and has the whole 833 ps period. Both revisions of the grade met setup at
-SS with +71.6 ps (base) and +54.7 ps (ECO) in run 29, and the paths that
-the change adds are new, so the revision's worst setup is the lesser of
-the base layers' margin and the chains' own slack. The goal of +10 ps
-at SS asks for the chains' slack to stay above it without sizing. Hold at
-FF of the new paths is that of the event registers' old data path plus a
-gate, so it can only grow.
+Both revisions of the grade take the same spares. The change uses
+cluster 0's AND2x4 and BUFx6f and cluster 10's, the INVx4 of clusters 12
+and 18, and the AND-capable spares (AND2x2, AND2x4, AO22) of clusters 12,
+18 and 19 next to the status block. A later change that crosses the
+central channel again finds cluster 0's INVx4, BUFx2, NAND2x2, NOR2x2 and
+OR2x2 there, which reach 135 um as x2 stages, and clusters 15 and 10
+keep their INVx4. The run record lists the spares left in each cluster
+that the change uses.
+
+Timing
+~~~~~~
+
+The goal of +10 ps of setup at SS, met with no sizing, applies to the
+revision's sign-off timing (the top with its partitions' views), as for
+the 1.125 GHz metal revisions. The partitions are not changed, so their
+own margins (lane +12.9 ps, encoder +9.1 ps in run 29) stay as signed off,
+and flat timing judges the revision with its own pass or fail.
+
+The change adds the two chains' paths and lengthens every path through
+the 39 rerouted nets: each event register's data now passes an AND at a
+spare up to 51 um away, and five nets gain a branch and a load. The
+chains' own budget at SS is the whole period: the ``sensing_on``
+register's clock-to-output, three stages of 100 to 135 um and the AND,
+against 833 ps less the setup time and uncertainty. The flow times every
+path through a used spare at every corner after the reroute, and
+sign-off's slack, slew and capacitance checks judge the revision. The
+records give the slack of the worst path through the change at SS and
+FF, the worst slew on a chain stage, and the revision's worst slack.
+All six chain stages use the strongest spare kinds, so a stage too weak
+for its path cannot be exchanged for a stronger one. It would need a
+fourth stage from the spares left (above) and a new try, and the goal would
+stay open until then.
+
+Hold of the new paths at FF is timed, not argued: the chains start at a
+register in another place than the old data, and the old data nets that
+lose a load get faster for their other loads. No cell can be added to
+repair hold, so a miss would stay open.
+
+The ECO metal revision keeps the grade's ECO budgets (459 and 417 ps)
+in sign-off and in ``make check-eco-budgets``, and its records report the
+``ref_`` outputs against 423 ps and the ``s_axis_`` inputs against 461 ps
+as well, as the grade's section asks.
 
 What differs from the 1.125 GHz metal revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1127,26 +1226,22 @@ What differs from the 1.125 GHz metal revisions
 * The base layers are the grade's (release 1.3), and the frozen table
   holds the grade's base layout of each revision.
 * Sign-off reads the grade's constraints, its partitions' views and the
-  grade's locked limits. The ECO metal revision keeps the grade's ECO
-  budgets (459 and 417 ps).
-* The derivation gives two chains where 1.125 GHz has four, and takes
-  cluster 10 in place of cluster 15.
-* The reroute met three cases that the 1.125 GHz layouts did not. The
-  chain of carrier 3 ran along an M4 wire of ``net1199`` that the session
-  left out under that net's branch pin, ``_06006_`` was trimmed back to a
-  lone via below its M5 landing, and the joins of ``net4510`` and
-  ``net4515`` fall on short landing pieces. A try that leaves a marker
-  against a kept net then holds that net's wire outside its branch pins,
-  the trim removes a via below a landing wire but keeps its metal on the
-  landing layer, and a marker on a kept net alone near a join moves the
-  join. The check of the result accepts a dead end or an overlap of a kept
-  net within 0.1 um of its join, since the branch lands on the kept wire
-  there and sign-off's trace judges opens and shorts. None of this applies
-  to a first try that routes clean, and the 1.125 GHz metal revisions route
-  clean at their first try with trims identical to release 1.3's.
-* Both grades read ``ID`` 0x44535202 on their metal revisions, so ``ID``
+  grade's locked limits.
+* The derivation gives two chains where 1.125 GHz has four, from
+  registers in the west, and takes cluster 10 in place of cluster 15.
+* The reroute met three cases that the 1.125 GHz layouts did not (section
+  Routing): a new wire over a kept wire left out under a branch pin
+  (``net1199``), a lone via below an M5 landing (``_06006_``), and joins on
+  short landing pieces (``net4510``, ``net4515``). The rules for them
+  serve both grades. The 1.125 GHz metal revisions, built again with them,
+  route clean at their first try and give DEFs and netlists byte-identical
+  to release 1.3's, with the one accepted dead end of release 1.3
+  (``_06163_``) and no accepted join.
+* Both grades read ``ID`` 0x44535202 on their metal revisions. ``ID``
   tells the metal revisions from the base revisions but not one grade from
-  the other.
+  the other. Each grade's views stand in a folder of their own in the
+  hand-off, and a later metal change steps ``ID`` in both grades with the
+  same patch, so that one value means one function.
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,7 @@ flat_run = mkdir -p $(3) && { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) PLAT
 	$(PNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl; echo $$? > $(3)/status; } 2>&1 \
 	| tee $(3)/run.log; exit $$(cat $(3)/status)
 
-.PHONY: check-flat check-flat-fault $(FLAT_RUNS:%=flat-%)
+.PHONY: check-flat check-flat-fault clock-levels $(FLAT_RUNS:%=flat-%)
 
 # Every mode at both corners; make -j2 runs two side by side
 check-flat: $(FLAT_RUNS:%=flat-%)
@@ -63,3 +63,12 @@ check-flat-fault:
 	@$(call flat_expect_fail,shift_free,ff,FLAT_NETLIST_TOP=$(FLAT_OPEN_NETLIST),scan flops without a clock,a top scan flop with an open clock pin)
 	@$(if $(FLAT_CORE_PERIOD),$(call flat_expect_fail,func,ss,FLAT_SDC_PREFIX=dsr_top,core_clk period,the 1.125 GHz constraints))
 	@echo "check-flat-fault: PASS, every flat check fails on its bad input"
+
+# Clock arrivals by level of the skew runs, each grade's against 1.125 GHz
+CLOCK_LEVELS_BASE ?= $(FLAT_OUT)
+CLOCK_LEVELS_GRADE ?= $(BUILD)/flat_1200
+
+clock-levels:
+	@for corner in $(FLAT_CORNERS); do \
+	    $(FLAT_PYTHON) scripts/clock_levels.py $(CLOCK_LEVELS_BASE)/skew_$$corner $(CLOCK_LEVELS_GRADE)/skew_$$corner || exit 1; \
+	done

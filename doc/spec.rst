@@ -1001,9 +1001,25 @@ its gain is stated against the starting gap.
   made SLVT), which took back the 20 to 45 ps that its routing costs at
   1.125 GHz.
 * Clock tree and skew. The insertion target (235 ps), the partitions'
-  skew target (25 ps) and the top's clock levels stay, so skew across the
-  levels stays near 55 ps against the 100 ps limit. The shorter period
-  needs no new target, because no class is a clock path.
+  skew target (25 ps) and the top's clock levels stay. They do not hold
+  the skew across the levels, because the top's tree is balanced against
+  the partitions' views on placement estimates and no later stage
+  balances the levels on routed wires. The plan expected the skew to stay
+  near 55 ps. In the grade it is 87.8 ps at SS and 62.5 ps at FF (run 29),
+  against 54.0 and 47.7 ps at 1.125 GHz, which leaves 12.2 ps within the
+  100 ps limit. The partitions themselves span 49.6 ps at SS (the lanes
+  took a third root delay buffer, 239 against 229 ps of insertion). The
+  rest is the top's own registers, chiefly the descriptor queue and the
+  ingress: their latest arrives 56 ps later than at 1.125 GHz, 20 ps on
+  the built tree and 36 ps because the long branch that feeds them
+  (``clkbuf_3_0_0`` to ``clkbuf_5_3_0``) routed a third to two thirds
+  heavier than the tree builder estimated. The tree builder made this
+  tree because the grade lets the repairs take SLVT, so the tree step
+  sized five of the top's nine clock gates as SLVT. The amount of skew
+  does not follow from that setting: the grade's top built again from the
+  same placement gave 35 to 93 ps at SS, with and without SLVT on the tree
+  (run 31). The limit stays 100 ps, and the shorter period needs no new
+  target, because no class is a clock path.
 * Macros, pins and channels stay, because the grade keeps the outlines
   and pins. The SRAM read cones are served by SLVT on the cone, not by
   moving a macro.

@@ -39,9 +39,12 @@ HANDOFF_INPUTS := $(call handoff_inputs,)
 handoff_block_lefs = $(if $(1),$(call top_block_lefs,dsr_top$(1)),$(TOP_BLOCK_LEFS))
 
 # One session of the router at one corner: run name, corner, constraints,
-# database, extraction, output folder, grade suffix
-handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(7)) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
+# database, extraction, output folder, grade suffix, further environment.
+# At SS it also writes the raw abstract and the reserved stripes into the
+# work folder.
+handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(7)) $(8) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
 	FLOW_SDC=$(3) HANDOFF_CORNER=$(2) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) HANDOFF_GRADE=$(7) \
+	HANDOFF_ABSTRACT=$(HANDOFF)/work/$(1)_abstract.lef HANDOFF_STRIPES=$(HANDOFF)/work/$(1)_stripes.txt \
 	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff.tcl \
 	> $(HANDOFF)/work/$(1)_$(2).log 2>&1
 
@@ -74,13 +77,19 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dsr_top_$(corner).spef): $(H
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib &: $(call handoff_inputs,$(3)) $(2)/final.odb $(2)/final.spef \
+$(HANDOFF)/work/$(1)_abstract.lef $(HANDOFF)/work/$(1)_stripes.txt $(HANDOFF)/$(1)/dsr_top_ss.lib &: \
+		$(call handoff_inputs,$(3)) $(2)/final.odb $(2)/final.spef \
 		$(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),ss)
-	@mkdir -p $$(@D)
+	@mkdir -p $(HANDOFF)/$(1)
 	@echo "handoff: $(1) abstract and SS model"
-	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D),$(3)) \
-		|| { tail -20 $(HANDOFF)/work/$(1)_ss.log; rm -f $(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib; exit 1; }
+	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$(HANDOFF)/$(1),$(3)) \
+		|| { tail -20 $(HANDOFF)/work/$(1)_ss.log; rm -f $(HANDOFF)/work/$(1)_abstract.lef \
+		$(HANDOFF)/work/$(1)_stripes.txt $(HANDOFF)/$(1)/dsr_top_ss.lib; exit 1; }
 	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_ss.log
+
+$(HANDOFF)/$(1)/dsr_top.lef: $(HANDOFF)/work/$(1)_abstract.lef $(HANDOFF)/work/$(1)_stripes.txt \
+		$(call stamp,scripts/open_stripes.tcl)
+	tclsh scripts/open_stripes.tcl $(HANDOFF)/work/$(1)_abstract.lef $(HANDOFF)/work/$(1)_stripes.txt $$@
 
 $(foreach corner,tt ff,$(HANDOFF)/$(1)/dsr_top_$(corner).lib): $(HANDOFF)/$(1)/dsr_top_%.lib: $(call handoff_inputs,$(3)) \
 		$(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),%)
@@ -115,12 +124,18 @@ $(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block)_spares.
 $(HANDOFF)/$(1)/sdc/modes.txt: $(call stamp,scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(call handoff_sdc,$(3)))
 	python3 scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(HANDOFF)/$(1)/sdc
 
+# Check that every model and the abstract have the netlist's ports
+$(HANDOFF)/work/$(1)_views.txt: $(call stamp,scripts/handoff_views.py) $(HANDOFF)/$(1)/dsr_top.v $(HANDOFF)/$(1)/dsr_top.lef \
+		$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/dsr_top_%.lib)
+	python3 scripts/handoff_views.py $(HANDOFF)/$(1)/dsr_top.v $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/dsr_top_%.lib) \
+		$(HANDOFF)/$(1)/dsr_top.lef --record $$@
+
 HANDOFF_FILES_$(1) := dsr_top.gds dsr_top.v dsr_top.lef $(foreach corner,$(HANDOFF_CORNERS),dsr_top_$(corner).lib \
 	dsr_top_$(corner).spef) $(foreach block,$(LAYOUT_PARTITIONS),partitions/$(block).v partitions/$(block).spef) \
 	sdc/modes.txt dsr_top_spares.csv $(LAYOUT_PARTITIONS:%=partitions/%_spares.csv)
 
 # List every file with its checksum, the constraints too
-$(HANDOFF)/$(1)/SHA256SUMS: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1)))
+$(HANDOFF)/$(1)/SHA256SUMS: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1))) $(HANDOFF)/work/$(1)_views.txt
 	cd $(HANDOFF)/$(1) && sha256sum $$(HANDOFF_FILES_$(1)) $$$$(ls sdc/*.sdc) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@echo "handoff: $(1) from $(2) in $(HANDOFF)/$(1)"
 	@cd $(HANDOFF)/$(1) && ls -l $$(HANDOFF_FILES_$(1)) sdc/*.sdc
@@ -133,25 +148,49 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 
-# Show that the checks fail on constraints that source an unknown file and
-# on a top whose M7 metal lies in a reserved stripe
+# Show that each check fails on its bad input: constraints that source an
+# unknown file, a top whose M7 metal lies in a reserved stripe, a timing
+# model without a signal port, an abstract that closes M7 twice and a
+# partition without its typical view
 HANDOFF_FAULT := $(HANDOFF)/fault
+HANDOFF_FAULT_VIEWS = FLOW_BLOCK_LIBS="$(addprefix $(HANDOFF_FAULT)/partitions/,$(notdir $(TOP_BLOCK_LIBS)))"
 
-handoff-fault: $(call stamp,scripts/handoff_fault.tcl) $(HANDOFF_INPUTS) $(HANDOFF_LAYOUT_base)/final.odb \
-		$(HANDOFF_LAYOUT_base)/final.spef $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ss.lib)
-	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/constraints $(HANDOFF_FAULT)/out
+handoff-fault: $(call stamp,scripts/handoff_fault.tcl scripts/handoff_fault.py) $(HANDOFF_INPUTS) \
+		$(HANDOFF_LAYOUT_base)/final.odb $(HANDOFF_LAYOUT_base)/final.spef $(HANDOFF)/base/SHA256SUMS
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/constraints $(HANDOFF_FAULT)/out $(HANDOFF_FAULT)/partitions
 	@cp constraints/dsr_top.sdc $(HANDOFF_FAULT)/constraints/
 	@echo "source /tmp/extra.sdc" >> $(HANDOFF_FAULT)/constraints/dsr_top.sdc
 	@printf '[[mode]]\nname = "func"\nsdc = ["$(HANDOFF_FAULT)/constraints/dsr_top.sdc"]\n' > $(HANDOFF_FAULT)/fault.toml
 	@echo "handoff-fault: constraints that source /tmp/extra.sdc"
 	@! python3 scripts/handoff_sdc.py $(HANDOFF_FAULT)/fault.toml $(HANDOFF_FAULT)/sdc > $(HANDOFF_FAULT)/sdc.log 2>&1
 	grep "neither a sibling nor the sign-off helper" $(HANDOFF_FAULT)/sdc.log
+
 	@echo "handoff-fault: a top with an M7 strap in a reserved stripe"
 	@HANDOFF_DB=$(HANDOFF_LAYOUT_base)/final.odb HANDOFF_FAULT_DB=$(HANDOFF_FAULT)/final_fault.odb \
 		$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_fault.tcl > $(HANDOFF_FAULT)/fault_db.log 2>&1 \
 		|| { tail -20 $(HANDOFF_FAULT)/fault_db.log; exit 1; }
 	@! { $(call handoff_run,fault,ss,$(HANDOFF_SDC_base),$(HANDOFF_FAULT)/final_fault.odb,$(HANDOFF_LAYOUT_base)/final.spef,$(HANDOFF_FAULT)/out); }
 	grep "in a reserved stripe" $(HANDOFF)/work/fault_ss.log
-	@echo "handoff-fault: PASS, both checks fail on their bad input"
+
+	@echo "handoff-fault: an SS model without the port scan_en"
+	@python3 scripts/handoff_fault.py drop-pin $(HANDOFF)/base/dsr_top_ss.lib scan_en $(HANDOFF_FAULT)/dsr_top_ss.lib
+	@! python3 scripts/handoff_views.py $(HANDOFF)/base/dsr_top.v $(HANDOFF_FAULT)/dsr_top_ss.lib \
+		> $(HANDOFF_FAULT)/views.log 2>&1
+	grep "lacks 1 signal ports of the netlist, first scan_en" $(HANDOFF_FAULT)/views.log
+
+	@echo "handoff-fault: an abstract that closes M7 twice"
+	@python3 scripts/handoff_fault.py double-m7 $(HANDOFF)/work/base_abstract.lef $(HANDOFF_FAULT)/abstract.lef
+	@! tclsh scripts/open_stripes.tcl $(HANDOFF_FAULT)/abstract.lef $(HANDOFF)/work/base_stripes.txt \
+		$(HANDOFF_FAULT)/dsr_top.lef > $(HANDOFF_FAULT)/stripes.log 2>&1
+	grep "found 2 closed M7 layers in the abstract, where one was expected" $(HANDOFF_FAULT)/stripes.log
+
+	@echo "handoff-fault: a lane partition without its TT view"
+	@ln -s $(abspath $(TOP_BLOCK_LIBS)) $(HANDOFF_FAULT)/partitions/
+	@ln -s $(abspath $(call top_block_libs,dsr_top,tt)) $(HANDOFF_FAULT)/partitions/
+	@rm $(HANDOFF_FAULT)/partitions/dsr_lane_tt.lib
+	@! { $(call handoff_run,fault,tt,$(HANDOFF_SDC_base),$(HANDOFF_LAYOUT_base)/final.odb,$(HANDOFF_LAYOUT_base)/final.spef,$(HANDOFF_FAULT)/out,,$(HANDOFF_FAULT_VIEWS)); }
+	grep "no tt view of dsr_lane_ss.lib" $(HANDOFF)/work/fault_tt.log
+
+	@echo "handoff-fault: PASS, every check fails on its bad input"
 
 .PHONY: handoff handoff-fault

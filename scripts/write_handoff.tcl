@@ -19,8 +19,8 @@ foreach flavor $threshold_flavors {
 }
 foreach lib $block_libs {
     set corner_lib [regsub {_ss\.lib$} $lib "_$corner.lib"]
-    if {![file exists $corner_lib]} {
-        error "handoff: no view $corner_lib"
+    if {![string match *_$corner.lib $corner_lib] || ![file exists $corner_lib]} {
+        error "handoff: no $corner view of [file tail $lib] beside it"
     }
     read_liberty $corner_lib
 }
@@ -51,29 +51,12 @@ puts "handoff: $level at $tag, core clock period [format %g [get_property [get_c
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the timing model and check that it has every port
+# Write the timing model
 set lib_file $out/${level}_$corner.lib
 # Name the library after the grade too, so that the chip can tell the
 # grades' views apart: dsr_top_ss at 1.125 GHz, dsr_top_1200_ss at 1.2 GHz
 set grade [expr {[info exists ::env(HANDOFF_GRADE)] ? $::env(HANDOFF_GRADE) : ""}]
 write_timing_model -library_name ${level}${grade}_$corner $lib_file
-set channel [open $lib_file]
-set lib_text [read $channel]
-close $channel
-set missing {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[string first "pin(\"$name\")" $lib_text] < 0} {
-        lappend missing $name
-    }
-}
-if {[llength $missing] > 0} {
-    file delete $lib_file
-    error "handoff: [llength $missing] ports missing from $lib_file, first [lindex $missing 0]"
-}
 puts "handoff: wrote $lib_file"
 
 # Write the abstract once, with the slow corner
@@ -172,53 +155,14 @@ if {[llength $hits] > 0} {
 }
 puts "handoff: no M7 metal of the top in [llength $stripes] reserved stripes"
 
-# Write the abstract with every layer in use closed
-set lef_file $out/$level.lef
-write_abstract_lef -bloat_occupied_layers $lef_file
-
-# Open the stripes on M7 again. The abstract closes the whole of M7,
-# which would keep the fabric's nets off the tracks reserved for them.
-set channel [open $lef_file]
-set lef_text [read $channel]
-close $channel
-set obs_start [string first "\n  OBS\n" $lef_text]
-if {$obs_start < 0} {
-    file delete $lef_file
-    error "handoff: no obstruction section in the abstract"
-}
-set pins_text [string range $lef_text 0 [expr {$obs_start - 1}]]
-set lef_text [string range $lef_text $obs_start end]
-set m7_block {(\n\s*LAYER M7 ;\n)\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;\n}
-set closed [regexp -all -inline $m7_block $lef_text]
-if {[llength $closed] != 6} {
-    file delete $lef_file
-    error "handoff: found [expr {[llength $closed] / 6}] closed M7 layers in the abstract, where one was expected"
-}
-set die_microns [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-foreach value [lrange $closed 2 5] expected $die_microns {
-    if {abs($value - $expected) > 0.0005} {
-        file delete $lef_file
-        error "handoff: the abstract closes M7 over [lrange $closed 2 5], not over the die"
-    }
-}
-
-# Write one rectangle for each gap between stripes
-lassign $die_microns die_left die_bottom die_right die_top
-set open_rects {}
-set x $die_left
+# Write the abstract with every layer in use closed, and the stripes that
+# are to be opened in it again
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_ABSTRACT)
+set channel [open $::env(HANDOFF_STRIPES) w]
+puts $channel "dbu $dbu"
+puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach stripe $stripes {
-    set left [expr {double([lindex $stripe 0]) / $dbu}]
-    set right [expr {double([lindex $stripe 1]) / $dbu}]
-    if {$left > $x} {
-        lappend open_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $die_bottom $left $die_top]
-    }
-    set x [expr {max($x, $right)}]
+    puts $channel "stripe $stripe"
 }
-if {$x < $die_right} {
-    lappend open_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $die_bottom $die_right $die_top]
-}
-regsub $m7_block $lef_text "\\1[join $open_rects \n]\n" lef_text
-set channel [open $lef_file w]
-puts -nonewline $channel $pins_text$lef_text
 close $channel
-puts "handoff: wrote $lef_file, M7 open over [llength $stripes] reserved stripes"
+puts "handoff: wrote $::env(HANDOFF_ABSTRACT) and [llength $stripes] reserved stripes"

@@ -48,6 +48,66 @@ handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(7)) $(8) FL
 	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff.tcl \
 	> $(HANDOFF)/work/$(1)_$(2).log 2>&1
 
+# The kit's register views without the condition on the clock gates' clock
+# arcs, as sign-off reads them. OpenSTA disables those arcs while test_mode
+# holds the gates' test enable at 1, which leaves every gated register
+# without a clock in the shift mode.
+HANDOFF_KIT := $(HANDOFF)/kit
+STA ?= sta
+handoff_tag = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
+handoff_kit_lib = $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_2*.lib*)))
+
+$(HANDOFF_KIT)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib $(call stamp,scripts/gate_views.py)
+	python3 scripts/gate_views.py $< $@
+
+# Timing views of one corner: the kit's cells, the partitions' own views
+# and the SRAMs. Corner, grade suffix.
+handoff_timing_views = $(strip $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+	$(if $(filter SEQ,$(family)),$(HANDOFF_KIT)/$(notdir $(call handoff_kit_lib,SEQ,$(vt),$(call handoff_tag,$(1)))),\
+	$(call handoff_kit_lib,$(family),$(vt),$(call handoff_tag,$(1)))))) \
+	$(call top_block_libs,dsr_top$(2),$(1)) \
+	$(foreach sram,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib))
+
+# Sign-off's runs, one folder a configuration as its --out
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_PORTS_JOBS ?= 2
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(basename $(notdir $(HANDOFF_CONFIG_$(1))))
+
+# Port check of one hand-off folder: revision, folder, output folder, grade
+# suffix, further options. It links the folder's netlist from Liberty alone
+# in OpenSTA, the timer that sign-off runs. The router's timer counts an
+# output's required time from the reference register's early clock
+# arrival, where sign-off counts from the late one.
+handoff_ports_run = python3 scripts/handoff_ports.py $(HANDOFF_CONFIG_$(1)) $(2) $(call handoff_signoff,$(1)) $(3) \
+	--timer "$(STA) -no_splash -threads 2 -exit" --jobs $(HANDOFF_PORTS_JOBS) \
+	--libs ss "$(call handoff_timing_views,ss,$(4))" --libs ff "$(call handoff_timing_views,ff,$(4))" $(5)
+
+# The main mode of a sign-off configuration, its first, and its files
+handoff_main_mode = $(shell python3 -c 'import sys, tomllib; \
+	print(tomllib.load(open(sys.argv[1], "rb"))["mode"][0]["name"])' $(1))
+handoff_main_sdc = $(shell python3 -c 'import sys, tomllib; \
+	print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["mode"][0]["sdc"]))' $(1))
+
+# Register that the port budgets count from, at one corner, measured in the
+# timer that sign-off runs: revision, layout, grade suffix, corner. The
+# router's own timer puts the clock arrivals up to 0.09 ps elsewhere, and
+# took other registers at three of the base revision's six clock and corner
+# pairs.
+define handoff_reference
+$(HANDOFF)/work/$(1)_reference_$(4).txt: $(call stamp,scripts/handoff_reference.tcl flow/load.tcl $(HANDOFF_CONFIG_$(1))) \
+		$(call stamp,$(call layout_settings,dsr_top$(3)) $(call handoff_sdc,$(3))) \
+		$(2)/final.def $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt \
+		$(call handoff_timing_views,$(4),$(3))
+	@echo "handoff: $(1) port budget reference at $(4)"
+	@$(call layout_env,dsr_top$(3)) FLOW_RESULTS=$(HANDOFF)/work HANDOFF_CORNER=$(4) \
+		HANDOFF_MODE=$$(call handoff_main_mode,$(HANDOFF_CONFIG_$(1))) \
+		HANDOFF_MODE_SDC="$$(call handoff_main_sdc,$(HANDOFF_CONFIG_$(1)))" \
+		HANDOFF_LIBS="$(call handoff_timing_views,$(4),$(3))" HANDOFF_DEF=$(2)/final.def HANDOFF_SPEF=$(2)/final.spef \
+		HANDOFF_REFERENCE=$$@ $(OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_reference.tcl \
+		> $(HANDOFF)/work/$(1)_reference_$(4).log 2>&1 || { tail -20 $(HANDOFF)/work/$(1)_reference_$(4).log; exit 1; }
+	@grep "^reference" $(HANDOFF)/work/$(1)_reference_$(4).log
+endef
+
 # The flow writes each level's extraction beside its final database
 define handoff_extraction
 $(1)/final.spef: $(1)/final.odb ;
@@ -121,8 +181,12 @@ $(foreach block,$(LAYOUT_PARTITIONS),$(HANDOFF)/$(1)/partitions/$(block)_spares.
 	@mkdir -p $$(@D)
 	python3 scripts/check_spares.py $$* $$< --list-only --list $$@ $(addprefix --lef ,$(LAYOUT_LEFS))
 
-$(HANDOFF)/$(1)/sdc/modes.txt: $(call stamp,scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(call handoff_sdc,$(3)))
-	python3 scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(HANDOFF)/$(1)/sdc
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_reference,$(1),$(2),$(3),$(corner))))
+
+$(HANDOFF)/$(1)/sdc/modes.txt: $(call stamp,scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(call handoff_sdc,$(3))) \
+		$(HANDOFF_CORNERS:%=$(HANDOFF)/work/$(1)_reference_%.txt)
+	python3 scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) $(HANDOFF)/$(1)/sdc \
+		$(foreach corner,$(HANDOFF_CORNERS),--reference $(corner) $(HANDOFF)/work/$(1)_reference_$(corner).txt)
 
 # Check that every model and the abstract have the netlist's ports
 $(HANDOFF)/work/$(1)_views.txt: $(call stamp,scripts/handoff_views.py) $(HANDOFF)/$(1)/dsr_top.v $(HANDOFF)/$(1)/dsr_top.lef \
@@ -142,21 +206,31 @@ $(HANDOFF)/$(1)/SHA256SUMS: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1))
 
 handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
 
-.PHONY: handoff-$(1)
+# Time the hand-off constraints from the hand-off folder alone and compare
+# the port groups' slacks with sign-off's run of the same configuration
+handoff-ports-$(1): $(HANDOFF)/$(1)/SHA256SUMS $(call stamp,scripts/handoff_ports.py scripts/handoff_ports.tcl) \
+		$(call handoff_timing_views,ss,$(3)) $(call handoff_timing_views,ff,$(3))
+	@$(call handoff_ports_run,$(1),$(HANDOFF)/$(1),$(HANDOFF)/ports/$(1),$(3))
+
+.PHONY: handoff-$(1) handoff-ports-$(1)
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_LAYOUT_$(revision)),$(call grade_of,$(revision)))))
 
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 
+handoff-ports: $(HANDOFF_REVISIONS:%=handoff-ports-%)
+
 # Show that each check fails on its bad input: constraints that source an
 # unknown file, a top whose M7 metal lies in a reserved stripe, a timing
-# model without a signal port, an abstract that closes M7 twice and a
-# partition without its typical view
+# model without a signal port, an abstract that closes M7 twice, a
+# partition without its typical view, and for the port check constraints
+# that count from another register or that source the sign-off helper
 HANDOFF_FAULT := $(HANDOFF)/fault
 HANDOFF_FAULT_VIEWS = FLOW_BLOCK_LIBS="$(addprefix $(HANDOFF_FAULT)/partitions/,$(notdir $(TOP_BLOCK_LIBS)))"
 
 handoff-fault: $(call stamp,scripts/handoff_fault.tcl scripts/handoff_fault.py) $(HANDOFF_INPUTS) \
-		$(HANDOFF_LAYOUT_base)/final.odb $(HANDOFF_LAYOUT_base)/final.spef $(HANDOFF)/base/SHA256SUMS
+		$(HANDOFF_LAYOUT_base)/final.odb $(HANDOFF_LAYOUT_base)/final.spef $(HANDOFF)/base/SHA256SUMS \
+		$(call stamp,scripts/handoff_ports.py scripts/handoff_ports.tcl) $(call handoff_timing_views,ss,)
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/constraints $(HANDOFF_FAULT)/out $(HANDOFF_FAULT)/partitions
 	@cp constraints/dsr_top.sdc $(HANDOFF_FAULT)/constraints/
 	@echo "source /tmp/extra.sdc" >> $(HANDOFF_FAULT)/constraints/dsr_top.sdc
@@ -191,6 +265,23 @@ handoff-fault: $(call stamp,scripts/handoff_fault.tcl scripts/handoff_fault.py) 
 	@! { $(call handoff_run,fault,tt,$(HANDOFF_SDC_base),$(HANDOFF_LAYOUT_base)/final.odb,$(HANDOFF_LAYOUT_base)/final.spef,$(HANDOFF_FAULT)/out,,$(HANDOFF_FAULT_VIEWS)); }
 	grep "no tt view of dsr_lane_ss.lib" $(HANDOFF)/work/fault_tt.log
 
+	@echo "handoff-fault: port check of constraints whose core budgets at SS count from another register"
+	@mkdir -p $(HANDOFF_FAULT)/moved && ln -s $(abspath $(addprefix $(HANDOFF)/base/,dsr_top.v dsr_top_ss.spef dsr_top_ff.spef)) \
+		$(HANDOFF_FAULT)/moved/
+	@python3 scripts/handoff_fault.py move-reference $(HANDOFF)/base/sdc $(HANDOFF)/work/base_reference_ss.txt ss core_clk \
+		$(HANDOFF_FAULT)/moved/sdc
+	@! $(call handoff_ports_run,base,$(HANDOFF_FAULT)/moved,$(HANDOFF_FAULT)/moved_ports,,--modes func --checks setup) \
+		> $(HANDOFF_FAULT)/moved.log 2>&1
+	grep "over the limit" $(HANDOFF_FAULT)/moved.log
+
+	@echo "handoff-fault: port check of constraints that source the sign-off helper"
+	@mkdir -p $(HANDOFF_FAULT)/helper && ln -s $(abspath $(addprefix $(HANDOFF)/base/,dsr_top.v dsr_top_ss.spef dsr_top_ff.spef)) \
+		$(HANDOFF_FAULT)/helper/
+	@cp -r $(HANDOFF)/base/sdc $(HANDOFF_FAULT)/helper/sdc
+	@echo "source /opt/signoff/sdc.tcl" >> $(HANDOFF_FAULT)/helper/sdc/dsr_top_func.sdc
+	@! $(call handoff_ports_run,base,$(HANDOFF_FAULT)/helper,$(HANDOFF_FAULT)/helper_ports,,--modes func --checks setup) \
+		> $(HANDOFF_FAULT)/helper.log 2>&1
+	grep "names the sign-off helper" $(HANDOFF_FAULT)/helper.log
 	@echo "handoff-fault: PASS, every check fails on its bad input"
 
-.PHONY: handoff handoff-fault
+.PHONY: handoff handoff-ports handoff-fault

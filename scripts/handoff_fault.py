@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import re
+import shutil
 import sys
 
 
@@ -35,6 +36,31 @@ def double_m7(args):
     print(f"fault: {args.output} closes M7 twice")
 
 
+def move_reference(args):
+    """Copy constraints whose budgets of one clock count from its latest register"""
+    values = None
+    for line in args.reference.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == args.clock and len(fields) == 9:
+            values = fields
+    if values is None:
+        sys.exit(f"fault: no reference of {args.clock} in {args.reference}")
+    register, latency, latest, latest_time = values[1], float(values[2]), values[7], float(values[8])
+    if args.output.exists():
+        shutil.rmtree(args.output)
+    shutil.copytree(args.sdc, args.output)
+    path = args.output / "port_reference.sdc"
+    text = path.read_text()
+    pattern = re.compile(rf"(\n    {args.corner} \{{\n(?:        .*\n)*?        {re.escape(args.clock)} \{{register \{{)"
+                         rf"{re.escape(register)}(\}} latency_ps )[-\d.]+")
+    text, count = pattern.subn(lambda match: f"{match.group(1)}{latest}{match.group(2)}{latest_time:.3f}", text)
+    if count != 1:
+        sys.exit(f"fault: {register} of {args.clock} at {args.corner} not found in {path}")
+    path.write_text(text)
+    print(f"fault: {args.clock} at {args.corner} counts from {latest} ({latest_time:.1f} ps), "
+          f"not {register} ({latency:.1f} ps)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(required=True)
@@ -47,6 +73,13 @@ def main():
     command.add_argument("abstract", type=pathlib.Path)
     command.add_argument("output", type=pathlib.Path)
     command.set_defaults(run=double_m7)
+    command = commands.add_parser("move-reference", help=move_reference.__doc__)
+    command.add_argument("sdc", type=pathlib.Path, help="hand-off constraints folder")
+    command.add_argument("reference", type=pathlib.Path, help="reference registers of the corner")
+    command.add_argument("corner")
+    command.add_argument("clock")
+    command.add_argument("output", type=pathlib.Path)
+    command.set_defaults(run=move_reference)
     args = parser.parse_args()
     args.run(args)
 

@@ -224,7 +224,8 @@ handoff-ports: $(HANDOFF_REVISIONS:%=handoff-ports-%)
 # unknown file, a top whose M7 metal lies in a reserved stripe, a timing
 # model without a signal port, an abstract that closes M7 twice, a
 # partition without its typical view, and for the port check constraints
-# that count from another register or that source the sign-off helper
+# that count from another register or that source the sign-off helper,
+# plainly or through a path built at run time
 HANDOFF_FAULT := $(HANDOFF)/fault
 HANDOFF_FAULT_VIEWS = FLOW_BLOCK_LIBS="$(addprefix $(HANDOFF_FAULT)/partitions/,$(notdir $(TOP_BLOCK_LIBS)))"
 
@@ -282,6 +283,15 @@ handoff-fault: $(call stamp,scripts/handoff_fault.tcl scripts/handoff_fault.py) 
 	@! $(call handoff_ports_run,base,$(HANDOFF_FAULT)/helper,$(HANDOFF_FAULT)/helper_ports,,--modes func --checks setup) \
 		> $(HANDOFF_FAULT)/helper.log 2>&1
 	grep "names the sign-off helper" $(HANDOFF_FAULT)/helper.log
+
+	@echo "handoff-fault: port check of constraints that source the sign-off helper through a built path"
+	@mkdir -p $(HANDOFF_FAULT)/built && ln -s $(abspath $(addprefix $(HANDOFF)/base/,dsr_top.v dsr_top_ss.spef dsr_top_ff.spef)) \
+		$(HANDOFF_FAULT)/built/
+	@cp -r $(HANDOFF)/base/sdc $(HANDOFF_FAULT)/built/sdc
+	@echo "eval [list source [file join /opt signoff sdc.tcl]]" >> $(HANDOFF_FAULT)/built/sdc/dsr_top_func.sdc
+	@! $(call handoff_ports_run,base,$(HANDOFF_FAULT)/built,$(HANDOFF_FAULT)/built_ports,,--modes func --checks setup) \
+		> $(HANDOFF_FAULT)/built.log 2>&1
+	grep "the constraints source /opt/signoff/sdc.tcl" $(HANDOFF_FAULT)/built.log
 	@echo "handoff-fault: PASS, every check fails on its bad input"
 
 .PHONY: handoff handoff-ports handoff-fault

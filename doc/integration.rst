@@ -395,15 +395,64 @@ check and still misses timing.
      - ``core_clk`` 889 ps; ``s_axis_`` 445, ``echo_`` 400, ``ref_`` 356
        ps; after the ECO 489 and 445 ps
    * - 1.2 GHz
-     - ``base_1200``, ``eco_1200``
+     - ``base_1200``, ``eco_1200``, ``metal_1200``, ``eco_metal_1200``
      - ``dsr_top_1200_ss``, ``dsr_top_1200_tt``, ``dsr_top_1200_ff``
      - ``core_clk`` 833 ps; ``s_axis_`` 417, ``echo_`` 375, ``ref_`` 334
        ps; after the ECO 459 and 417 ps
 
 The grade cannot be read from the silicon: ``ID`` reads 0x44535201 in both
-revisions of both grades and 0x44535202 in the 1.125 GHz metal revisions.
-The 1.2 GHz grade has no metal revision, so it counts every miss and
-overrun, as the 1.125 GHz base revisions do. The latency is 10 core
+revisions of both grades and 0x44535202 in the metal revisions of both
+grades. From release 1.4 each grade has both metal revisions, made on
+that grade's own base layers, so a metal revision's masks serve only the
+base layers of its grade and revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - base layers
+     - hand-off folder
+     - sign-off configuration
+   * - base, 1.125 GHz
+     - release 1.2
+     - ``base``
+     - ``dsr_top``
+   * - ECO, 1.125 GHz
+     - release 1.2
+     - ``eco``
+     - ``dsr_top_eco``
+   * - metal, 1.125 GHz
+     - those of ``base``
+     - ``metal``
+     - ``dsr_top_metal``
+   * - ECO metal, 1.125 GHz
+     - those of ``eco``
+     - ``eco_metal``
+     - ``dsr_top_eco_metal``
+   * - base, 1.2 GHz
+     - release 1.3
+     - ``base_1200``
+     - ``dsr_top_1200``
+   * - ECO, 1.2 GHz
+     - release 1.3
+     - ``eco_1200``
+     - ``dsr_top_eco_1200``
+   * - metal, 1.2 GHz
+     - those of ``base_1200``
+     - ``metal_1200``
+     - ``dsr_top_metal_1200``
+   * - ECO metal, 1.2 GHz
+     - those of ``eco_1200``
+     - ``eco_metal_1200``
+     - ``dsr_top_eco_metal_1200``
+
+Every revision of a grade reads the partitions' views of that grade
+(``dsr_lane_1200`` and ``dsr_encoder_1200`` for 1.2 GHz), and the
+hand-off folder of each revision carries its own partitions' netlists,
+parasitics and spare lists. A later metal change steps ``ID`` in both
+grades with the same patch, so that one value means one function. The
+metal revisions count a miss or an overrun only while the carrier's bit
+of ``CONTROL`` is set, and the base revisions count every one. The latency is 10 core
 cycles in both grades (8.9 ns at 1.125 GHz, 8.3 ns at 1.2 GHz), and the
 SRAM power of the specification scales with the clock (3.2, 5.33 and 6.4
 mW a macro at 1.2 GHz).
@@ -411,11 +460,12 @@ mW a macro at 1.2 GHz).
 Hand-off views
 --------------
 
-Both revisions of the top are handed over as the same set of views, in
-both speed grades. You write them with ``make handoff``, which puts the
-base revision's views in ``build/handoff/base`` and the ECO revision's in
-``build/handoff/eco``, the metal revisions' in ``metal`` and
-``eco_metal``, and the 1.2 GHz grade's in ``base_1200`` and ``eco_1200``.
+All eight revisions of the top are handed over as the same set of views.
+You write them with ``make handoff``, which puts the base revision's views
+in ``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``,
+the metal revisions' in ``metal`` and ``eco_metal``, and the 1.2 GHz
+grade's in ``base_1200``, ``eco_1200``, ``metal_1200`` and
+``eco_metal_1200``.
 ``make handoff-REVISION`` writes one revision.
 The views are made from each revision's final layout
 (``build/dsr_top/layout`` and ``build/dsr_top_eco/layout``), which make
@@ -460,13 +510,18 @@ are reserved for the baseband fabric (1.28 um wide every 3.84 um, starting
 at the west edge), which stay open so that your nets can cross the block
 on them. Before it opens the stripes, make checks that no M7 wire, via,
 strap or pin of the top lies in one, and stops if any does.
-``make handoff-fault`` shows that check failing on a copy of the top with
-an M7 strap inside a stripe, and the constraints copy failing on a file
-that sources an unknown file. Three further checks of ``make handoff``
-have not yet been seen failing on a bad input: a timing model that lacks
-a signal port, an abstract whose obstructions close other than one M7
-layer, and a missing corner view of a partition. The supply pins ``VDD``
-and ``VSS`` are the M7 straps.
+Make also checks that each timing model and the abstract have exactly
+the netlist's ports and directions, that the abstract closes M7 once
+before its stripes are opened, and that every partition has a view at
+each corner. ``make handoff-fault`` shows every check of ``make handoff``
+failing on a bad input: the stripe check on a top with an M7 strap inside
+a stripe, the constraints copy on a file that sources an unknown file,
+the port check on an SS model without ``scan_en``, the obstruction check
+on an abstract that closes M7 twice, and the view check on a lane
+partition without its TT view. The port slack check (below) fails on a
+copy whose core budgets at SS count from another register and on copies
+that source the sign-off environment. The supply pins ``VDD`` and ``VSS``
+are the M7 straps.
 
 Each timing model is written in a session of its own, with the kit's cells
 and the partitions' views of that corner loaded and the top's own
@@ -508,10 +563,73 @@ the order in which you read them:
      - ``dsr_top_eco_shift.sdc``
 
 A file may source another from its own folder, which make copies with it.
-Every mode also sources the sign-off environment's ``sdc.tcl`` for
-``at_mean_arrival``, which sets each port budget against the register whose
-clock arrival is nearest the mean. You need that file, or your own
-``at_mean_arrival``, to read the constraints.
+No file outside the hand-off folder is read.
+
+The port budgets count from the clock arrival at one register of the
+revision's own layout: at each corner, the register whose arrival lies
+nearest the mean over the clock's registers, which is the register that
+sign-off takes. Make measures it on the final layout and its extraction at
+SS, TT and FF and writes it into ``port_reference.sdc``, which every mode
+reads from its own folder. The register differs between corners, so you
+set ``handoff_corner`` to ``ss``, ``tt`` or ``ff`` before you read a
+mode, and time one corner in each session. The budgets then come in with
+``-reference_pin`` on that register's clock pin, so your session must link
+``dsr_top.v`` and read that corner's SPEF. ``modes.txt`` names the
+registers. The latency at the reference register (make handoff, run 33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - SS, ``core_clk`` / ``ring_clk``
+     - TT
+     - FF
+   * - ``base``
+     - 507.7 / 139.8 ps
+     - 374.7 / 100.9 ps
+     - 298.9 / 79.4 ps
+   * - ``eco``
+     - 507.7 / 139.8 ps
+     - 374.8 / 100.9 ps
+     - 298.8 / 79.4 ps
+   * - ``metal``
+     - 508.1 / 140.0 ps
+     - 375.0 / 101.1 ps
+     - 298.9 / 79.5 ps
+   * - ``eco_metal``
+     - 508.0 / 140.0 ps
+     - 374.9 / 101.0 ps
+     - 298.9 / 79.5 ps
+   * - ``base_1200``
+     - 551.4 / 145.3 ps
+     - 408.7 / 104.2 ps
+     - 327.9 / 82.5 ps
+   * - ``eco_1200``
+     - 551.3 / 145.3 ps
+     - 408.7 / 104.2 ps
+     - 327.8 / 82.5 ps
+   * - ``metal_1200``
+     - 551.8 / 145.8 ps
+     - 409.0 / 104.5 ps
+     - 328.1 / 82.7 ps
+   * - ``eco_metal_1200``
+     - 551.6 / 145.9 ps
+     - 408.9 / 104.6 ps
+     - 328.0 / 82.8 ps
+
+``make handoff-ports`` reads each revision's copy in OpenSTA from the
+hand-off folder, the kit and the partitions' Liberty views, and compares
+the worst setup slack at SS and hold slack at FF of every port group, in
+both modes, with sign-off's run of the same configuration. It fails over
+1 ps, on a missing group or an unparsed line, on a sign-off extraction
+that differs from the hand-off SPEF, and on a reference register that
+differs from sign-off's. The partitions' views come from the build and
+are the same files that sign-off reads, because sign-off times the top
+with each partition as a Liberty cell. If you time the copy in OpenSTA,
+read the kit's register views without the condition
+``(ENA) + (!ENA * SE)`` on the clock gates' ``GCLK`` arcs, as sign-off
+does: with that condition, OpenSTA stops every gated clock in the shift
+mode.
 
 Typical-only SRAM views
 ~~~~~~~~~~~~~~~~~~~~~~~

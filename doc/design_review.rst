@@ -498,9 +498,9 @@ that does not exist yet is marked as planned.
        marker.
      - The spliced result is checked in a session of its own with every
        wire, and a short there fails the try (it did on the first try of
-       the grade, run 31). The hold rule then keeps the rest of that wire
+       the grade, run 32). The hold rule then keeps the rest of that wire
        in the next try. The Routing section says so.
-     - run 31 (try 1 failed on the short, try 2 clean)
+     - run 32 (try 1 failed on the short, try 2 clean)
    * - N3
      - medium
      - The trim rule read as removing any via below a landing wire, which
@@ -511,7 +511,7 @@ that does not exist yet is marked as planned.
        landing layer stays as a patch. The rule applies at every try; the
        1.125 GHz trims came out identical.
      - trims of both 1.125 GHz metal revisions, sign-off frozen (V4 to
-       M9) of both grade metal revisions, runs 31 and 32
+       M9) of both grade metal revisions, runs 32 and 33
    * - N4
      - medium
      - "Alone", "near" and the move of a join were undefined, and the
@@ -519,7 +519,7 @@ that does not exist yet is marked as planned.
      - A marker alone names one net, near is within 1 um of the join, and
        the join moves at least 1.5 um along the kept wire. The record
        gives each try's markers and the rule applied.
-     - run 31
+     - run 32
    * - N5
      - medium
      - The plan changed the shared reroute script but called it the
@@ -529,7 +529,7 @@ that does not exist yet is marked as planned.
        GHz metal revisions were built again: first try clean, DEFs and
        netlists byte-identical to release 1.3's, one accepted dead end as
        in release 1.3 and no accepted join.
-     - run 31, make check-release-layouts in run 32
+     - run 32, make check-release-layouts in run 33
    * - N6
      - medium
      - The plan took the revision's worst setup as the lesser of the base
@@ -538,7 +538,7 @@ that does not exist yet is marked as planned.
      - The argument is dropped. The flow times every path through a used
        spare at every corner, and the records give the worst path through
        the change and the revision's worst slack from sign-off.
-     - run 31 and sign-off slack, run 32
+     - run 32 and sign-off slack, run 33
    * - N7
      - medium
      - The plan put the inverse-sense nets near the status block while
@@ -547,7 +547,7 @@ that does not exist yet is marked as planned.
        the grade. The plan gives the registers, the stages' clusters and
        lengths and the 40 um that a register may drive, which puts the
        first stage at cluster 10.
-     - run 31
+     - run 32
    * - N8
      - medium
      - The chains' slack was not computed and the stage estimate is
@@ -555,7 +555,7 @@ that does not exist yet is marked as planned.
      - The records give the flow's slack of every path through a chain
        spare at each corner and sign-off's revision slack; the estimate
        only orders the candidates.
-     - runs 31 and 32
+     - runs 32 and 33
    * - N9
      - medium
      - Long stages may come near the 320 ps slew limit, and no stronger
@@ -564,7 +564,7 @@ that does not exist yet is marked as planned.
        record gives the worst slew on a chain, and the plan names the
        spares left for a fourth stage and says the goal would stay open
        until then.
-     - sign-off electrical, run 32
+     - sign-off electrical, run 33
    * - N10
      - medium
      - The scope of the +10 ps goal was unclear; flat timing or the
@@ -573,7 +573,7 @@ that does not exist yet is marked as planned.
        partitions' views, as at 1.125 GHz. The partitions are unchanged
        and keep their signed-off margins; flat timing passes or fails on
        its own.
-     - sign-off slack, run 32
+     - sign-off slack, run 33
    * - N11
      - medium
      - The cluster facts came from the 1.125 GHz layout and the grade's
@@ -581,13 +581,13 @@ that does not exist yet is marked as planned.
      - The grade's top has the same 20 clusters at the same places (the
        spare components of both tops' DEFs are equal); the grade's spare
        check gives its distances.
-     - run 31
+     - run 32
    * - N12
      - low
      - The spares left for a later change were not stated.
      - The plan names what is left in cluster 0 and clusters 10 and 15,
        and the record lists the spares left per used cluster.
-     - run 31
+     - run 32
    * - N13
      - medium
      - The plan dropped the grade's report of the ECO's ``ref_`` outputs
@@ -595,7 +595,7 @@ that does not exist yet is marked as planned.
      - The ECO metal revision keeps 459/417 ps in sign-off and
        check-eco-budgets, and the record reports ``ref_`` against 423 ps and ``s_axis_``
        against 461 ps.
-     - run 32
+     - run 33
    * - N14
      - low
      - ID and names do not tell the grades apart, so views of two grades
@@ -604,27 +604,27 @@ that does not exist yet is marked as planned.
        checksums, the frozen table names the grade's base DEF held to
        release 1.3's checksum, and a later metal change steps ID in both
        grades with the same patch.
-     - make handoff, run 32
+     - make handoff, run 33
    * - N15
      - low
      - The frozen table's source was not pinned.
      - The frozen table names the grade's base DEF, and make 
        check-release-layouts holds it to the checksum of release 1.3's build
        (runs/release_1.3_layouts.sha256).
-     - run 32
+     - run 33
    * - N16
      - low
      - The ANDs' inputs of carriers 0 and 1 were ambiguous.
      - The plan lists every AND's two inputs and what each net is (old
        data, inverted copy of the sensing bit, chain).
-     - run 31
+     - run 32
    * - N17
      - medium
      - The records' content was not stated, and hold at FF was argued.
      - Hold at FF is reported from sign-off and the flow. The run record
        gives the tries, accepted faults, chains stage by stage, slacks,
        spares left, ``ref_`` against 423 ps and the frozen source.
-     - run 31
+     - run 32
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

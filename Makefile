@@ -105,7 +105,7 @@ signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_ec
 	signoff-dsr_top_eco_metal signoff-checks signoff-checks-eco signoff-checks-metal \
 	signoff-dsr_lane_1200 signoff-dsr_encoder_1200 signoff-dsr_top_1200 signoff-dsr_top_eco_1200 \
 	signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200 signoff-checks-1200 signoff-checks-eco-1200 \
-	signoff-checks-metal-1200
+	signoff-checks-metal-1200 signoff-checks-handoff
 
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -116,7 +116,17 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal: | signoff-dsr_lane signoff-dsr_encoder
 signoff-dsr_top_1200 signoff-dsr_top_eco_1200 signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200: | \
 	signoff-dsr_lane_1200 signoff-dsr_encoder_1200
+signoff-checks-handoff: | signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal \
+	signoff-dsr_top_1200 signoff-dsr_top_eco_1200 signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200
 endif
+
+# The hand-off views of all eight revisions, their constraints timed alone
+# against each configuration's sign-off run, and every hand-off check seen
+# failing
+.PHONY: signoff-checks-handoff
+signoff-checks-handoff:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-ports handoff-fault
 
 .PHONY: signoff-checks signoff-checks-eco
 signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))

@@ -31,19 +31,32 @@ HANDOFF_CONFIG_eco_1200 := signoff/dsr_top_eco_1200.toml
 # 1.125 GHz. The 1.125 GHz views depend on none of the faster grade's files.
 handoff_sdc = $(if $(1),$(wildcard constraints/dsr_top*.sdc) constraints/grade$(1).sdc,\
 	$(filter-out $(wildcard constraints/*_1200*.sdc),$(wildcard constraints/dsr_top*.sdc)))
-handoff_inputs = $(call stamp,scripts/write_handoff.tcl flow/load.tcl $(call layout_settings,dsr_top$(1)) \
-	$(call handoff_sdc,$(1)) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
+handoff_inputs = $(call stamp,scripts/write_handoff.tcl scripts/write_handoff_abstract.tcl flow/load.tcl \
+	$(call layout_settings,dsr_top$(1)) $(call handoff_sdc,$(1)) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
 HANDOFF_INPUTS := $(call handoff_inputs,)
+
+# Netlist and extraction of each partition of a grade, in which the top's
+# model is timed
+handoff_partitions = $(foreach block,$(LAYOUT_PARTITIONS),$(block) $(call layout_dir,$(block)$(1))/final.v \
+	$(call layout_dir,$(block)$(1))/final.spef)
 
 # Partition abstracts of the same grade, for the spare list of the top
 handoff_block_lefs = $(if $(1),$(call top_block_lefs,dsr_top$(1)),$(TOP_BLOCK_LEFS))
 
-# One session of the router at one corner: run name, corner, constraints,
-# database, extraction, output folder, grade suffix
-handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(7)) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
-	FLOW_SDC=$(3) HANDOFF_CORNER=$(2) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) HANDOFF_GRADE=$(7) \
+# One session of the router for the timing model at one corner, on the
+# top and its partitions' own netlists: run name, corner, constraints,
+# layout folder, output folder, grade suffix
+handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(6)) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
+	FLOW_SDC=$(3) FLOW_BLOCK_LEFS= FLOW_BLOCK_LIBS= HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(4)/final.v \
+	HANDOFF_SPEF=$(4)/final.spef HANDOFF_PARTITIONS="$(call handoff_partitions,$(6))" HANDOFF_OUT=$(5) HANDOFF_GRADE=$(6) \
 	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff.tcl \
 	> $(HANDOFF)/work/$(1)_$(2).log 2>&1
+
+# One session for the abstract: run name, database, output folder, grade suffix
+handoff_abstract_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(4)) \
+	FLOW_RESULTS=$(HANDOFF)/work/$(1)_abstract HANDOFF_DB=$(2) HANDOFF_OUT=$(3) \
+	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff_abstract.tcl \
+	> $(HANDOFF)/work/$(1)_abstract.log 2>&1
 
 # The flow writes each level's extraction beside its final database
 define handoff_extraction
@@ -74,19 +87,22 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dsr_top_$(corner).spef): $(H
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib &: $(call handoff_inputs,$(3)) $(2)/final.odb $(2)/final.spef \
-		$(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),ss)
+$(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib &: $(call handoff_inputs,$(3)) $(2)/final.odb $(2)/final.v \
+		$(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(filter-out dsr_%,$(call handoff_partitions,$(3)))
 	@mkdir -p $$(@D)
-	@echo "handoff: $(1) abstract and SS model"
-	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D),$(3)) \
+	@echo "handoff: $(1) SS model and abstract"
+	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2),$$(@D),$(3)) \
 		|| { tail -20 $(HANDOFF)/work/$(1)_ss.log; rm -f $(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib; exit 1; }
 	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_ss.log
+	@$(call handoff_abstract_run,$(1),$(2)/final.odb,$$(@D),$(3)) \
+		|| { tail -20 $(HANDOFF)/work/$(1)_abstract.log; rm -f $(HANDOFF)/$(1)/dsr_top.lef $(HANDOFF)/$(1)/dsr_top_ss.lib; exit 1; }
+	@grep "^handoff:" $(HANDOFF)/work/$(1)_abstract.log
 
 $(foreach corner,tt ff,$(HANDOFF)/$(1)/dsr_top_$(corner).lib): $(HANDOFF)/$(1)/dsr_top_%.lib: $(call handoff_inputs,$(3)) \
-		$(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),%)
+		$(2)/final.v $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(filter-out dsr_%,$(call handoff_partitions,$(3)))
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $$* model"
-	@$(call handoff_run,$(1),$$*,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D),$(3)) \
+	@$(call handoff_run,$(1),$$*,$(HANDOFF_SDC_$(1)),$(2),$$(@D),$(3)) \
 		|| { tail -20 $(HANDOFF)/work/$(1)_$$*.log; rm -f $$@; exit 1; }
 	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_$$*.log
 
@@ -137,8 +153,7 @@ handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 # on a top whose M7 metal lies in a reserved stripe
 HANDOFF_FAULT := $(HANDOFF)/fault
 
-handoff-fault: $(call stamp,scripts/handoff_fault.tcl) $(HANDOFF_INPUTS) $(HANDOFF_LAYOUT_base)/final.odb \
-		$(HANDOFF_LAYOUT_base)/final.spef $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/$(block)_ss.lib)
+handoff-fault: $(call stamp,scripts/handoff_fault.tcl) $(HANDOFF_INPUTS) $(HANDOFF_LAYOUT_base)/final.odb
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/constraints $(HANDOFF_FAULT)/out
 	@cp constraints/dsr_top.sdc $(HANDOFF_FAULT)/constraints/
 	@echo "source /tmp/extra.sdc" >> $(HANDOFF_FAULT)/constraints/dsr_top.sdc
@@ -150,8 +165,8 @@ handoff-fault: $(call stamp,scripts/handoff_fault.tcl) $(HANDOFF_INPUTS) $(HANDO
 	@HANDOFF_DB=$(HANDOFF_LAYOUT_base)/final.odb HANDOFF_FAULT_DB=$(HANDOFF_FAULT)/final_fault.odb \
 		$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_fault.tcl > $(HANDOFF_FAULT)/fault_db.log 2>&1 \
 		|| { tail -20 $(HANDOFF_FAULT)/fault_db.log; exit 1; }
-	@! { $(call handoff_run,fault,ss,$(HANDOFF_SDC_base),$(HANDOFF_FAULT)/final_fault.odb,$(HANDOFF_LAYOUT_base)/final.spef,$(HANDOFF_FAULT)/out); }
-	grep "in a reserved stripe" $(HANDOFF)/work/fault_ss.log
+	@! { $(call handoff_abstract_run,fault,$(HANDOFF_FAULT)/final_fault.odb,$(HANDOFF_FAULT)/out); }
+	grep "in a reserved stripe" $(HANDOFF)/work/fault_abstract.log
 	@echo "handoff-fault: PASS, both checks fail on their bad input"
 
 .PHONY: handoff handoff-fault

@@ -59,6 +59,9 @@ include scripts/grade_checks.mk
 include scripts/metal_checks.mk
 include scripts/handoff.mk
 
+# Partition views and hand-off models against their layouts
+include scripts/models.mk
+
 # Repair cells and power by class
 include scripts/repair.mk
 

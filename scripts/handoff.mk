@@ -37,22 +37,36 @@ HANDOFF_CONFIG_eco_metal_1200 := signoff/dsr_top_eco_metal_1200.toml
 # 1.125 GHz. The 1.125 GHz views depend on none of the faster grade's files.
 handoff_sdc = $(if $(1),$(wildcard constraints/dsr_top*.sdc) constraints/grade$(1).sdc,\
 	$(filter-out $(wildcard constraints/*_1200*.sdc),$(wildcard constraints/dsr_top*.sdc)))
-handoff_inputs = $(call stamp,scripts/write_handoff.tcl flow/load.tcl $(call layout_settings,dsr_top$(1)) \
-	$(call handoff_sdc,$(1)) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
+handoff_inputs = $(call stamp,scripts/write_handoff.tcl scripts/write_handoff_abstract.tcl flow/load.tcl \
+	$(call layout_settings,dsr_top$(1)) $(call handoff_sdc,$(1)) $(LAYOUT_TOOL_SETUP) $(LAYOUT_TOOL_SETUP_dsr_top))
 HANDOFF_INPUTS := $(call handoff_inputs,)
+
+# Netlist and extraction of each partition of a grade, in which the top's
+# model is timed
+handoff_partitions = $(foreach block,$(LAYOUT_PARTITIONS),$(block) $(call layout_dir,$(block)$(1))/final.v \
+	$(call layout_dir,$(block)$(1))/final.spef)
 
 # Partition abstracts of the same grade, for the spare list of the top
 handoff_block_lefs = $(if $(1),$(call top_block_lefs,dsr_top$(1)),$(TOP_BLOCK_LEFS))
 
-# One session of the router at one corner: run name, corner, constraints,
-# database, extraction, output folder, grade suffix, further environment.
-# At SS it also writes the raw abstract and the reserved stripes into the
-# work folder.
-handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(7)) $(8) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
-	FLOW_SDC=$(3) HANDOFF_CORNER=$(2) HANDOFF_DB=$(4) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) HANDOFF_GRADE=$(7) \
-	HANDOFF_ABSTRACT=$(HANDOFF)/work/$(1)_abstract.lef HANDOFF_STRIPES=$(HANDOFF)/work/$(1)_stripes.txt \
+# One session of the router for the timing model at one corner, on the
+# top and its partitions' own netlists: run name, corner, constraints,
+# layout folder, output folder, grade suffix, further environment. The
+# partitions' views of the grade are only checked for the corner.
+handoff_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(6)) FLOW_RESULTS=$(HANDOFF)/work/$(1)_$(2) \
+	FLOW_SDC=$(3) FLOW_BLOCK_LEFS= FLOW_BLOCK_LIBS= HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(4)/final.v \
+	HANDOFF_SPEF=$(4)/final.spef HANDOFF_PARTITIONS="$(call handoff_partitions,$(6))" HANDOFF_OUT=$(5) HANDOFF_GRADE=$(6) \
+	HANDOFF_BLOCK_VIEWS="$(call top_block_libs,dsr_top$(6))" $(7) \
 	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff.tcl \
 	> $(HANDOFF)/work/$(1)_$(2).log 2>&1
+
+# One session for the abstract, which it writes raw with the reserved
+# stripes into the work folder: run name, database, grade suffix
+handoff_abstract_run = mkdir -p $(HANDOFF)/work && $(call layout_env,dsr_top$(3)) \
+	FLOW_RESULTS=$(HANDOFF)/work/$(1)_abstract HANDOFF_DB=$(2) \
+	HANDOFF_ABSTRACT=$(HANDOFF)/work/$(1)_abstract.lef HANDOFF_STRIPES=$(HANDOFF)/work/$(1)_stripes.txt \
+	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/write_handoff_abstract.tcl \
+	> $(HANDOFF)/work/$(1)_abstract.log 2>&1
 
 # The kit's register views without the condition on the clock gates' clock
 # arcs, as sign-off reads them. OpenSTA disables those arcs while test_mode
@@ -143,25 +157,24 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dsr_top_$(corner).spef): $(H
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/work/$(1)_abstract.lef $(HANDOFF)/work/$(1)_stripes.txt $(HANDOFF)/$(1)/dsr_top_ss.lib &: \
-		$(call handoff_inputs,$(3)) $(2)/final.odb $(2)/final.spef \
-		$(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),ss)
-	@mkdir -p $(HANDOFF)/$(1)
-	@echo "handoff: $(1) abstract and SS model"
-	@$(call handoff_run,$(1),ss,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$(HANDOFF)/$(1),$(3)) \
-		|| { tail -20 $(HANDOFF)/work/$(1)_ss.log; rm -f $(HANDOFF)/work/$(1)_abstract.lef \
-		$(HANDOFF)/work/$(1)_stripes.txt $(HANDOFF)/$(1)/dsr_top_ss.lib; exit 1; }
-	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_ss.log
+$(HANDOFF)/work/$(1)_abstract.lef $(HANDOFF)/work/$(1)_stripes.txt &: $(call handoff_inputs,$(3)) $(2)/final.odb \
+		$(HANDOFF)/work/$(1)_layout.txt
+	@echo "handoff: $(1) abstract"
+	@$(call handoff_abstract_run,$(1),$(2)/final.odb,$(3)) \
+		|| { tail -20 $(HANDOFF)/work/$(1)_abstract.log; rm -f $(HANDOFF)/work/$(1)_abstract.lef \
+		$(HANDOFF)/work/$(1)_stripes.txt; exit 1; }
+	@grep "^handoff:" $(HANDOFF)/work/$(1)_abstract.log
 
 $(HANDOFF)/$(1)/dsr_top.lef: $(HANDOFF)/work/$(1)_abstract.lef $(HANDOFF)/work/$(1)_stripes.txt \
 		$(call stamp,scripts/open_stripes.tcl)
 	tclsh scripts/open_stripes.tcl $(HANDOFF)/work/$(1)_abstract.lef $(HANDOFF)/work/$(1)_stripes.txt $$@
 
-$(foreach corner,tt ff,$(HANDOFF)/$(1)/dsr_top_$(corner).lib): $(HANDOFF)/$(1)/dsr_top_%.lib: $(call handoff_inputs,$(3)) \
-		$(2)/final.odb $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt $(call top_block_libs,dsr_top$(3),%)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dsr_top_$(corner).lib): $(HANDOFF)/$(1)/dsr_top_%.lib: \
+		$(call handoff_inputs,$(3)) $(2)/final.v $(2)/final.spef $(HANDOFF)/work/$(1)_layout.txt \
+		$(filter-out dsr_%,$(call handoff_partitions,$(3))) $(call top_block_libs,dsr_top$(3),%)
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $$* model"
-	@$(call handoff_run,$(1),$$*,$(HANDOFF_SDC_$(1)),$(2)/final.odb,$(2)/final.spef,$$(@D),$(3)) \
+	@$(call handoff_run,$(1),$$*,$(HANDOFF_SDC_$(1)),$(2),$$(@D),$(3)) \
 		|| { tail -20 $(HANDOFF)/work/$(1)_$$*.log; rm -f $$@; exit 1; }
 	@grep "^handoff:\|^worst slack" $(HANDOFF)/work/$(1)_$$*.log
 
@@ -233,7 +246,7 @@ handoff-ports: $(HANDOFF_REVISIONS:%=handoff-ports-%)
 # that count from another register or that source the sign-off helper,
 # plainly or through a path built at run time
 HANDOFF_FAULT := $(HANDOFF)/fault
-HANDOFF_FAULT_VIEWS = FLOW_BLOCK_LIBS="$(addprefix $(HANDOFF_FAULT)/partitions/,$(notdir $(TOP_BLOCK_LIBS)))"
+HANDOFF_FAULT_VIEWS = HANDOFF_BLOCK_VIEWS="$(addprefix $(HANDOFF_FAULT)/partitions/,$(notdir $(TOP_BLOCK_LIBS)))"
 
 handoff-fault: $(call stamp,scripts/handoff_fault.tcl scripts/handoff_fault.py) $(HANDOFF_INPUTS) \
 		$(HANDOFF_LAYOUT_base)/final.odb $(HANDOFF_LAYOUT_base)/final.spef $(HANDOFF)/base/SHA256SUMS \
@@ -250,8 +263,8 @@ handoff-fault: $(call stamp,scripts/handoff_fault.tcl scripts/handoff_fault.py) 
 	@HANDOFF_DB=$(HANDOFF_LAYOUT_base)/final.odb HANDOFF_FAULT_DB=$(HANDOFF_FAULT)/final_fault.odb \
 		$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_fault.tcl > $(HANDOFF_FAULT)/fault_db.log 2>&1 \
 		|| { tail -20 $(HANDOFF_FAULT)/fault_db.log; exit 1; }
-	@! { $(call handoff_run,fault,ss,$(HANDOFF_SDC_base),$(HANDOFF_FAULT)/final_fault.odb,$(HANDOFF_LAYOUT_base)/final.spef,$(HANDOFF_FAULT)/out); }
-	grep "in a reserved stripe" $(HANDOFF)/work/fault_ss.log
+	@! { $(call handoff_abstract_run,fault,$(HANDOFF_FAULT)/final_fault.odb,); }
+	grep "in a reserved stripe" $(HANDOFF)/work/fault_abstract.log
 
 	@echo "handoff-fault: an SS model without the port scan_en"
 	@python3 scripts/handoff_fault.py drop-pin $(HANDOFF)/base/dsr_top_ss.lib scan_en $(HANDOFF_FAULT)/dsr_top_ss.lib
@@ -269,7 +282,7 @@ handoff-fault: $(call stamp,scripts/handoff_fault.tcl scripts/handoff_fault.py) 
 	@ln -s $(abspath $(TOP_BLOCK_LIBS)) $(HANDOFF_FAULT)/partitions/
 	@ln -s $(abspath $(call top_block_libs,dsr_top,tt)) $(HANDOFF_FAULT)/partitions/
 	@rm $(HANDOFF_FAULT)/partitions/dsr_lane_tt.lib
-	@! { $(call handoff_run,fault,tt,$(HANDOFF_SDC_base),$(HANDOFF_LAYOUT_base)/final.odb,$(HANDOFF_LAYOUT_base)/final.spef,$(HANDOFF_FAULT)/out,,$(HANDOFF_FAULT_VIEWS)); }
+	@! { $(call handoff_run,fault,tt,$(HANDOFF_SDC_base),$(HANDOFF_LAYOUT_base),$(HANDOFF_FAULT)/out,,$(HANDOFF_FAULT_VIEWS)); }
 	grep "no tt view of dsr_lane_ss.lib" $(HANDOFF)/work/fault_tt.log
 
 	@echo "handoff-fault: port check of constraints whose core budgets at SS count from another register"

@@ -124,12 +124,12 @@ signoff-checks-handoff: | signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_me
 endif
 
 # The hand-off views of all eight revisions, their constraints timed alone
-# against each configuration's sign-off run, and every hand-off check seen
-# failing
+# against each configuration's sign-off run, every hand-off check seen
+# failing, and every timing model against its layout
 .PHONY: signoff-checks-handoff
 signoff-checks-handoff:
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-ports handoff-fault
+	$(MAKE) --no-print-directory handoff-ports handoff-fault check-models check-models-fault
 
 .PHONY: signoff-checks signoff-checks-eco
 signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))

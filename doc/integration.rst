@@ -523,9 +523,16 @@ copy whose core budgets at SS count from another register and on copies
 that source the sign-off environment. The supply pins ``VDD`` and ``VSS``
 are the M7 straps.
 
-Each timing model is written in a session of its own, with the kit's cells
-and the partitions' views of that corner loaded and the top's own
-extraction read. The models are written from the constraints that the
+Each timing model is written in a session of its own for its corner,
+with the kit's cells, the top's netlist and the partitions' own netlists
+linked, and every level's extraction read, so the model times the block
+as it is laid out and not through the partitions' views. ``make
+check-models`` compares every arc of each model, and of the partitions'
+views, with the layout under the same constraints and fails an arc that
+differs by more than 1.8 ps plus 0.65 of its port wire's delay (the
+specification derives the allowance). The 1.2 GHz lane's SS view misses
+by 0.32 ps on one pessimistic arc (``core_rst_n`` setup), which the
+pending list names. The models are written from the constraints that the
 flow uses, with the ``set_driving_cell`` lines taken out so that the
 driving cell is not counted into every arc. In those constraints
 ``scan_en`` and ``test_mode`` are free and reach their registers in

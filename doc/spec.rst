@@ -1271,3 +1271,50 @@ What differs from the 1.125 GHz metal revisions
    * - ``dsr_top_metal_1200``, ``dsr_top_eco_metal_1200``
      - 0x44535202
      - the same, metal changed
+
+Timing models and their layouts
+-------------------------------
+
+Each Liberty view that the project writes is compared with the layout it
+stands for: the partitions' views at SS and FF that the tops are signed
+off with (``dsr_lane``, ``dsr_encoder`` and their 1.2 GHz grade), and the
+tops' hand-off models of every revision of both grades. For each input,
+the setup and hold requirement against its clock, and for each output,
+the clock-to-output, are timed on the level's final netlist and
+extraction under the constraints that the view was written from, and read
+out of the view at the same input slew and output load (``make
+check-models``). The tops are timed flat, with the partitions' own
+netlists and extractions, and the hand-off models are written from that
+same flat timing, because a model written over the partitions' views
+took on each view's own error at the partition pins (up to 5.4 ps at
+``scan_en`` in release 1.3's models).
+
+An arc may differ from its layout by 1.8 ps plus 0.65 of the delay of the
+wire between its port and the next pin. The base is derived as follows.
+Table interpolation at the slews and loads that the constraints give (13
+to 60 ps at the ports, 14 to 57 ps on the clocks, 5 fF plus the pin's
+own capacitance) adds at most 0.6 ps: timing the layout at the tables'
+own index points and interpolating differs from timing it at those slews
+by 0.03 ps on the 10 to 20 ps steps, 0.6 ps on the encoder's 40 to 80 ps
+steps and 0.4 ps on the top's clock-to-output. The view writer and the
+check read the same netlist, extraction, constraints, derates and timer
+settings, and the check takes out the drivers' delays by timing from the
+pins, with reconvergence pessimism removal off as the model's pin-to-pin
+arcs have it. The model writer sets its arcs up to 1.2 ps above the
+layout at the index points, always on the pessimistic side, which with
+the interpolation gives 1.8 ps. A model lumps the wire between a port and
+its first cell into the pin's capacitance, and driving a port from the
+constraints' driver or from an ideal edge of the same slew moves its arcs
+by up to 0.65 of that wire's delay (6.0 ps on the 9.4 ps wire of the
+encoder's ``core_rst_n`` at SS), so that share is allowed on top. The
+longest input port wire is 30 ps, on the 1.2 GHz ECO's ``echo_symbol``
+ports. Both allowances are measured on these layouts and are not
+independent bounds.
+
+A view that misses is fixed in its writer, not by a wider allowance. The
+1.2 GHz lane's SS view sets the setup arc of ``core_rst_n`` 2.14 ps above
+its layout at every index point, 0.32 ps beyond the allowance and on the
+pessimistic side. The view written again comes out the same, so the
+offset is the model writer's own. A fixed writer would change the view
+that the grade's tops are signed off with, and with it their layouts,
+which this release keeps. The miss stays in the pending list.

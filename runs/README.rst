@@ -927,3 +927,36 @@ test, and gets a row here.
      - 0
      - as run 29
      - 30_release_1_3
+   * - 31
+     - e83dd9c
+     - dsr_top_1200
+     - clock arrivals by level from run 29's flat skew runs; the grade's top built again from its placement nine times, flat skew only
+     - as run 29
+     - 0
+     - as run 29
+     - -
+     - -
+     - as run 29
+     - 31_grade_skew
+   * - 32
+     - 6a5b9cf
+     - dsr_top_metal_1200
+     - metal change on the grade's base layers, clean on the second try; sign-off all checks but record (no row yet)
+     - +53.7
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 2,868
+     - 32_grade_metal
+   * - 32
+     - 6a5b9cf
+     - dsr_top_eco_metal_1200
+     - the same on the grade's ECO layout
+     - +32.4
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 2,877
+     - 32_grade_metal

@@ -595,7 +595,7 @@ that does not exist yet is marked as planned.
      - The ECO metal revision keeps 459/417 ps in sign-off and
        check-eco-budgets, and the record reports ``ref_`` against 423 ps and ``s_axis_``
        against 461 ps.
-     - run 33
+     - run 34
    * - N14
      - low
      - ID and names do not tell the grades apart, so views of two grades
@@ -604,7 +604,7 @@ that does not exist yet is marked as planned.
        checksums, the frozen table names the grade's base DEF held to
        release 1.3's checksum, and a later metal change steps ID in both
        grades with the same patch.
-     - make handoff, run 33
+     - make handoff, run 34
    * - N15
      - low
      - The frozen table's source was not pinned.

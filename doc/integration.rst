@@ -582,7 +582,7 @@ set ``handoff_corner`` to ``ss``, ``tt`` or ``ff`` before you read a
 mode, and time one corner in each session. The budgets then come in with
 ``-reference_pin`` on that register's clock pin, so your session must link
 ``dsr_top.v`` and read that corner's SPEF. ``modes.txt`` names the
-registers. The latency at the reference register (make handoff, run 32):
+registers. The latency at the reference register (make handoff, runs 32 and 34):
 
 .. list-table::
    :header-rows: 1

@@ -960,3 +960,25 @@ test, and gets a row here.
      - 0
      - 2,877
      - 32_grade_metal
+   * - 33
+     - 6a5b9cf
+     - all twelve configurations
+     - clean make signoff on the build of run 29, SIGNOFF PASS on twelve
+     - as runs 29 and 32
+     - 0
+     - as runs 29 and 32
+     - -
+     - 0
+     - as runs 29 and 32
+     - 33_clean_signoff_1_4
+   * - 34
+     - 7dfea87
+     - dsr_top_metal_1200, dsr_top_eco_metal_1200; hand-off of eight revisions
+     - release bars SIGNOFF PASS on both; hand-off constraints within 0.01 ps of sign-off; model check 23 of 24 views and corners
+     - as run 32
+     - 0
+     - as run 32
+     - -
+     - 0
+     - as run 32
+     - 34_release_1_4

@@ -135,6 +135,22 @@ dsr_top_eco_metal,setup_slack_ns,0.037163
 dsr_top_eco_metal,synth_cells,12894
 dsr_top_eco_metal,timed_endpoints,18350
 dsr_top_eco_metal,wire_length_um,312725
+dsr_top_eco_metal_1200,bench_echo_latency_cycles,10
+dsr_top_eco_metal_1200,bench_encoder_bits_per_cycle,37.535
+dsr_top_eco_metal_1200,bench_readout_re_per_cycle,1
+dsr_top_eco_metal_1200,cell_area_um2,2876.58
+dsr_top_eco_metal_1200,core_area_um2,82128.5
+dsr_top_eco_metal_1200,die_area_um2,82784.7
+dsr_top_eco_metal_1200,excepted_endpoints,712
+dsr_top_eco_metal_1200,exceptions,15
+dsr_top_eco_metal_1200,hold_slack_ns,0.006183
+dsr_top_eco_metal_1200,max_delays_ns,15.833
+dsr_top_eco_metal_1200,period_ns,0.833
+dsr_top_eco_metal_1200,power_mw,193.314
+dsr_top_eco_metal_1200,setup_slack_ns,0.032417
+dsr_top_eco_metal_1200,synth_cells,12787
+dsr_top_eco_metal_1200,timed_endpoints,18350
+dsr_top_eco_metal_1200,wire_length_um,320817
 dsr_top_metal,bench_echo_latency_cycles,10
 dsr_top_metal,bench_encoder_bits_per_cycle,37.535
 dsr_top_metal,bench_readout_re_per_cycle,1
@@ -151,3 +167,19 @@ dsr_top_metal,setup_slack_ns,0.072553
 dsr_top_metal,synth_cells,12894
 dsr_top_metal,timed_endpoints,18350
 dsr_top_metal,wire_length_um,293630
+dsr_top_metal_1200,bench_echo_latency_cycles,10
+dsr_top_metal_1200,bench_encoder_bits_per_cycle,37.535
+dsr_top_metal_1200,bench_readout_re_per_cycle,1
+dsr_top_metal_1200,cell_area_um2,2868.06
+dsr_top_metal_1200,core_area_um2,82128.5
+dsr_top_metal_1200,die_area_um2,82784.7
+dsr_top_metal_1200,excepted_endpoints,712
+dsr_top_metal_1200,exceptions,15
+dsr_top_metal_1200,hold_slack_ns,0.006153
+dsr_top_metal_1200,max_delays_ns,15.833
+dsr_top_metal_1200,period_ns,0.833
+dsr_top_metal_1200,power_mw,193.422
+dsr_top_metal_1200,setup_slack_ns,0.053692
+dsr_top_metal_1200,synth_cells,12787
+dsr_top_metal_1200,timed_endpoints,18350
+dsr_top_metal_1200,wire_length_um,302241

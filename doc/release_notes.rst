@@ -1,6 +1,106 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4, signed off in one ``make signoff`` of all twelve
+configurations from commit 6a5b9cf (run 33) and released with its
+hand-off views and release bars of run 34 (commit 7dfea87), makes the
+change of function of release 1.2's metal revisions on the 1.2 GHz grade: ``dsr_top_metal_1200`` and
+``dsr_top_eco_metal_1200`` take ``ID`` 0x44535202 and count a miss or an
+overrun only while the carrier's bit of ``CONTROL`` is set, made in metal
+alone on the grade's base layers of release 1.3. It also makes every
+hand-off view readable without the sign-off environment and checks each
+timing model against its layout. Release 1.3 stays as released: its ten
+configurations are signed off by the same ``make signoff``, and every
+final DEF and netlist of its layouts is byte-identical to release 1.3's
+(``make check-release-layouts``).
+
+What changed
+~~~~~~~~~~~~
+
+* Two new configurations, ``dsr_top_metal_1200`` and
+  ``dsr_top_eco_metal_1200``, with the grade's locked limits and a frozen
+  table on the grade's base layout of each revision. ``make metal_1200``
+  builds them from the same patch and scripts as the 1.125 GHz metal
+  revisions, with the grade's synthesis of the patched RTL.
+* The reroute of a metal change holds a kept wire that a new wire ran
+  over, keeps the metal of a removed via under a landing wire, and moves
+  a join on a marker of its kept net alone; its check accepts a dead end
+  or overlap of a kept net at its join, printed (the specification's
+  section Routing). The 1.125 GHz metal revisions come out byte-identical
+  with these rules.
+* The hand-off constraints name, for each corner, the register that the
+  port budgets count from (``port_reference.sdc``) and read with the
+  hand-off folder and the kit alone; ``make handoff-ports`` times them in
+  OpenSTA against each configuration's sign-off run.
+* The tops' hand-off models are written from the flat layout, not over the
+  partitions' views, and ``make check-models`` compares every arc of every
+  model and partition view with its layout.
+* ``make handoff`` writes eight revisions, and ``make handoff-fault`` shows
+  every hand-off check failing, the three that had never been seen failing
+  included.
+* Flat timing takes the port budgets' reference from the top's own
+  registers, as sign-off does, and judges the port paths in every mode.
+* ``make signoff`` also runs the grade's metal revisions' own checks, the
+  hand-off views and their constraint and model checks, and ``make
+  clock-levels`` prints the clock arrivals by level.
+* The README is shortened; the spare cells by kind, the metal revisions'
+  detail and the lists of targets and folders moved to the integration
+  notes.
+
+What moved
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dsr_top_metal_1200``
+     - ``dsr_top_eco_metal_1200``
+   * - setup at SS (base layers)
+     - +53.7 ps (+71.6)
+     - +32.4 ps (+54.7)
+   * - hold at FF (base layers)
+     - +6.2 ps (+6.3)
+     - +6.2 ps (+6.3)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets routed again
+     - 39
+     - 39
+   * - spares used
+     - 17
+     - 17
+   * - power at TT
+     - 193.42 mW
+     - 193.31 mW
+
+The change's chain for carrier 2 becomes the worst path of each metal
+revision, from the ``sensing_on`` registers in the west across the whole
+central channel. The skew across the levels of the grade (87.8 ps at SS)
+comes from the top's own registers and a routed clock branch far heavier
+than the tree builder estimated (run 31); the plan is corrected and the
+limit of 100 ps holds.
+
+Still open
+~~~~~~~~~~
+
+* The 1.2 GHz lane's SS view sets one pessimistic arc 0.32 ps beyond the
+  model check's allowance (``core_rst_n`` setup); fixing its writer would
+  change the grade's signed-off tops.
+* The sign-off command's constraint check holds both ECO revisions'
+  ``s_axis_`` and ``ref_`` ports to the base budgets; the project's own
+  budget check stands in, and the item stays pending.
+* The release bars of the two 1.125 GHz metal revisions were not run
+  again: their DEFs and netlists equal those of runs 25 and 29, but their
+  GDS were streamed again and equal the earlier ones only but for the
+  stream dates.
+* The SRAM views are typical-only, and the mutants listed for release 1.0
+  still survive.
+
 Release 1.3
 -----------
 

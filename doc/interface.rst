@@ -622,7 +622,8 @@ Registers
 address  name               reset meaning
 ======== ================== ===== ==========================================
 0x00     ``ID``             -     0x44535201 (read-only), 0x44535202 in
-                                  the metal revisions
+                                  the metal revisions, 0x44535203 with
+                                  counter clears
 0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier
 0x02     ``MISS_COUNT``     0     ``ref_miss`` answers, 8 bits a carrier
 0x03     ``OVERRUN_COUNT``  0     ignored strobes, 8 bits a carrier
@@ -664,6 +665,72 @@ everything else in this document holds for them unchanged.
   base layers.
 * ``ID`` reads 0x44535202. Its low byte is the metal revision, and every
   later metal change steps it.
+
+Counter clears
+~~~~~~~~~~~~~~
+
+The revisions of release 1.5 (``dsr_top_clear`` and ``dsr_top_eco_clear``,
+``ID`` 0x44535203) let a ring write clear a counter while traffic runs.
+They hold the function of the metal revisions, the gating of
+``MISS_COUNT`` and ``OVERRUN_COUNT`` by ``CONTROL`` included, and add the
+following. Nothing else at the ports changes, the latency included.
+
+================== ==========================================================
+written register   what is cleared
+================== ==========================================================
+``MISS_COUNT``     the count of carrier ``c`` for each bit ``c`` of
+                   ``[3:0]`` that is 1, as in ``CONTROL``
+``OVERRUN_COUNT``  the count of carrier ``c`` for each bit ``c`` of
+                   ``[3:0]`` that is 1
+``DROP_COUNT``     the register, whatever the data
+``ENC_BITS``       the register, whatever the data
+``ENC_CYCLES``     the register, whatever the data
+================== ==========================================================
+
+Bits ``[31:4]`` of a write to ``MISS_COUNT`` or ``OVERRUN_COUNT`` are
+ignored, and a write with ``[3:0]`` at 0 clears nothing. The write frame
+passes on the ring unchanged, as every write does.
+
+The node holds each clear until the next handshake round starts, and that
+round carries it to the core. The core clears the counter at the
+``core_clk`` edge at which it takes the round's snapshot, within 64
+``ring_clk`` cycles of the ``ring_clk`` edge that takes byte 5 of the
+write. Outside resets, every write clears each counter that it names
+exactly once.
+
+* A read between the write and the clear returns the count without the
+  clear. The round that takes the clear brings back the count up to the
+  clearing edge, and later rounds the count since. A read whose byte 2
+  comes 128 ``ring_clk`` cycles or more after the write returns only
+  events counted after the clear.
+* An event that reaches the counter at the clearing edge is counted after
+  the clear: the counter holds 1 (``ENC_BITS`` reads 128), and the
+  snapshot of that round does not hold the event. No event is lost and
+  none is counted twice.
+* A saturated counter is cleared in the same way and counts again.
+* Writes whose clears wait in the node when a round starts are carried by
+  that one round: each counter that any of them names is cleared once, at
+  one edge. A write taken in the ``ring_clk`` cycle that starts a round,
+  or while a round is under way, waits for the next round. The bound of
+  64 ``ring_clk`` cycles holds for each write.
+* A ring reset drops every clear that waits in the node. A clear that the
+  round under way carries is taken if the core took that round before the
+  reset ended the request. Whether a clear written within 64 ``ring_clk``
+  cycles before the ring reset begins is taken is therefore free. One
+  written earlier has been taken, and a write in the first frame after
+  the ring reset ends is taken within the bound.
+* A core reset clears every counter and leaves the node's clears as they
+  are. A clear that the core has not taken when the core reset begins is
+  taken after the reset ends, within 64 ``ring_clk`` cycles of its end,
+  and clears what was counted since. The core may also take again the
+  round that the core reset interrupted, if it took it before. Whether an
+  event within 64 ``ring_clk`` cycles after the core reset ends is counted
+  is therefore free when a clear was written within 64 ``ring_clk`` cycles
+  before the core reset began, or while it lasted.
+
+The minimum reset lengths are those of the base layers. At those lengths
+each side's synchronizer has settled before the other side starts a new
+round, so a clear is never carried by two rounds.
 
 Resets
 ------

@@ -59,6 +59,22 @@ endef
 $(eval $(call metal_synthesis_rule,))
 $(eval $(call metal_synthesis_rule,_1200))
 
+# Synthesis of the counter-clear revisions' patched copy of the RTL, which
+# eco/clear.mk writes with its design description
+CLEAR_SYNTH := $(BUILD)/clear/synth/dsr_top.v
+$(CLEAR_SYNTH): $(BUILD)/clear/src/design.json $(call stamp,$(SDC_dsr_top) tools/synth.tcl eco/metal/rtl.patch eco/clear/rtl.patch)
+	@mkdir -p $(@D)
+	@echo "synth: dsr_top, patched for the counter-clear revisions"
+	@SYNTH_SDC=$(firstword $(SDC_dsr_top)) gatesyn tools/synth.tcl dsr_top $(@D) $(SYNTH_THREADS) \
+	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -E "FLOW-04[0-2]|^synth:" $(@D)/synth.log
+
+# Equivalence of a counter-clear revision's netlist with its patched RTL
+# (netlist, work folder)
+clear_equiv = tools/equiv.sh dsr_top $(1) $(BUILD)/clear/synth/stages $(2) $(THREADS) \
+	$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/clear/src/design.json)
+
 # Equivalence of a metal revision's netlist with the patched RTL
 # (level, netlist, work folder, grade suffix)
 metal_equiv = tools/equiv.sh dsr_top $(2) $(BUILD)/metal$(4)/synth/stages $(3) $(THREADS) \

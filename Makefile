@@ -48,6 +48,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
 -include eco/metal.mk
+-include eco/clear.mk
 
 # The project's own checks: four-state reset, SLVT share, scan shift, spare
 # cells and flat timing across the hierarchy

@@ -1318,3 +1318,132 @@ pessimistic side. The view written again comes out the same, so the
 offset is the model writer's own. A fixed writer would change the view
 that the grade's tops are signed off with, and with it their layouts,
 which this release keeps. The miss stays in the pending list.
+
+Counter-clear revisions
+-----------------------
+
+Release 1.5 lets a ring write clear a counter (integration notes and the
+interface specification, section Counter clears). About 150 counter
+bits take a clear term and the ring node takes 22 new registers, far more
+than the spare cells near the status block can give (the five clusters
+within 20 um of it keep 66 unused spares, none of them a register). The
+change is therefore made on all layers, as a functional ECO on the
+signed-off routed databases of the 1.125 GHz metal revisions, which
+already hold the change of release 1.2: ``dsr_top_clear`` on
+``dsr_top_metal`` and ``dsr_top_eco_clear`` on ``dsr_top_eco_metal``. It
+is not a new implementation. The partitions, the 1.2 GHz grade and every
+earlier revision stay as they are.
+
+RTL change
+~~~~~~~~~~
+
+The change is an RTL and test patch in ``eco/clear/``, applied to the
+copy that already carries the metal revisions' patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``dsr_ring_node``
+     - decodes a write's last byte into eleven clear bits (carriers 0 to 3
+       of ``MISS_COUNT`` and ``OVERRUN_COUNT``, ``DROP_COUNT``,
+       ``ENC_BITS``, ``ENC_CYCLES``); holds them in eleven pending
+       registers until a handshake round starts, and in eleven carried
+       registers (``ring_clear``) for the whole round, loaded like
+       ``ring_control``; ``ID`` 0x44535203
+   * - ``dsr_status``
+     - clears each counter that ``ring_clear`` names at the edge that
+       takes the round's snapshot (``capture``)
+   * - ``dsr_sat_counter``
+     - a synchronous clear that keeps the event of its own cycle, and
+       clears the all-ones flags of the long counters
+   * - ``dsr_top``
+     - connects ``ring_clear``
+
+The carried clears cross to the core like ``ring_control``: they change
+only when a round starts, while the request is low and the core has
+dropped its acknowledge, and the core samples them only under the
+synchronized request. The crossing therefore adds no synchronizer and no
+register stage, and the latency table holds.
+
+Patch on the routed netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized again with the top's constraints. Its
+registers keep their names, so each register of the routed netlist of a
+metal revision is found in the new netlist by name. The derivation
+compares the next state of every register in the two netlists (by
+simulation from random register states, then proved by equivalence) and
+takes as its scope the registers whose next state differs and the new
+registers. For each, the cone of its next state is copied from the new
+netlist down to nets that exist in the routed netlist with the same
+function (found the same way), so logic that the change leaves alone is
+read from its routed net and not copied. The cells of the old cones that
+are then left without loads are removed. The derivation prints the
+registers changed and added, the cells added and removed by kind and the
+nets that it reuses. Spare cells stay as they are: the patch takes none,
+and the spares that release 1.2's change connected keep their functions.
+
+New cells are placed in the free rows of the central channel next to
+their loads and drivers. The channel holds the status block (x = 133 to
+324 um, y = 62 to 106 um in both metal revisions) and the ring node's
+registers (x = 231 to 241 um), and about 1,000 um2 of its rows there hold
+only fill. Fill is cleared where a new cell goes and placed again after
+routing. Every cell of the metal revision keeps its place and master,
+except the removed cells of the old cones. The changed and new nets are
+routed again on every layer that the top uses, with every other wire
+kept, and then the timing is repaired with new buffers and sizing of the
+patch's own cells only. The derivation's removed and added cells and the
+repair's cells are counted apart (at most 1,500 in all, the same count as
+the I/O ECO's).
+
+Clock leaves and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The 22 new registers are on ``ring_clk``. Each is placed next to the ring
+node's registers and joins a leaf net of the existing ring clock tree that
+already drives them. No clock buffer is added, removed, resized or moved,
+and the core clock tree is not touched, because the core gains no
+register. The new registers are scan registers stitched into the top's
+ring-domain chain (``scan_in[7]``), which stays within 1,000 registers.
+They join the chain next to their neighbours in it, so the chain's order
+elsewhere is kept.
+
+Timing
+~~~~~~
+
+The new core paths start at the status block's synchronized request and
+acknowledge registers, pass the ``capture`` gate and eleven ANDs with the
+carried clears, and fan out to up to 34 counter registers each, ahead of
+one more gate level in each counter bit. At an estimate of 25 ps a gate
+and a buffer level for each fanout of 16, the clear adds about 100 ps to
+paths that end at a counter, whose slack in the metal revisions is far
+larger than the revisions' worst paths (+72.6 ps on ``dsr_top_metal``,
++37.2 ps on ``dsr_top_eco_metal`` at SS, run 33, in the descriptor queue
+and at the ports). The carried clears reach the counters through the ring
+to core bound of one core period (889 ps), as ``ring_control`` does. The
+new ring registers' paths run at 5 ns. Hold at FF on the new paths is
+judged after routing; the margins are +8.1 and +3.8 ps on the two metal
+revisions, and hold buffers of the repair count as repair cells. The
+goals are setup at SS at least +10 ps and hold at FF met, over the whole
+revision, in the functional and shift modes.
+
+Sign-off of a counter-clear revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision has its own sign-off configuration with the top's locked
+limits, the patched RTL for equivalence and the bench, and a frozen table
+on its metal revision's final layout: ports, pins, pin order, outline,
+clock tree and placement (no cell of the metal revision moved or removed),
+with the removed cells of the old cones listed as exceptions with their
+reason. The partitions' views and GDS are unchanged. The goals are at
+most 1,500 top-level instances added, removed, resized or moved, and
+setup at SS at least +10 ps. The project's own checks run as on the metal
+revisions: scan shift and capture through every chain, the four-state
+check, flat timing of all levels in both modes at SS and FF with port
+paths, skew across the levels (at most 100 ps), the SLVT share, the spare
+check with the distance left reported, and on ``dsr_top_eco_clear`` the
+ECO budgets (489 and 445 ps). The patched bench passes on the patched RTL
+and on both final netlists, reads ``ID`` 0x44535203 and measures the
+latency unchanged.

@@ -167,13 +167,21 @@ bench-dsr_encoder:
 CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder synth-dsr_top \
 	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane \
 	lock-1200 synth-dsr_lane_1200 synth-dsr_encoder_1200 synth-dsr_top_1200 early-dsr_encoder_1200 \
-	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200
+	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200 lock-clear
 
 # The 1.2 GHz grade's configurations against their locked limits
 GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200 dsr_top_metal_1200 dsr_top_eco_metal_1200
 .PHONY: lock-1200
 lock-1200: metal-src_1200
 	@for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config || exit 1; \
+	done
+
+# The counter-clear revisions' configurations against the locked limits
+CLEAR_CONFIGS := dsr_top_clear dsr_top_eco_clear
+.PHONY: lock-clear
+lock-clear: clear-src
+	@for config in $(CLEAR_CONFIGS); do \
 	    signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config || exit 1; \
 	done
 

@@ -48,16 +48,17 @@ flat-$(1)-$(2): $(BUILD)/$(1)/layout/final.v
 endef
 $(foreach revision,$(METAL_CHECK_REVISIONS),$(foreach run,$(FLAT_RUNS),$(eval $(call metal_flat_run,$(revision),$(run),$(patsubst %_ss,%,$(patsubst %_ff,%,$(run))),$(lastword $(subst _, ,$(run)))))))
 
-# The layouts of release 1.3, which the metal revisions of the grade must
-# leave as they are: every final DEF and netlist against the checksums in
-# runs/release_1.3_layouts.sha256 (written by sha256sum on the release 1.3
-# build of commit 8cbd6f7)
-RELEASE_LAYOUTS := runs/release_1.3_layouts.sha256
+# The layouts of release 1.4, which later revisions must leave as they are:
+# every final DEF and netlist of its twelve configurations against the
+# checksums in runs/release_1.4_layouts.sha256 (written by sha256sum on the
+# build of run 33, whose layouts release 1.4 signed off; its twenty lines
+# of release 1.3's layouts equal runs/release_1.3_layouts.sha256)
+RELEASE_LAYOUTS := runs/release_1.4_layouts.sha256
 
 .PHONY: check-release-layouts check-release-layouts-fault
 check-release-layouts:
 	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_LAYOUTS))
-	@echo "check-release-layouts: PASS, $$(wc -l < $(RELEASE_LAYOUTS)) files equal to release 1.3's"
+	@echo "check-release-layouts: PASS, $$(wc -l < $(RELEASE_LAYOUTS)) files equal to release 1.4's"
 
 # A list with one checksum changed must fail
 check-release-layouts-fault:

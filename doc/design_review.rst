@@ -15,7 +15,9 @@ M17. The 1.2 GHz speed grade's plan was reviewed the same way, by one
 reviewer given only the requirements and the specification with the
 plan, and added G1 to G8. The plan of the grade's metal revisions was
 reviewed by one reviewer given only the specification with the plan,
-and added N1 to N17. The
+and added N1 to N17. The plan of the counter-clear revisions was
+reviewed by one reviewer given only the specification with the plan, and
+added C1 to C9. The
 last column names the bench run or layout run that covers the case; a run
 that does not exist yet is marked as planned.
 
@@ -625,6 +627,85 @@ that does not exist yet is marked as planned.
        gives the tries, accepted faults, chains stage by stage, slacks,
        spares left, ``ref_`` against 423 ps and the frozen source.
      - run 32
+   * - C1
+     - medium
+     - A ring reset that falls while the core takes a round right after a
+       core reset would clear the carried clears under the core's sample,
+       so the bits of one counter whose clear arrives late keep counting
+       (0x00001234 read as 0x00001004).
+     - The carried clears, like ``ring_control``, have no reset and load
+       only when a round starts; a ring reset ends the request only. The
+       interface specification says that a clear is taken whole or not at
+       all.
+     - bench test of each reset at its minimum length in each cycle of a
+       clear's transfer (planned)
+   * - C2
+     - medium
+     - The frozen table kept the clock tree and placement, while the new
+       registers join ring clock leaf nets and fill is cleared; the added
+       sinks also move the arrival at the old registers of those leaves.
+     - Exceptions listed with reasons for the new sinks, the removed cells
+       and the cleared fill; the new registers are spread over the leaves
+       with headroom, and timing judges every register of the changed
+       leaves.
+     - sign-off frozen and slack checks of both revisions (planned)
+   * - C3
+     - medium
+     - The ID term of release 1.2 loses its only load when bit 0 returns
+       to 1, and the sweep would remove a used spare, or keep it on
+       functional nets, which the spare check fails.
+     - A spare left without loads goes back to the pool with its inputs
+       on its cluster's tie net and its output open; it is not removed.
+     - make check-spares on both revisions (planned)
+   * - C4
+     - medium
+     - The plan gave no cell count; copying every counter cone would add
+       and remove about 1,150 cells, with 150 to 250 more for the ring
+       node and repair, close to the 1,500 limit.
+     - The derivation first looks for a gate of each register's old data
+       net and the clear (about 170 gates), prints its count before
+       placement, and stops above 1,200.
+     - derivation log and the goals check (planned)
+   * - C5
+     - medium
+     - The timing estimate judged the counters' old slack and left out the
+       wire; a clear net across the central channel's empty stretch would
+       add about 90 ps.
+     - The estimate starts at the handshake registers next to the
+       counters (about 140 ps with the wire), the ANDs stand at the
+       counters, and placement is judged against the goal before routing.
+     - placement and sign-off timing (planned)
+   * - C6
+     - low
+     - The plan said the clusters near the status block hold no register;
+       each cluster holds a DFFHQNx1.
+     - Corrected: five unscanned DFFHQNx1 among the 66 unused spares, far
+       short of 22 scan registers.
+     - none needed (count from the metal revision's DEF)
+   * - C7
+     - low
+     - The status block's place was given as one box in the central
+       channel, which is 12 um tall.
+     - The plan gives the column channel (counters, handshake, ring node)
+       and the central channel (sensing bits, snapshot) from the database,
+       with the free area of each.
+     - none needed (positions from the metal revision's DEF)
+   * - C8
+     - low
+     - A clear taken at the 64th cycle and a read copy 64 cycles old meet
+       at 128 cycles, so "128 or more" could return the count without the
+       clear.
+     - The bound reads "more than 128".
+     - bench tests of reads after a clear (planned)
+   * - C9
+     - low
+     - ID 0x44535203 was given for the 1.125 GHz revisions only, while
+       one value must mean one function in both grades; and the clearing
+       edge cannot be seen at the ports.
+     - ID 0x44535203 stands for the counter clears in either grade. The
+       bench checks at the ports that the clearing round's count plus the
+       later count equals the events, within the free windows.
+     - bench tests of clears in mid-traffic (planned)
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

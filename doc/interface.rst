@@ -674,6 +674,7 @@ The revisions of release 1.5 (``dsr_top_clear`` and ``dsr_top_eco_clear``,
 They hold the function of the metal revisions, the gating of
 ``MISS_COUNT`` and ``OVERRUN_COUNT`` by ``CONTROL`` included, and add the
 following. Nothing else at the ports changes, the latency included.
+``ID`` 0x44535203 stands for this function in either speed grade.
 
 ================== ==========================================================
 written register   what is cleared
@@ -701,7 +702,7 @@ exactly once.
 * A read between the write and the clear returns the count without the
   clear. The round that takes the clear brings back the count up to the
   clearing edge, and later rounds the count since. A read whose byte 2
-  comes 128 ``ring_clk`` cycles or more after the write returns only
+  comes more than 128 ``ring_clk`` cycles after the write returns only
   events counted after the clear.
 * An event that reaches the counter at the clearing edge is counted after
   the clear: the counter holds 1 (``ENC_BITS`` reads 128), and the
@@ -715,7 +716,9 @@ exactly once.
   64 ``ring_clk`` cycles holds for each write.
 * A ring reset drops every clear that waits in the node. A clear that the
   round under way carries is taken if the core took that round before the
-  reset ended the request. Whether a clear written within 64 ``ring_clk``
+  reset ended the request. The carried clears have no reset and change
+  only when a round starts, so the core takes a clear whole or not at
+  all. Whether a clear written within 64 ``ring_clk``
   cycles before the ring reset begins is taken is therefore free. One
   written earlier has been taken, and a write in the first frame after
   the ring reset ends is taken within the bound.

@@ -1326,7 +1326,8 @@ Release 1.5 lets a ring write clear a counter (integration notes and the
 interface specification, section Counter clears). About 150 counter
 bits take a clear term and the ring node takes 22 new registers, far more
 than the spare cells near the status block can give (the five clusters
-within 20 um of it keep 66 unused spares, none of them a register). The
+within 20 um of it keep 66 unused spares, among them five DFFHQNx1
+registers without scan). The
 change is therefore made on all layers, as a functional ECO on the
 signed-off routed databases of the 1.125 GHz metal revisions, which
 already hold the change of release 1.2: ``dsr_top_clear`` on
@@ -1382,15 +1383,31 @@ function (found the same way), so logic that the change leaves alone is
 read from its routed net and not copied. The cells of the old cones that
 are then left without loads are removed. The derivation prints the
 registers changed and added, the cells added and removed by kind and the
-nets that it reuses. Spare cells stay as they are: the patch takes none,
-and the spares that release 1.2's change connected keep their functions.
+nets that it reuses. The patch takes no spare cell. A spare that release
+1.2's change connected and that the new netlist leaves without loads
+(the ID term, because bit 0 of the low byte returns to 1) goes back to
+the spare pool: its inputs return to its cluster's tie net and its output
+is left open, as an unused spare's, and it is not removed.
 
-New cells are placed in the free rows of the central channel next to
-their loads and drivers. The channel holds the status block (x = 133 to
-324 um, y = 62 to 106 um in both metal revisions) and the ring node's
-registers (x = 231 to 241 um), and about 1,000 um2 of its rows there hold
-only fill. Fill is cleared where a new cell goes and placed again after
-routing. Every cell of the metal revision keeps its place and master,
+The derivation looks first, for each changed register, for a new next
+state that is a gate of its old data net and the round's clear, so that
+the old cone stays and only that gate is added (about 170 gates for the
+counters, the 22 new registers with about 30 gates of decoding, and the
+buffers of the eleven clear nets). Where it finds none it copies the
+cone; copying every counter's cone whole would add and remove about
+1,150 cells. The derivation prints its count before placement, and the
+build stops above 1,200 changed cells, so that the repair keeps at least
+300 of the 1,500.
+
+New cells are placed in free rows next to their loads and drivers. The
+counters, the event registers, the handshake registers and the ring
+node's registers stand in the channel between the partition columns (x =
+229 to 241 um, y = 62 to 96 um in both metal revisions), and the rest of
+the status block (the sensing bits and the snapshot) along the central
+channel (x = 133 to 324 um, y = 96 to 108 um). About 160 um2 of the
+column channel's rows and about 790 um2 of the central channel's between
+x = 120 and 340 um hold only fill, against about 100 um2 of new cells.
+Fill is cleared where a new cell goes and placed again after routing. Every cell of the metal revision keeps its place and master,
 except the removed cells of the old cones. The changed and new nets are
 routed again on every layer that the top uses, with every other wire
 kept, and then the timing is repaired with new buffers and sizing of the
@@ -1403,9 +1420,13 @@ Clock leaves and scan
 
 The 22 new registers are on ``ring_clk``. Each is placed next to the ring
 node's registers and joins a leaf net of the existing ring clock tree that
-already drives them. No clock buffer is added, removed, resized or moved,
-and the core clock tree is not touched, because the core gains no
-register. The new registers are scan registers stitched into the top's
+already drives them, spread over the leaves with the most slew and hold
+headroom. No clock buffer is added, removed, resized or moved, and the
+core clock tree is not touched, because the core gains no register. The
+added sinks change the load of their leaf nets and so the arrival at every
+register on them, and the timing checks judge all of them, not the new
+paths only. The ring domain runs at 5 ns, so its setup margins are wide,
+and hold on every path of the changed leaves is read after routing. The new registers are scan registers stitched into the top's
 ring-domain chain (``scan_in[7]``), which stays within 1,000 registers.
 They join the chain next to their neighbours in it, so the chain's order
 elsewhere is kept.
@@ -1414,14 +1435,18 @@ Timing
 ~~~~~~
 
 The new core paths start at the status block's synchronized request and
-acknowledge registers, pass the ``capture`` gate and eleven ANDs with the
-carried clears, and fan out to up to 34 counter registers each, ahead of
-one more gate level in each counter bit. At an estimate of 25 ps a gate
-and a buffer level for each fanout of 16, the clear adds about 100 ps to
-paths that end at a counter, whose slack in the metal revisions is far
-larger than the revisions' worst paths (+72.6 ps on ``dsr_top_metal``,
-+37.2 ps on ``dsr_top_eco_metal`` at SS, run 33, in the descriptor queue
-and at the ports). The carried clears reach the counters through the ring
+acknowledge registers (at x = 231 um, y = 66 um, next to the counters),
+pass the ``capture`` gate and eleven ANDs with the carried clears, and fan
+out to up to 34 counter registers each, ahead of one more gate level in
+each counter bit. At the stage estimate of the metal revisions (25 ps a
+gate, a buffer level for each fanout of 16, 0.25 ps/um and 0.004 ps/um2
+for an x4 driver's wire) the path is about 140 ps with 40 um of wire in
+the column channel, against a core period of 889 ps less 27 ps of
+uncertainty. It is short of the revisions' worst paths (+72.6 ps on
+``dsr_top_metal``, +37.2 ps on ``dsr_top_eco_metal`` at SS, run 33, in
+the descriptor queue and at the ports) unless a clear net crosses the
+central channel's empty stretch, which the ANDs avoid by standing at the
+counters. Placement is judged against the goal before routing. The carried clears reach the counters through the ring
 to core bound of one core period (889 ps), as ``ring_control`` does. The
 new ring registers' paths run at 5 ns. Hold at FF on the new paths is
 judged after routing; the margins are +8.1 and +3.8 ps on the two metal
@@ -1436,8 +1461,9 @@ Each revision has its own sign-off configuration with the top's locked
 limits, the patched RTL for equivalence and the bench, and a frozen table
 on its metal revision's final layout: ports, pins, pin order, outline,
 clock tree and placement (no cell of the metal revision moved or removed),
-with the removed cells of the old cones listed as exceptions with their
-reason. The partitions' views and GDS are unchanged. The goals are at
+with every exception listed with its reason: the removed cells of the old
+cones, the new registers as sinks of the ring clock's leaf nets, and the
+fill cleared for new cells, whose count the run record gives. The partitions' views and GDS are unchanged. The goals are at
 most 1,500 top-level instances added, removed, resized or moved, and
 setup at SS at least +10 ps. The project's own checks run as on the metal
 revisions: scan shift and capture through every chain, the four-state

@@ -44,6 +44,17 @@ $$(CLEAR_LAYOUT_$(1))/route.odb: $(call stamp,eco/clear/route.tcl) $$(CLEAR_LAYO
 	$$(clear_env_$(1)) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -log $$(CLEAR_LAYOUT_$(1))/route.log \
 	    -exit eco/clear/route.tcl
 
+# Repair timing with new cells alone, then fill and write the views as the
+# base top's last stage does
+$$(CLEAR_LAYOUT_$(1))/eco.odb: $(call stamp,eco/clear/repair.tcl flow/corners.tcl) $$(CLEAR_LAYOUT_$(1))/route.odb
+	$$(clear_env_$(1)) CLEAR_PATCH=$$(CLEAR_LAYOUT_$(1))/patch.tcl $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+	    -log $$(CLEAR_LAYOUT_$(1))/repair.log -exit eco/clear/repair.tcl
+
+$$(CLEAR_LAYOUT_$(1))/final.odb $$(CLEAR_LAYOUT_$(1))/final.def $$(CLEAR_LAYOUT_$(1))/final.v &: \
+		$(call stamp,flow/finish.tcl) $$(CLEAR_LAYOUT_$(1))/eco.odb
+	$$(clear_env_$(1)) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -log $$(CLEAR_LAYOUT_$(1))/finish.log \
+	    -exit flow/finish.tcl
+
 .PHONY: clear-place-$(1)
 endef
 $(eval $(call clear_revision,dsr_top_clear,dsr_top_metal,constraints/dsr_top.sdc))

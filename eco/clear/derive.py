@@ -485,6 +485,8 @@ def main():
     for edit in rewired:
         loads[edit["old"]] = [(instance, pin) for instance, pin in loads.get(edit["old"], [])
                               if not (instance.name == edit["instance"] and pin == "D")]
+    for edit in rewired:
+        loads.setdefault(edit["new"], []).append((edit["instance"], "D"))
     for cell in cells:
         for pin, net in cell["pins"].items():
             if pin not in netlist.CELL_OUTPUTS:

@@ -192,6 +192,20 @@ foreach name [dict keys $touched] {
 }
 puts "clear: $emptied nets left without a pin destroyed"
 
+# Stop on a touched net that loads cells and has no driver
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set drivers [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers == 0} {
+        error "clear: net $name loads [llength [$net getITerms]] pins and has no driver"
+    }
+}
+
 # Place each new cell at the mean of the cells it meets, over the nets of
 # few pins, taking the new cells' own places in later rounds
 set is_new {}
@@ -465,7 +479,10 @@ report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_c
 report_checks -path_delay min -scenes fast -through [get_pins -of_objects [get_cells clear_*]] -format full_clock_expanded \
     -fields {cap slew fanout} -digits 1
 
-# Write the touched nets for the route, and the database
+# Connect the new cells' supply pins, and write the touched nets for the
+# route and the database
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set channel [open $results/nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]

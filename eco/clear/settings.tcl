@@ -16,3 +16,10 @@ set clear_place_fanout 12
 # of the ring node
 set clear_ring_flops {u_ring_node.*}
 set clear_ring_chain 7
+
+# Repair setup at SS to this margin over the specification's 10 ps, on
+# OpenROAD's extraction, and hold at every corner to the routed stages'
+# margin of the base top
+set clear_setup_margin 12
+set clear_hold_margin 4
+set clear_repair_rounds 3

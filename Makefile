@@ -58,6 +58,7 @@ include scripts/flat.mk
 include scripts/eco_checks.mk
 include scripts/grade_checks.mk
 include scripts/metal_checks.mk
+include scripts/clear_checks.mk
 include scripts/handoff.mk
 
 # Partition views and hand-off models against their layouts

@@ -85,9 +85,13 @@ reason = "the payload length of a segment follows from its descriptor, and every
 [frozen]
 start = "build/dsr_top_metal/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the routed database: new cells go into free rows, the changed registers' old cones are removed, and no kept cell moves"
+# The 22 new flops of the ring node join leaves of the ring clock. The 16
+# gates that only the old next states of the changed registers read are
+# removed, as the derived patch lists them.
+except = ["u_ring_node.clear_pending*", "u_ring_node.ring_clear*",
+    "_14544_", "_14629_", "_14864_", "_14988_", "_15019_", "_15020_", "_15053_", "_15054_", "_15079_", "_15080_", "_15106_", "_15128_", "_15129_", "_15197_", "_15221_", "_15222_"]
+reason = "a functional ECO on the routed database: new cells go into free rows, the new flops hang on existing leaves of the ring clock, the gates left without a load are removed, and no kept cell moves"
 
-# Changed top-level instances, removals counted too
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

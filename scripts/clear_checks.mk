@@ -1,0 +1,44 @@
+# Own checks on the counter-clear revisions of the top
+
+CLEAR_CHECKS_OUT := $(BUILD)/checks_clear
+CLEAR_CHECK_REVISIONS := dsr_top_clear dsr_top_eco_clear
+CLEAR_SDC_PREFIX_dsr_top_clear := dsr_top
+CLEAR_SDC_PREFIX_dsr_top_eco_clear := dsr_top_eco
+clear_check_netlist = $(BUILD)/$(1)/layout/final.v
+
+CLEAR_FLAT_RUNS := $(foreach revision,$(CLEAR_CHECK_REVISIONS),$(FLAT_RUNS:%=flat-$(revision)-%))
+
+.PHONY: checks-clear $(CLEAR_CHECK_REVISIONS:%=check-scan-%) $(CLEAR_CHECK_REVISIONS:%=check-scan-capture-%)
+.PHONY: $(CLEAR_CHECK_REVISIONS:%=check-xcheck-%) $(CLEAR_CHECK_REVISIONS:%=check-flat-%) $(CLEAR_FLAT_RUNS)
+
+checks-clear: $(foreach revision,$(CLEAR_CHECK_REVISIONS),check-scan-$(revision) check-scan-capture-$(revision) \
+	check-xcheck-$(revision) check-flat-$(revision))
+
+# Shift every chain of the revision with its partitions, then a whole
+# pattern against the patched RTL's synthesized netlist
+$(CLEAR_CHECK_REVISIONS:%=check-scan-%): check-scan-%:
+	$(CHECKS_PYTHON) scripts/scan_shift.py dsr_top $(call clear_check_netlist,$*) $(METAL_BLOCKS) \
+	    --out $(CLEAR_CHECKS_OUT)/$*/scan
+
+$(CLEAR_CHECK_REVISIONS:%=check-scan-capture-%): check-scan-capture-%: $(CLEAR_SYNTH)
+	$(CHECKS_PYTHON) scripts/scan_capture.py dsr_top $(call clear_check_netlist,$*) $(CLEAR_SYNTH) $(METAL_BLOCKS) \
+	    --reference-block dsr_encoder=$(call checks_synthesized,dsr_encoder) \
+	    --reference-block dsr_lane=$(call checks_synthesized,dsr_lane) --out $(CLEAR_CHECKS_OUT)/$*/scan_capture
+
+# No control output unknown after the resets, with the final netlists
+$(CLEAR_CHECK_REVISIONS:%=check-xcheck-%): check-xcheck-%:
+	@mkdir -p $(CLEAR_CHECKS_OUT)/$*
+	$(CHECKS_PYTHON) scripts/xcheck.py --out $(CLEAR_CHECKS_OUT)/$*/xcheck --require-netlists \
+	    --netlist dsr_top=$(call clear_check_netlist,$*) --netlist dsr_encoder=$(call checks_stitched,dsr_encoder) \
+	    --netlist dsr_lane=$(call checks_stitched,dsr_lane)
+
+# Flat timing of the revision with its partitions, every mode at SS and FF
+$(foreach revision,$(CLEAR_CHECK_REVISIONS),$(eval check-flat-$(revision): $(FLAT_RUNS:%=flat-$(revision)-%)))
+
+# (revision, run, mode, corner)
+define clear_flat_run
+flat-$(1)-$(2): $(BUILD)/$(1)/layout/final.v
+	@$$(call flat_run,$(3),$(4),$(CLEAR_CHECKS_OUT)/$(1)/flat/$(2),FLAT_NETLIST_TOP=$(BUILD)/$(1)/layout/final.v \
+	    FLAT_SPEF_TOP=$(BUILD)/$(1)/layout/final.spef FLAT_SDC_PREFIX=$(CLEAR_SDC_PREFIX_$(1)))
+endef
+$(foreach revision,$(CLEAR_CHECK_REVISIONS),$(foreach run,$(FLAT_RUNS),$(eval $(call clear_flat_run,$(revision),$(run),$(patsubst %_ss,%,$(patsubst %_ff,%,$(run))),$(lastword $(subst _, ,$(run)))))))

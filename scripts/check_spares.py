@@ -525,7 +525,7 @@ def check_level(arguments, check):
     layout = read_def(arguments.def_file)
     say(f"spares: {check.level}: design {layout.design}, {len(layout.components)} components, "
         f"{len(layout.nets)} nets, {len(layout.ports)} ports")
-    if layout.design not in (check.level, check.level.removesuffix("_1200").removesuffix("_metal").removesuffix("_eco")):
+    if layout.design not in (check.level, check.level.removesuffix("_1200").removesuffix("_clear").removesuffix("_metal").removesuffix("_eco")):
         raise ValueError(f"{arguments.def_file} holds the design {layout.design}, not {check.level}")
     spares, ties, functional, other = read_cells(layout, macros, check.level)
 

@@ -12,7 +12,7 @@ CLEAR_FLAT_RUNS := $(foreach revision,$(CLEAR_CHECK_REVISIONS),$(FLAT_RUNS:%=fla
 .PHONY: $(CLEAR_CHECK_REVISIONS:%=check-xcheck-%) $(CLEAR_CHECK_REVISIONS:%=check-flat-%) $(CLEAR_FLAT_RUNS)
 
 checks-clear: $(foreach revision,$(CLEAR_CHECK_REVISIONS),check-scan-$(revision) check-scan-capture-$(revision) \
-	check-xcheck-$(revision) check-flat-$(revision))
+	check-xcheck-$(revision) check-flat-$(revision) check-spares-$(revision))
 
 # Shift every chain of the revision with its partitions, then a whole
 # pattern against the patched RTL's synthesized netlist
@@ -42,3 +42,18 @@ flat-$(1)-$(2): $(BUILD)/$(1)/layout/final.v
 	    FLAT_SPEF_TOP=$(BUILD)/$(1)/layout/final.spef FLAT_SDC_PREFIX=$(CLEAR_SDC_PREFIX_$(1)))
 endef
 $(foreach revision,$(CLEAR_CHECK_REVISIONS),$(foreach run,$(FLAT_RUNS),$(eval $(call clear_flat_run,$(revision),$(run),$(patsubst %_ss,%,$(patsubst %_ff,%,$(run))),$(lastword $(subst _, ,$(run)))))))
+
+# The spares that each revision leaves: those of its metal base but the
+# ones that the patch puts back on their tie net
+CLEAR_SPARE_BASE_dsr_top_clear := dsr_top_metal
+CLEAR_SPARE_BASE_dsr_top_eco_clear := dsr_top_eco_metal
+.PHONY: $(CLEAR_CHECK_REVISIONS:%=check-spares-%)
+$(CLEAR_CHECK_REVISIONS:%=check-spares-%): check-spares-%:
+	@mkdir -p $(CLEAR_CHECKS_OUT)/$*
+	python3 -c 'import json, sys; dead = set(json.load(open(sys.argv[1]))["dead_spares"]); \
+	    [print(line.rstrip()) for line in open(sys.argv[2]) if line.split() and line.split()[0] not in dead]' \
+	    $(BUILD)/$*/layout/patch.json $(BUILD)/$(CLEAR_SPARE_BASE_$*)/layout/used_spares.txt \
+	    > $(CLEAR_CHECKS_OUT)/$*/used_spares.txt
+	$(CHECKS_PYTHON) scripts/check_spares.py $* $(BUILD)/$*/layout/final.def --settings flow/settings/dsr_top.tcl \
+	    $(call spares_lefs,dsr_top) --allow-used $(CLEAR_CHECKS_OUT)/$*/used_spares.txt \
+	    --report $(CLEAR_CHECKS_OUT)/$*/spares.txt

@@ -144,7 +144,9 @@ foreach entry $clear_rewired {
     set iterm [[find_inst $name] findITerm $pin]
     touch [$iterm getNet]
     $iterm disconnect
-    $iterm connect [find_net $net_name]
+    set net [find_net $net_name]
+    $iterm connect $net
+    touch $net
 }
 puts "clear: [llength $clear_rewired] registers take their new next state"
 

@@ -306,6 +306,52 @@ cluster 0's x1 and x2 spares left.
 ``runs/img/dsr_top_metal_change.png`` shows the changed nets' wires over
 the base revision.
 
+Counter-clear revisions
+-----------------------
+
+The counter clears of release 1.5 (see the interface specification,
+section Counter clears) are a functional ECO on all layers of each metal
+revision's routed top. ``dsr_top_clear`` is made on ``dsr_top_metal`` and
+``dsr_top_eco_clear`` on ``dsr_top_eco_metal``. Each keeps its base's
+ports, pins, outline, partitions and clock tree, and no kept cell moves.
+New cells stand in free rows of the central channel next to the status
+block and the ring node, and only the nets that the change touches are
+routed again.
+
+The change is derived from the patched RTL's synthesis against the routed
+netlist. Of the 160 registers with a new next state, 148 keep their routed
+next-state logic behind an AND gate (an AO22 for a count's bit 0) with one
+of the 11 clear terms, and 12 take a copy of their new cone, in which
+routed nets that are proved equal are read again. The 22 new flops of the
+ring node hang on two existing leaves of the ring clock and join scan
+chain 7 between ``ring_out_frame`` and ``ring_out_data[2]``, which then
+holds 208 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - cells added (repair cells)
+     - cells removed
+     - nets routed again
+     - setup at SS, hold at FF
+   * - ``dsr_top_clear`` (on ``dsr_top_metal``)
+     - 314 (0)
+     - 16
+     - 651
+     - +72.6 ps, +8.1 ps
+   * - ``dsr_top_eco_clear`` (on ``dsr_top_eco_metal``)
+     - 343 (29)
+     - 16
+     - 766
+     - +33.8 ps, +7.7 ps
+
+The figures are sign-off's, from run 35. The change puts
+``spare_18_14_mux``, which release 1.2 used for ``ring_out_data[0]``, back
+on its tie net, so both counter-clear revisions use 19 of the top's 320
+spares. ``runs/img/dsr_top_clear_change.png`` shows the new cells and the
+touched nets' wires.
+
 Power and IR drop
 -----------------
 
@@ -757,6 +803,17 @@ The other targets are these:
        timing checks on both metal revisions
    * - ``make metal-pictures``
      - a picture of each metal revision's change in ``runs/img``
+   * - ``make clear``
+     - both counter-clear revisions: the patched copy of the RTL
+       (``eco/clear/``), its synthesis, the patch derived on each metal
+       revision's routed netlist, its placement, routing and repair, and
+       GDS
+   * - ``make equiv-clear``, ``make check-eco-budgets-clear``
+     - equivalence of both counter-clear netlists with the patched RTL,
+       and the ECO's port budgets on ``dsr_top_eco_clear``
+   * - ``make checks-clear``, ``make clear-pictures``
+     - scan shift and capture, four-state, flat timing and spare checks on
+       both counter-clear revisions, and a picture of each change
    * - ``make handoff``
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and
        the spare list of every level, for both revisions and both metal

@@ -982,3 +982,14 @@ test, and gets a row here.
      - 0
      - as run 32
      - 34_release_1_4
+   * - 35
+     - 9182394
+     - dsr_top_clear, dsr_top_eco_clear
+     - routed, repaired and filled; sign-off's layout and timing checks pass on both
+     - +72.6; +33.8
+     - 0
+     - +8.1; +7.7
+     - -
+     - 0
+     - 2,923; 2,935
+     - 35_counter_clears

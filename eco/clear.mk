@@ -32,7 +32,7 @@ $$(CLEAR_LAYOUT_$(1))/patch.tcl: $(call stamp,eco/clear/derive.py eco/metal/deri
 	@grep -E "^derive: (registers|cells|nets|[0-9]+ spares)" $$(CLEAR_LAYOUT_$(1))/derive.log
 
 # Create, rewire and place, and route the touched nets globally
-$$(CLEAR_LAYOUT_$(1))/place.odb: $(call stamp,eco/clear/place.tcl eco/clear/settings.tcl flow/load.tcl) \
+$$(CLEAR_LAYOUT_$(1))/place.odb: $(call stamp,eco/clear/place.tcl eco/clear/settings.tcl flow/load.tcl flow/corners.tcl) \
 		$$(CLEAR_LAYOUT_$(1))/patch.tcl $$(CLEAR_BASE_$(1))/final.odb
 	$$(clear_env_$(1)) CLEAR_PATCH=$$(CLEAR_LAYOUT_$(1))/patch.tcl CLEAR_BASE_DB=$$(CLEAR_BASE_$(1))/final.odb \
 	    $(PNR) -threads $(LAYOUT_THREADS) -no_splash -log $$(CLEAR_LAYOUT_$(1))/place.log -exit eco/clear/place.tcl
@@ -40,13 +40,13 @@ $$(CLEAR_LAYOUT_$(1))/place.odb: $(call stamp,eco/clear/place.tcl eco/clear/sett
 clear-place-$(1): $$(CLEAR_LAYOUT_$(1))/place.odb
 
 # Route the touched nets, every other wire kept
-$$(CLEAR_LAYOUT_$(1))/route.odb: $(call stamp,eco/clear/route.tcl) $$(CLEAR_LAYOUT_$(1))/place.odb
+$$(CLEAR_LAYOUT_$(1))/route.odb: $(call stamp,eco/clear/route.tcl eco/clear/settings.tcl) $$(CLEAR_LAYOUT_$(1))/place.odb
 	$$(clear_env_$(1)) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -log $$(CLEAR_LAYOUT_$(1))/route.log \
 	    -exit eco/clear/route.tcl
 
 # Repair timing with new cells alone, then fill and write the views as the
 # base top's last stage does
-$$(CLEAR_LAYOUT_$(1))/eco.odb: $(call stamp,eco/clear/repair.tcl flow/corners.tcl) $$(CLEAR_LAYOUT_$(1))/route.odb
+$$(CLEAR_LAYOUT_$(1))/eco.odb: $(call stamp,eco/clear/repair.tcl eco/clear/settings.tcl flow/corners.tcl) $$(CLEAR_LAYOUT_$(1))/route.odb
 	$$(clear_env_$(1)) CLEAR_PATCH=$$(CLEAR_LAYOUT_$(1))/patch.tcl $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
 	    -log $$(CLEAR_LAYOUT_$(1))/repair.log -exit eco/clear/repair.tcl
 

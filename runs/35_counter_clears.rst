@@ -7,8 +7,10 @@ routed databases of release 1.4 (run 33). ``make clear`` built
 ``dsr_top_eco_metal``. ``signoff run signoff/NAME.toml --only
 frozen,equiv,structure,crossings,timing,placement,routing,antenna,goals -j
 4`` judged each try (folders ``build/signoff/try_clear_1``,
-``try_eco_clear_1`` and ``try_eco_clear_2``), and one whole run of
-``dsr_top_clear`` followed (``build/signoff/full_clear_1``).
+``try_eco_clear_1`` and ``try_eco_clear_2``), and one whole run of each
+revision followed (``build/signoff/full_clear_1`` and
+``full_eco_clear_1``). ``make checks-clear`` and ``make
+check-eco-budgets-clear`` ran the own checks.
 
 Derivation
 ----------
@@ -172,3 +174,63 @@ Sign-off
        clocks, sdc, constrained, exceptions
      - PASS
      - PASS
+   * - drc, lvs, grid, macros, levels
+     - PASS (DRC on 173 of 861 windows, 47 minutes)
+     - see below
+   * - bench, gatesim, mutants, coverage, power, IR, bench goals
+     - FAIL: the bench expects ``ID`` 0x44535202 and reads 0x44535203 at
+       cycle 144 of every test
+     - the same
+   * - record
+     - no row in ``runs/signoff.csv``
+     - the same
+   * - verdict
+     - SIGNOFF FAIL, 23 checks passed; the failures are the bench's and
+       the record's, listed in ``tb/pending`` after the run
+     - see below
+
+No bench patch for the counter clears exists yet, so the revisions run the
+metal revisions' bench, and every check that runs the bench fails at the
+first read of ``ID``. The counters' new function is proved only by
+equivalence with the patched RTL, not simulated.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``dsr_top_clear``
+     - ``dsr_top_eco_clear``
+   * - equivalence of the final netlist with the patched RTL
+     - EQUIVALENT
+     - EQUIVALENT
+   * - scan shift and capture (48 chains, chain 7 of 208 flops)
+     - PASS
+     - PASS
+   * - four-state reset check, 10 runs
+     - PASS
+     - PASS
+   * - flat timing, four modes at SS and FF
+     - PASS
+     - PASS
+   * - spares (19 used, ``spare_18_14_mux`` back on its tie net)
+     - PASS
+     - PASS
+   * - the ECO's port budgets, and the base budgets seen failing
+     - -
+     - PASS, ``s_axis_t*`` at 489 ps and ``ref_*`` at 445 ps
+
+The placement stage's check for a touched net without a driver missed a
+patch that rewired ``ring_out_data[0]`` onto a net that nothing drives,
+because it did not count the nets that rewired registers take. It now
+does, and stops on that patch (``clear: net clear_fault_net loads 1 pins
+and has no driver``). Both revisions built again with the changed stage
+gave byte-identical final DEFs and netlists.
+
+The check-eco-budgets rule of the ECO revision cannot be pointed at
+another layout by overriding ``ECO_LAYOUT``, because the ECO metal
+revision's rules take their base from that variable and are then remade.
+``make check-eco-budgets-clear`` runs the same script on the counter-clear
+layout instead.

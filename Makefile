@@ -110,7 +110,8 @@ signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_ec
 	signoff-dsr_top_eco_metal signoff-checks signoff-checks-eco signoff-checks-metal \
 	signoff-dsr_lane_1200 signoff-dsr_encoder_1200 signoff-dsr_top_1200 signoff-dsr_top_eco_1200 \
 	signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200 signoff-checks-1200 signoff-checks-eco-1200 \
-	signoff-checks-metal-1200 signoff-checks-handoff
+	signoff-checks-metal-1200 signoff-dsr_top_clear signoff-dsr_top_eco_clear signoff-checks-clear \
+	signoff-checks-handoff
 
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -119,10 +120,12 @@ SIGNOFF_ARGS ?=
 # signoff both revisions of the top run after both partitions
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal: | signoff-dsr_lane signoff-dsr_encoder
+signoff-dsr_top_clear signoff-dsr_top_eco_clear: | signoff-dsr_lane signoff-dsr_encoder
 signoff-dsr_top_1200 signoff-dsr_top_eco_1200 signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200: | \
 	signoff-dsr_lane_1200 signoff-dsr_encoder_1200
 signoff-checks-handoff: | signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal \
-	signoff-dsr_top_1200 signoff-dsr_top_eco_1200 signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200
+	signoff-dsr_top_clear signoff-dsr_top_eco_clear signoff-dsr_top_1200 signoff-dsr_top_eco_1200 \
+	signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200
 endif
 
 # The hand-off views of all eight revisions, their constraints timed alone
@@ -151,6 +154,17 @@ signoff-checks-metal: $(SIGNOFF_INPUTS_dsr_top_metal) $(SIGNOFF_INPUTS_dsr_top_e
 	    equiv-metal checks-metal
 	$(MAKE) --no-print-directory ECO_LAYOUT=$(LAYOUT_ROOT)/dsr_top_eco_metal/layout \
 	    ECO_CHECKS_OUT=$(BUILD)/checks_metal/dsr_top_eco_metal check-eco-budgets
+
+# The counter-clear revisions: spares left, equivalence with the patched
+# RTL, scan, the four-state check, flat timing with skew, the SLVT share,
+# and the ECO's budgets on the ECO top's revision
+.PHONY: signoff-checks-clear check-slvt-clear
+signoff-checks-clear: $(SIGNOFF_INPUTS_dsr_top_clear) $(SIGNOFF_INPUTS_dsr_top_eco_clear) $(CLEAR_SYNTH)
+	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) check-spares-dsr_top_clear check-spares-dsr_top_eco_clear \
+	    equiv-clear checks-clear check-slvt-clear check-eco-budgets-clear
+
+check-slvt-clear:
+	$(CHECKS_PYTHON) scripts/slvt_share.py $(BUILD)/dsr_top_clear/layout/final.def $(BUILD)/dsr_top_eco_clear/layout/final.def
 
 # Bench and mutants on the RTL: the top's bench, which tests the lanes where
 # they stand, and the encoder's own bench

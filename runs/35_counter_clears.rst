@@ -175,8 +175,8 @@ Sign-off
      - PASS
      - PASS
    * - drc, lvs, grid, macros, levels
-     - PASS (DRC on 173 of 861 windows, 47 minutes)
-     - see below
+     - PASS (DRC on 173 of 861 windows, 48 minutes)
+     - PASS (the same windows, 47 minutes)
    * - bench, gatesim, mutants, coverage, power, IR, bench goals
      - FAIL: the bench expects ``ID`` 0x44535202 and reads 0x44535203 at
        cycle 144 of every test
@@ -184,10 +184,13 @@ Sign-off
    * - record
      - no row in ``runs/signoff.csv``
      - the same
+   * - fillers (metal revision)
+     - 275,162 (276,208), 6,325 cleared and the rows filled again
+     - 274,788 (275,909), 6,324 and 637 cleared
    * - verdict
      - SIGNOFF FAIL, 23 checks passed; the failures are the bench's and
        the record's, listed in ``tb/pending`` after the run
-     - see below
+     - SIGNOFF OPEN, 23 checks passed, the same eight open
 
 No bench patch for the counter clears exists yet, so the revisions run the
 metal revisions' bench, and every check that runs the bench fails at the

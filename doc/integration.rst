@@ -346,7 +346,7 @@ holds 208 flops.
      - 766
      - +33.8 ps, +7.7 ps
 
-The figures are sign-off's, from run 35. The change puts
+The figures are sign-off's, from run 36. The change puts
 ``spare_18_14_mux``, which release 1.2 used for ``ring_out_data[0]``, back
 on its tie net, so both counter-clear revisions use 19 of the top's 320
 spares. ``runs/img/dsr_top_clear_change.png`` shows the new cells and the

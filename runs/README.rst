@@ -992,4 +992,4 @@ test, and gets a row here.
      - -
      - 0
      - 2,923; 2,935
-     - 35_counter_clears
+     - 36_counter_clears

@@ -1,4 +1,4 @@
-Run 35: the counter-clear revisions
+Run 36: the counter-clear revisions
 ===================================
 
 Commits 7b741b9 to the commit of this record, on the metal revisions'

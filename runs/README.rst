@@ -983,6 +983,17 @@ test, and gets a row here.
      - as run 32
      - 34_release_1_4
    * - 35
+     - 19c8232
+     - all metal revisions
+     - flat skew runs measured again; clock nets compared with the base revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 35_metal_skew
+   * - 36
      - 9182394
      - dsr_top_clear, dsr_top_eco_clear
      - routed, repaired and filled; sign-off's layout and timing checks pass on both

@@ -111,3 +111,48 @@ max = 1500
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.010
+
+# The counter clears change only the ring node, the status block and the
+# saturating counter, so the mutants are drawn from those three alone. The
+# other modules are those of the metal revision, whose own sign-off drew
+# mutants from every module.
+
+[[mutants.keep]]
+module = "dsr_encoder"
+reason = "encoder partition top, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_lane"
+reason = "lane partition top, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_clock_gate"
+reason = "clock gate wrapper, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_reset_sync"
+reason = "reset synchronizer, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_sync_bit"
+reason = "handshake synchronizer, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_axis_ingress"
+reason = "stream ingress, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_desc_queue"
+reason = "descriptor queue, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_echo_timing"
+reason = "echo timing, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_lane_bus"
+reason = "lane bus, unchanged since the metal revision"
+
+[[mutants.keep]]
+module = "dsr_ref_out"
+reason = "output register, unchanged since the metal revision"

@@ -1,6 +1,6 @@
 # Counter-clear revisions: a functional ECO on all layers of the metal revisions
 
-CLEAR_PATCHES := $(METAL_PATCHES) eco/clear/rtl.patch $(wildcard eco/clear/bench.patch)
+CLEAR_PATCHES := $(METAL_PATCHES) eco/clear/rtl.patch $(wildcard eco/clear/bench.patch) eco/clear/unit.patch
 CLEAR_SRC := $(BUILD)/clear/src
 
 # Copy the frozen RTL and bench, and apply the metal revisions' patches and

@@ -12,7 +12,7 @@ CLEAR_FLAT_RUNS := $(foreach revision,$(CLEAR_CHECK_REVISIONS),$(FLAT_RUNS:%=fla
 .PHONY: $(CLEAR_CHECK_REVISIONS:%=check-xcheck-%) $(CLEAR_CHECK_REVISIONS:%=check-flat-%) $(CLEAR_FLAT_RUNS)
 
 checks-clear: $(foreach revision,$(CLEAR_CHECK_REVISIONS),check-scan-$(revision) check-scan-capture-$(revision) \
-	check-xcheck-$(revision) check-flat-$(revision) check-spares-$(revision))
+	check-xcheck-$(revision) check-flat-$(revision) check-spares-$(revision)) check-sat-counter check-sat-counter-fault
 
 # Shift every chain of the revision with its partitions, then a whole
 # pattern against the patched RTL's synthesized netlist
@@ -57,3 +57,24 @@ $(CLEAR_CHECK_REVISIONS:%=check-spares-%): check-spares-%:
 	$(CHECKS_PYTHON) scripts/check_spares.py $* $(BUILD)/$*/layout/final.def --settings flow/settings/dsr_top.tcl \
 	    $(call spares_lefs,dsr_top) --allow-used $(CLEAR_CHECKS_OUT)/$*/used_spares.txt \
 	    --report $(CLEAR_CHECKS_OUT)/$*/spares.txt
+
+# Unit test of the patched saturating counter at widths 8, 10 and 12. The
+# 32-bit counters of the top need 2^32 events to saturate, which no test of
+# the top reaches, so the long branch is tested here at a small width.
+SAT_COUNTER_OUT := $(CLEAR_CHECKS_OUT)/sat_counter
+.PHONY: check-sat-counter check-sat-counter-fault
+check-sat-counter: $(CLEAR_SRC)/design.json
+	$(CHECKS_PYTHON) scripts/sat_counter.py --src $(CLEAR_SRC) --out $(SAT_COUNTER_OUT)/counter
+
+# The same test on a copy whose long counter wraps instead of saturating
+check-sat-counter-fault: check-sat-counter
+	@mkdir -p $(SAT_COUNTER_OUT)
+	@echo "check-sat-counter-fault: the counter with low_ones & high_ones stuck at 0"
+	@! $(CHECKS_PYTHON) scripts/sat_counter.py --src $(CLEAR_SRC) --fault --out $(SAT_COUNTER_OUT)/fault \
+	    > $(SAT_COUNTER_OUT)/fault.log 2>&1 \
+	    || { cat $(SAT_COUNTER_OUT)/fault.log; echo "check-sat-counter-fault: FAIL, the check passed"; exit 1; }
+	@grep -E "mismatch|FAIL" $(SAT_COUNTER_OUT)/fault.log
+	@grep -q "width 10: mismatch in cycle [0-9]*: count 0x000, expected 0x3ff" $(SAT_COUNTER_OUT)/fault.log \
+	    && grep -q "width 12: mismatch in cycle [0-9]*: count 0x000, expected 0xfff" $(SAT_COUNTER_OUT)/fault.log \
+	    || { echo "check-sat-counter-fault: FAIL, the wrap went unreported"; exit 1; }
+	@echo "check-sat-counter-fault: PASS, the check fails on the counter that wraps"

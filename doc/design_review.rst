@@ -637,8 +637,9 @@ that does not exist yet is marked as planned.
        only when a round starts; a ring reset ends the request only. The
        interface specification says that a clear is taken whole or not at
        all.
-     - bench test of each reset at its minimum length in each cycle of a
-       clear's transfer (planned)
+     - bench ``reset_ring`` (its clear tests): each reset at its minimum
+       length started at every ring cycle from 2 before to 18 after the
+       write's last byte, and at 70; runs 38 and 39
    * - C2
      - medium
      - The frozen table kept the clock tree and placement, while the new
@@ -648,7 +649,9 @@ that does not exist yet is marked as planned.
        and the cleared fill; the new registers are spread over the leaves
        with headroom, and timing judges every register of the changed
        leaves.
-     - sign-off frozen and slack checks of both revisions (planned)
+     - sign-off frozen (the 22 new registers and 16 removed gates
+       excepted; the check does not count fill) and slack checks of both
+       revisions, runs 36 and 38
    * - C3
      - medium
      - The ID term of release 1.2 loses its only load when bit 0 returns
@@ -656,7 +659,8 @@ that does not exist yet is marked as planned.
        functional nets, which the spare check fails.
      - A spare left without loads goes back to the pool with its inputs
        on its cluster's tie net and its output open; it is not removed.
-     - make check-spares on both revisions (planned)
+     - make check-spares-dsr_top_clear and -dsr_top_eco_clear
+       (``spare_18_14_mux`` back on its tie net), runs 36 and 38
    * - C4
      - medium
      - The plan gave no cell count; copying every counter cone would add
@@ -665,7 +669,8 @@ that does not exist yet is marked as planned.
      - The derivation first looks for a gate of each register's old data
        net and the clear (about 170 gates), prints its count before
        placement, and stops above 1,200.
-     - derivation log and the goals check (planned)
+     - derivation log (314 cells added, 16 removed) and the goals check
+       (330 and 359 changed instances), runs 36 and 38
    * - C5
      - medium
      - The timing estimate judged the counters' old slack and left out the
@@ -674,7 +679,8 @@ that does not exist yet is marked as planned.
      - The estimate starts at the handshake registers next to the
        counters (about 140 ps with the wire), the ANDs stand at the
        counters, and placement is judged against the goal before routing.
-     - placement and sign-off timing (planned)
+     - flow timing at global route (+82.8 ps through the new cells) and
+       sign-off slack (+72.6 and +33.8 ps at SS), runs 36 and 38
    * - C6
      - low
      - The plan said the clusters near the status block hold no register;
@@ -696,7 +702,9 @@ that does not exist yet is marked as planned.
        at 128 cycles, so "128 or more" could return the count without the
        clear.
      - The bound reads "more than 128".
-     - bench tests of reads after a clear (planned)
+     - bench ``basic`` (its clear tests) reads every cleared register 128
+       ring cycles after the write, one cycle inside the bound; runs 38
+       and 39
    * - C9
      - low
      - ID 0x44535203 was given for the 1.125 GHz revisions only, while
@@ -705,7 +713,9 @@ that does not exist yet is marked as planned.
      - ID 0x44535203 stands for the counter clears in either grade. The
        bench checks at the ports that the clearing round's count plus the
        later count equals the events, within the free windows.
-     - bench tests of clears in mid-traffic (planned)
+     - bench ``misc`` (its clear tests): 12 clears each of ``MISS_COUNT``
+       and ``DROP_COUNT`` in traffic, the clearing round seen in all; runs
+       38 and 39
 
 A further note on the latency budget was taken: counted from the strobe at
 the port to the first RE at the port, the first latency table gave 12

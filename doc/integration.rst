@@ -267,6 +267,12 @@ Each revision of the top has a metal revision on the same base layers:
    * - ``dsr_top_eco_metal``
      - those of ``dsr_top_eco``, metal changed
      - 0x44535202
+   * - ``dsr_top_clear``
+     - those of ``dsr_top_metal``, every layer changed
+     - 0x44535203
+   * - ``dsr_top_eco_clear``
+     - those of ``dsr_top_eco_metal``, every layer changed
+     - 0x44535203
 
 A metal revision keeps its base revision's pins, abstract, partitions,
 clock tree and every layer from V4 up, so it needs no change of the
@@ -316,7 +322,9 @@ revision's routed top. ``dsr_top_clear`` is made on ``dsr_top_metal`` and
 ports, pins, outline, partitions and clock tree, and no kept cell moves.
 New cells stand in free rows of the central channel next to the status
 block and the ring node, and only the nets that the change touches are
-routed again.
+routed again. Because every layer changes, a counter-clear revision needs
+a full mask set, but it keeps its metal revision's abstract, pins and
+partitions, so the chip's floorplan and the partitions' masks stay.
 
 The change is derived from the patched RTL's synthesis against the routed
 netlist. Of the 160 registers with a new next state, 148 keep their routed
@@ -331,16 +339,19 @@ holds 208 flops.
    :header-rows: 1
 
    * - revision
+     - changed instances (limit 1,500)
      - cells added (repair cells)
      - cells removed
      - nets routed again
      - setup at SS, hold at FF
    * - ``dsr_top_clear`` (on ``dsr_top_metal``)
+     - 330
      - 314 (0)
      - 16
      - 651
      - +72.6 ps, +8.1 ps
    * - ``dsr_top_eco_clear`` (on ``dsr_top_eco_metal``)
+     - 359
      - 343 (29)
      - 16
      - 766
@@ -436,7 +447,8 @@ check and still misses timing.
      - Liberty libraries
      - constraints
    * - 1.125 GHz
-     - ``base``, ``eco``, ``metal``, ``eco_metal``
+     - ``base``, ``eco``, ``metal``, ``eco_metal``, ``clear``,
+       ``eco_clear``
      - ``dsr_top_ss``, ``dsr_top_tt``, ``dsr_top_ff``
      - ``core_clk`` 889 ps; ``s_axis_`` 445, ``echo_`` 400, ``ref_`` 356
        ps; after the ECO 489 and 445 ps
@@ -448,7 +460,8 @@ check and still misses timing.
 
 The grade cannot be read from the silicon: ``ID`` reads 0x44535201 in both
 revisions of both grades and 0x44535202 in the metal revisions of both
-grades. From release 1.4 each grade has both metal revisions, made on
+grades. The counter-clear revisions (0x44535203) exist at 1.125 GHz
+only. From release 1.4 each grade has both metal revisions, made on
 that grade's own base layers, so a metal revision's masks serve only the
 base layers of its grade and revision:
 
@@ -475,6 +488,14 @@ base layers of its grade and revision:
      - those of ``eco``
      - ``eco_metal``
      - ``dsr_top_eco_metal``
+   * - counter clears, 1.125 GHz
+     - a new set made from ``metal``
+     - ``clear``
+     - ``dsr_top_clear``
+   * - ECO counter clears, 1.125 GHz
+     - a new set made from ``eco_metal``
+     - ``eco_clear``
+     - ``dsr_top_eco_clear``
    * - base, 1.2 GHz
      - release 1.3
      - ``base_1200``
@@ -506,12 +527,13 @@ mW a macro at 1.2 GHz).
 Hand-off views
 --------------
 
-All eight revisions of the top are handed over as the same set of views.
+All ten revisions of the top are handed over as the same set of views.
 You write them with ``make handoff``, which puts the base revision's views
 in ``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``,
 the metal revisions' in ``metal`` and ``eco_metal``, and the 1.2 GHz
 grade's in ``base_1200``, ``eco_1200``, ``metal_1200`` and
-``eco_metal_1200``.
+``eco_metal_1200``, and the counter-clear revisions' in ``clear`` and
+``eco_clear``.
 ``make handoff-REVISION`` writes one revision.
 The views are made from each revision's final layout
 (``build/dsr_top/layout`` and ``build/dsr_top_eco/layout``), which make

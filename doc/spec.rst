@@ -1395,7 +1395,11 @@ the old cone stays and only that gate is added (about 170 gates for the
 counters, the 22 new registers with about 30 gates of decoding, and the
 buffers of the eleven clear nets). Where it finds none it copies the
 cone; copying every counter's cone whole would add and remove about
-1,150 cells. The derivation prints its count before placement, and the
+1,150 cells. On both metal revisions (run 36) 148 registers keep their
+old next state behind a clear term and 12 take a copied cone (the eleven
+count bits 0, whose clear loads the event, and bit 0 of the ring node's
+output byte), which adds 314 cells (22 of them registers) and removes
+16. The derivation prints its count before placement, and the
 build stops above 1,200 changed cells, so that the repair keeps at least
 300 of the 1,500.
 
@@ -1462,8 +1466,9 @@ limits, the patched RTL for equivalence and the bench, and a frozen table
 on its metal revision's final layout: ports, pins, pin order, outline,
 clock tree and placement (no cell of the metal revision moved or removed),
 with every exception listed with its reason: the removed cells of the old
-cones, the new registers as sinks of the ring clock's leaf nets, and the
-fill cleared for new cells, whose count the run record gives. The partitions' views and GDS are unchanged. The goals are at
+cones and the new registers as sinks of the ring clock's leaf nets. The
+check does not count fill, and the run record gives how much was cleared
+and placed again. The partitions' views and GDS are unchanged. The goals are at
 most 1,500 top-level instances added, removed, resized or moved, and
 setup at SS at least +10 ps. The project's own checks run as on the metal
 revisions: scan shift and capture through every chain, the four-state

@@ -85,6 +85,23 @@ dsr_top_1200,setup_slack_ns,0.071629
 dsr_top_1200,synth_cells,12819
 dsr_top_1200,timed_endpoints,18350
 dsr_top_1200,wire_length_um,300920
+dsr_top_clear,bench_echo_latency_cycles,10
+dsr_top_clear,bench_encoder_bits_per_cycle,37.535
+dsr_top_clear,bench_readout_re_per_cycle,1
+dsr_top_clear,cell_area_um2,2923.26
+dsr_top_clear,core_area_um2,82128.5
+dsr_top_clear,die_area_um2,82784.7
+dsr_top_clear,eco_changed_cells,330
+dsr_top_clear,excepted_endpoints,1348
+dsr_top_clear,exceptions,15
+dsr_top_clear,hold_slack_ns,0.008141
+dsr_top_clear,max_delays_ns,15.889
+dsr_top_clear,period_ns,0.889
+dsr_top_clear,power_mw,180.361
+dsr_top_clear,setup_slack_ns,0.072553
+dsr_top_clear,synth_cells,13115
+dsr_top_clear,timed_endpoints,18438
+dsr_top_clear,wire_length_um,295619
 dsr_top_eco,bench_echo_latency_cycles,10
 dsr_top_eco,bench_encoder_bits_per_cycle,37.535
 dsr_top_eco,bench_readout_re_per_cycle,1
@@ -119,6 +136,23 @@ dsr_top_eco_1200,setup_slack_ns,0.054675
 dsr_top_eco_1200,synth_cells,12819
 dsr_top_eco_1200,timed_endpoints,18350
 dsr_top_eco_1200,wire_length_um,319392
+dsr_top_eco_clear,bench_echo_latency_cycles,10
+dsr_top_eco_clear,bench_encoder_bits_per_cycle,37.535
+dsr_top_eco_clear,bench_readout_re_per_cycle,1
+dsr_top_eco_clear,cell_area_um2,2935.01
+dsr_top_eco_clear,core_area_um2,82128.5
+dsr_top_eco_clear,die_area_um2,82784.7
+dsr_top_eco_clear,eco_changed_cells,359
+dsr_top_eco_clear,excepted_endpoints,1348
+dsr_top_eco_clear,exceptions,15
+dsr_top_eco_clear,hold_slack_ns,0.007734
+dsr_top_eco_clear,max_delays_ns,15.889
+dsr_top_eco_clear,period_ns,0.889
+dsr_top_eco_clear,power_mw,180.269
+dsr_top_eco_clear,setup_slack_ns,0.033817
+dsr_top_eco_clear,synth_cells,13115
+dsr_top_eco_clear,timed_endpoints,18438
+dsr_top_eco_clear,wire_length_um,314929
 dsr_top_eco_metal,bench_echo_latency_cycles,10
 dsr_top_eco_metal,bench_encoder_bits_per_cycle,37.535
 dsr_top_eco_metal,bench_readout_re_per_cycle,1

@@ -691,6 +691,14 @@ registers. The latency at the reference register (make handoff, runs 32 and 34):
      - 551.6 / 145.9 ps
      - 408.9 / 104.6 ps
      - 328.0 / 82.8 ps
+   * - ``clear``
+     - 508.8 / 138.3 ps
+     - 375.5 / 100.3 ps
+     - 298.9 / 79.1 ps
+   * - ``eco_clear``
+     - 508.4 / 138.4 ps
+     - 375.2 / 100.3 ps
+     - 298.9 / 79.1 ps
 
 ``make handoff-ports`` reads each revision's copy in OpenSTA from the
 hand-off folder, the kit and the partitions' Liberty views, and compares

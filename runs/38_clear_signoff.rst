@@ -87,9 +87,16 @@ which the metal revisions' runs drew from), and three survive:
   round's first, so the core's copy changes sooner, within the free
   window that a ``CONTROL`` write has. A zero-delay simulation cannot
   tell it from the design at the ports.
-* ``byte_index != 3'd5`` stuck at 1 in ``copy_take``: a snapshot may be
-  copied while a read replaces bytes 2 to 4, so one read can join two
-  snapshots. The bench held the counts to bounds only and missed it.
+* ``byte_index != 3'd5`` stuck at 1 in ``copy_take``: the copy of a
+  snapshot is then held off on byte 5 of a frame as well as on bytes 2 to
+  4, so some copies come one ring cycle later. A read still sees one
+  snapshot, and whether it sees an update within 64 ring cycles is free,
+  so no test from the specification can tell this mutant from the design
+  (by reasoning, not proved). A check that reads ``DROP_COUNT`` back to
+  back while it counts, and fails on a read lower than the one before,
+  was written against it and seen failing on a node that copies during
+  bytes 2 to 4, but it does not kill this mutant and is not part of this
+  release's bench.
 
 The other status-block survivor of release 1.4, ``~core_ack`` stuck at 1,
 was not drawn in this run; a copy of the RTL with it fails ``misc``.

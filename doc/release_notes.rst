@@ -1,6 +1,101 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the counter-clear revisions ``dsr_top_clear`` and
+``dsr_top_eco_clear`` (``ID`` 0x44535203): a ring write to
+``MISS_COUNT``, ``OVERRUN_COUNT``, ``DROP_COUNT``, ``ENC_BITS`` or
+``ENC_CYCLES`` clears the counter in the core while traffic runs (the
+interface specification, section Counter clears). They are a functional
+ECO on every layer of the 1.125 GHz metal revisions' routed databases, not
+a new implementation, and keep their metal revision's pins, abstract,
+partitions and clock tree. Release 1.4 stays as released: its twelve
+configurations keep their layouts, whose final DEFs and netlists ``make
+check-release-layouts`` holds to release 1.4's checksums.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL change (ring node, status block, saturating counter, top) and
+  the bench's change stand as patches in ``eco/clear/`` over the metal
+  revisions' patch; ``make clear-src`` writes the patched copy and
+  ``make clear`` builds both revisions from it.
+* The ECO stages derive the patch on each metal revision's routed netlist
+  (148 registers keep their old next state behind a clear term, 12 take a
+  copied cone, 22 new registers), place the new cells with every kept cell
+  locked, hang the new registers on two ring clock leaves and stitch them
+  into the ring-domain chain, route the touched nets with every other
+  wire kept, repair with new cells alone and fill.
+* The bench follows every clear, and four of its runs end with clear
+  tests: each register alone and together, clears in traffic with events
+  at the clearing edge, clears at saturation, and each reset at its
+  minimum length in every cycle of a clear's transfer. A unit bench of the
+  saturating counter (``make check-sat-counter``) catches the counter that
+  wraps, which the top's mutants leave alive.
+* ``make signoff`` runs both new configurations and their own checks
+  (``signoff-checks-clear``), ``make handoff`` writes ten revisions, and
+  CI checks the new configurations against the locked limits.
+* The release bars of ``dsr_top_metal`` and ``dsr_top_eco_metal`` ran
+  again on their GDS of release 1.4 (run 37), and run 35 gives the cause
+  of the metal revisions' skew.
+
+What moved
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dsr_top_clear`` (``dsr_top_metal``)
+     - ``dsr_top_eco_clear`` (``dsr_top_eco_metal``)
+   * - setup at SS
+     - +72.6 ps (+72.6)
+     - +33.8 ps (+37.2)
+   * - hold at FF
+     - +8.1 ps (+8.1)
+     - +7.7 ps (+3.8)
+   * - cells added, removed, resized, moved
+     - 314, 16, 0, 0
+     - 343 (29 repair cells), 16, 0, 0
+   * - changed instances (limit 1,500)
+     - 330
+     - 359
+   * - nets routed again
+     - 651
+     - 766
+   * - spares used
+     - 19 (20)
+     - 19 (20)
+   * - power at TT
+     - 180.36 mW (180.35)
+     - 180.27 mW (180.25)
+   * - ring registers' arrival spread at SS
+     - 10.3 ps (7.4)
+     - 10.2 ps (7.4)
+
+The skew across the levels, the IR drop (0.57%), the SLVT share (0.0%),
+the latency and the bench's rates are those of the metal revisions. The
+figures are sign-off's from run 38; the release bars are run 39.
+
+Still open
+~~~~~~~~~~
+
+* The pending rows ``eco-port-budgets`` (a fault of the sign-off
+  command) and ``check-models-dsr_lane_1200-ss`` stand as in release 1.4.
+* No single ``make signoff`` of all fourteen configurations from a clean
+  checkout has run. The new configurations ran whole on the build folder
+  of release 1.4 (run 38), and the twelve others stand on run 33 with
+  their layouts held to release 1.4's checksums.
+* Three mutants of the changed modules survive the top's bench (run 38):
+  the 32-bit counter that wraps, which the counter's unit bench catches,
+  and two changes of when the ring node copies, equivalent at the ports by
+  reasoning. The clear tests cannot put a write on the cycle that starts a
+  round, and accept either outcome in the free windows around resets.
+* The 1.2 GHz grade keeps the function of release 1.4 and has no
+  counter-clear revision.
+
 Release 1.4
 -----------
 

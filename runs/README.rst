@@ -1004,3 +1004,36 @@ test, and gets a row here.
      - 0
      - 2,923; 2,935
      - 36_counter_clears
+   * - 37
+     - 8d56966
+     - dsr_top_metal, dsr_top_eco_metal
+     - release bars on the GDS of release 1.4: SIGNOFF PASS on both
+     - +72.6; +37.2
+     - 0
+     - +8.1; +3.8
+     - -
+     - 0
+     - 2,892; 2,902
+     - 37_release_bars_metal
+   * - 38
+     - 725f29b
+     - dsr_top_clear, dsr_top_eco_clear
+     - whole sign-off with --record and own checks: every check passes
+     - +72.6; +33.8
+     - 0
+     - +8.1; +7.7
+     - -
+     - 0
+     - 2,923; 2,935
+     - 38_clear_signoff
+   * - 39
+     - 389bd4a
+     - dsr_top_clear, dsr_top_eco_clear
+     - release bars, hand-off views of ten revisions with their checks, CI dry run
+     - +72.6; +33.8
+     - 0
+     - +8.1; +7.7
+     - -
+     - 0
+     - 2,923; 2,935
+     - 39_release_1_5

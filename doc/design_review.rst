@@ -703,7 +703,8 @@ that does not exist yet is marked as planned.
        clear.
      - The bound reads "more than 128".
      - bench ``basic`` (its clear tests) reads every cleared register 128
-       ring cycles after the write, one cycle inside the bound; runs 38
+       ring cycles after the write, one cycle before the bound, which the
+       design meets but which is stricter than the specification; runs 38
        and 39
    * - C9
      - low

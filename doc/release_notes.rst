@@ -4,7 +4,9 @@ Secunda-DSR release notes
 Release 1.5
 -----------
 
-Release 1.5 adds the counter-clear revisions ``dsr_top_clear`` and
+Release 1.5, signed off on its two new configurations in run 38 (commit
+725f29b) and released with the release bars of run 39 (commit 389bd4a),
+adds the counter-clear revisions ``dsr_top_clear`` and
 ``dsr_top_eco_clear`` (``ID`` 0x44535203): a ring write to
 ``MISS_COUNT``, ``OVERRUN_COUNT``, ``DROP_COUNT``, ``ENC_BITS`` or
 ``ENC_CYCLES`` clears the counter in the core while traffic runs (the

@@ -84,3 +84,14 @@ SIGNOFF PASS; the three surviving mutants of run 38 are listed again.
      - ``03facc212c63ad5b4e9a266118ba6b0decea59fe64f92163eded59a3ec31b0c8``
    * - ``dsr_top_eco_clear/layout/final.gds``
      - ``5a683395ac59d93a7be5374343dc98afe1e57ab7cc054811b8da1eba464c5b8c``
+
+Tool row
+--------
+
+The pending row ``eco-port-budgets`` was tried again on
+``dsr_top_eco_clear``: a copy of the ECO constraints with 470 and 400 ps
+in place of 489 and 445 ps, read by a scratch copy of the configuration,
+passes ``signoff run ... --only sdc`` (``PASS  sdc  21 of 21 items
+passed, 444 s``), so the command still holds the ECO ports to the base
+budgets. ``make check-eco-budgets-clear`` stands in and passes (run 38).
+

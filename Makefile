@@ -41,6 +41,16 @@ $(STAMPS)/%.sha: % FORCE
 .PRECIOUS: $(STAMPS)/%.sha
 FORCE:
 
+# The top's bench: the locked testbench with the tests that the current
+# RTL adds, applied to a copy
+BENCH_SRC := $(BUILD)/bench/dsr_top_tb.sv
+$(BENCH_SRC): $(call stamp,tb/dsr_top_tb.sv tb/dsr_top_tb.patch)
+	@mkdir -p $(@D)
+	patch --fuzz=0 --no-backup-if-mismatch -s -o $@ tb/dsr_top_tb.sv tb/dsr_top_tb.patch
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)
+
 # Synthesis and equivalence rules
 include tools/tools.mk
 
@@ -91,10 +101,10 @@ EARLY_dsr_top_1200 := $(BUILD)/dsr_top_1200/synth/dsr_top.v
 # A whole run needs the layout; flow/flow.mk names its files in SIGNOFF_INPUTS_<level>
 define signoff_rules
 .PHONY: signoff-$(1) early-$(1)
-signoff-$(1): $(BUILD)/$(1)/synth/$(call design_of,$(1)).v $$(SIGNOFF_INPUTS_$(1))
+signoff-$(1): $(BUILD)/$(1)/synth/$(call design_of,$(1)).v $$(SIGNOFF_INPUTS_$(1)) $(BENCH_SRC)
 	signoff run signoff/$(1).toml $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
-early-$(1): $(EARLY_$(1))
+early-$(1): $(EARLY_$(1)) $(BENCH_SRC)
 	signoff run signoff/$(1).toml --early $(EARLY_$(1)) --out $(BUILD)/signoff/early_$(1)
 endef
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call signoff_rules,$(level))))
@@ -170,7 +180,7 @@ check-slvt-clear:
 # they stand, and the encoder's own bench
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: bench bench-dsr_encoder
-bench:
+bench: $(BENCH_SRC)
 	signoff run signoff/dsr_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 bench-dsr_encoder:
@@ -187,7 +197,7 @@ CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder s
 # The 1.2 GHz grade's configurations against their locked limits
 GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200 dsr_top_metal_1200 dsr_top_eco_metal_1200
 .PHONY: lock-1200
-lock-1200: metal-src_1200
+lock-1200: metal-src_1200 $(BENCH_SRC)
 	@for config in $(GRADE_CONFIGS); do \
 	    signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config || exit 1; \
 	done

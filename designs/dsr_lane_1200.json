@@ -51,7 +51,7 @@
       "rtl/top/dsr_sat_counter.v",
       "rtl/top/dsr_status.v",
       "rtl/top/dsr_top.v",
-      "tb/dsr_top_tb.sv"
+      "build/bench/dsr_top_tb.sv"
     ],
     "inc": [
       "tb"

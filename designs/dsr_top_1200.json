@@ -63,7 +63,7 @@
   "bench": {
     "top": "dsr_top_tb",
     "files": [
-      "tb/dsr_top_tb.sv"
+      "build/bench/dsr_top_tb.sv"
     ],
     "inc": [
       "tb"

@@ -46,7 +46,7 @@ $$(eco_layout$(1))/final.gds: $$(eco_layout$(1))/final.def $(call layout_blocks_
 SIGNOFF_INPUTS_dsr_top_eco$(1) := $$(eco_layout$(1))/final.def $$(eco_layout$(1))/final.gds views$(1)
 
 .PHONY: signoff-dsr_top_eco$(1)
-signoff-dsr_top_eco$(1): $(BUILD)/dsr_top$(1)/synth/dsr_top.v $$(SIGNOFF_INPUTS_dsr_top_eco$(1))
+signoff-dsr_top_eco$(1): $(BUILD)/dsr_top$(1)/synth/dsr_top.v $$(SIGNOFF_INPUTS_dsr_top_eco$(1)) $(BENCH_SRC)
 	signoff run signoff/dsr_top_eco$(1).toml $$(SIGNOFF_ARGS) --out $(BUILD)/signoff/dsr_top_eco$(1)
 endef
 $(eval $(call eco_revision,))
@@ -87,7 +87,7 @@ check-eco-budgets-fault: $(ECO_LAYOUT)/final.odb
 
 # The ECO configuration against the locked limits, for CI
 .PHONY: lock-eco
-lock-eco:
+lock-eco: $(BENCH_SRC)
 	signoff run signoff/dsr_top_eco.toml --only lock,design --out $(BUILD)/signoff/lock_eco
 
 # Equivalence of the ECO netlist with the frozen RTL, partitions as boxes

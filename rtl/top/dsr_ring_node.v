@@ -13,6 +13,7 @@ module dsr_ring_node (
 
     output reg        ring_req,
     output reg [3:0]  ring_control,
+    output reg [10:0] ring_clear,
     input             core_ack,
     input      [31:0] snap_miss,
     input      [31:0] snap_overrun,
@@ -21,7 +22,7 @@ module dsr_ring_node (
     input      [31:0] snap_enc_cycles
 );
 
-    localparam [31:0] ID_VALUE = 32'h44535201;
+    localparam [31:0] ID_VALUE = 32'h44535203;
 
     // Track the byte position in the frame
     reg [2:0] byte_index;
@@ -58,14 +59,35 @@ module dsr_ring_node (
     // Write CONTROL
     reg  [3:0] control;
     wire       data_byte;
+    wire       last_write_byte;
 
     assign data_byte = ring_in_frame && byte_index >= 3'd2;
+    assign last_write_byte = data_byte && node_hit && write_frame && byte_index == 3'd5;
 
     always @(posedge clk) begin
         if (!rst_n)
             control <= 4'hf;
-        else if (data_byte && node_hit && write_frame && byte_index == 3'd5 && register_address == 8'h01)
+        else if (last_write_byte && register_address == 8'h01)
             control <= ring_in_data[3:0];
+    end
+
+    // Decode counter clears
+    // Bits [3:0] clear MISS_COUNT of carriers 0 to 3, [7:4] OVERRUN_COUNT,
+    // then DROP_COUNT, ENC_BITS and ENC_CYCLES.
+    reg [10:0] clear_written;
+
+    always @(*) begin
+        clear_written = 11'b0;
+        if (last_write_byte) begin
+            case (register_address)
+                8'h02:   clear_written[3:0] = ring_in_data[3:0];
+                8'h03:   clear_written[7:4] = ring_in_data[3:0];
+                8'h04:   clear_written[8] = 1'b1;
+                8'h05:   clear_written[9] = 1'b1;
+                8'h06:   clear_written[10] = 1'b1;
+                default: clear_written = 11'b0;
+            endcase
+        end
     end
 
     // Select the read value
@@ -146,6 +168,24 @@ module dsr_ring_node (
     always @(posedge clk) begin
         if (round_start)
             ring_control <= control;
+    end
+
+    // Hold clears until a round starts, and send each in one round only
+    // A clear written in the cycle that starts a round waits for the next.
+    reg [10:0] clear_pending;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            clear_pending <= 11'b0;
+        else if (round_start)
+            clear_pending <= clear_written;
+        else
+            clear_pending <= clear_pending | clear_written;
+    end
+
+    always @(posedge clk) begin
+        if (round_start)
+            ring_clear <= clear_pending;
     end
 
     // Copy the counter snapshot

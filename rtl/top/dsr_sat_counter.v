@@ -4,6 +4,7 @@ module dsr_sat_counter #(
 ) (
     input                  clk,
     input                  rst_n,
+    input                  clear,
     input                  count_enable,
     output reg [WIDTH-1:0] count
 );
@@ -15,9 +16,12 @@ module dsr_sat_counter #(
             assign full = &count;
 
             // Count up and hold at all ones
+            // A clear keeps the event of its own cycle.
             always @(posedge clk) begin
                 if (!rst_n)
                     count <= {WIDTH{1'b0}};
+                else if (clear)
+                    count <= {{(WIDTH-1){1'b0}}, count_enable};
                 else if (count_enable && !full)
                     count <= count + 1'b1;
             end
@@ -36,6 +40,10 @@ module dsr_sat_counter #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     count <= {WIDTH{1'b0}};
+                    low_ones <= 1'b0;
+                    high_ones <= 1'b0;
+                end else if (clear) begin
+                    count <= {{(WIDTH-1){1'b0}}, count_enable};
                     low_ones <= 1'b0;
                     high_ones <= 1'b0;
                 end else begin

@@ -13,6 +13,7 @@ module dsr_status (
 
     input             ring_req,
     input      [3:0]  ring_control,
+    input      [10:0] ring_clear,
     output reg        core_ack,
     output reg [3:0]  sensing_on,
 
@@ -24,6 +25,8 @@ module dsr_status (
 );
 
     // Register events
+    // Misses and overruns of a carrier count only while its sensing bit is
+    // set in the core's copy of CONTROL, in the cycle that brings the event.
     reg [3:0] miss_event;
     reg [3:0] overrun_event;
     reg       drop_event;
@@ -38,13 +41,19 @@ module dsr_status (
             word_event <= 1'b0;
             busy_event <= 1'b0;
         end else begin
-            miss_event <= re_miss;
-            overrun_event <= re_overrun;
+            miss_event <= re_miss & sensing_on;
+            overrun_event <= re_overrun & sensing_on;
             drop_event <= drop_pulse;
             word_event <= coded_word;
             busy_event <= enc_job_busy;
         end
     end
+
+    // Clear the counters that the round names, at the snapshot's edge
+    wire        capture;
+    wire [10:0] clear;
+
+    assign clear = ring_clear & {11{capture}};
 
     // Count per carrier
     wire [31:0] miss_count;
@@ -56,6 +65,7 @@ module dsr_status (
             dsr_sat_counter #(.WIDTH(8)) u_miss (
                 .clk          (clk),
                 .rst_n        (rst_n),
+                .clear        (clear[lane]),
                 .count_enable (miss_event[lane]),
                 .count        (miss_count[8*lane+7:8*lane])
             );
@@ -63,6 +73,7 @@ module dsr_status (
             dsr_sat_counter #(.WIDTH(8)) u_overrun (
                 .clk          (clk),
                 .rst_n        (rst_n),
+                .clear        (clear[lane + 4]),
                 .count_enable (overrun_event[lane]),
                 .count        (overrun_count[8*lane+7:8*lane])
             );
@@ -78,6 +89,7 @@ module dsr_status (
     dsr_sat_counter #(.WIDTH(32)) u_drop (
         .clk          (clk),
         .rst_n        (rst_n),
+        .clear        (clear[8]),
         .count_enable (drop_event),
         .count        (drop_count)
     );
@@ -85,6 +97,7 @@ module dsr_status (
     dsr_sat_counter #(.WIDTH(25)) u_enc_words (
         .clk          (clk),
         .rst_n        (rst_n),
+        .clear        (clear[9]),
         .count_enable (word_event),
         .count        (enc_words)
     );
@@ -92,6 +105,7 @@ module dsr_status (
     dsr_sat_counter #(.WIDTH(32)) u_enc_cycles (
         .clk          (clk),
         .rst_n        (rst_n),
+        .clear        (clear[10]),
         .count_enable (busy_event),
         .count        (enc_cycles)
     );
@@ -101,7 +115,6 @@ module dsr_status (
     // snapshot load on its rising edge only. A core reset leaves the snapshot
     // as it is, so a ring copy already under way still sees stable data.
     wire req_seen;
-    wire capture;
     wire snap_clk;
 
     dsr_sync_bit u_req_sync (

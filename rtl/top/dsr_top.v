@@ -385,6 +385,7 @@ module dsr_top (
     // Count status events
     wire        ring_req;
     wire [3:0]  ring_control;
+    wire [10:0] ring_clear;
     wire        core_ack;
     wire [31:0] snap_miss;
     wire [31:0] snap_overrun;
@@ -404,6 +405,7 @@ module dsr_top (
         .enc_job_busy    (enc_job_busy),
         .ring_req        (ring_req),
         .ring_control    (ring_control),
+        .ring_clear      (ring_clear),
         .core_ack        (core_ack),
         .sensing_on      (sensing_on),
         .snap_miss       (snap_miss),
@@ -426,6 +428,7 @@ module dsr_top (
         .ring_out_frame  (ring_out_frame),
         .ring_req        (ring_req),
         .ring_control    (ring_control),
+        .ring_clear      (ring_clear),
         .core_ack        (core_ack),
         .snap_miss       (snap_miss),
         .snap_overrun    (snap_overrun),

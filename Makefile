@@ -57,8 +57,6 @@ include tools/tools.mk
 # Layout rules, and the I/O ECO revision on the base's routed top
 -include flow/flow.mk
 -include eco/eco.mk
--include eco/metal.mk
--include eco/clear.mk
 
 # The project's own checks: four-state reset, SLVT share, scan shift, spare
 # cells and flat timing across the hierarchy
@@ -67,8 +65,6 @@ include scripts/spares.mk
 include scripts/flat.mk
 include scripts/eco_checks.mk
 include scripts/grade_checks.mk
-include scripts/metal_checks.mk
-include scripts/clear_checks.mk
 include scripts/handoff.mk
 
 # Partition views and hand-off models against their layouts
@@ -116,12 +112,9 @@ SIGNOFF_INPUTS_dsr_top += views
 FINAL_CHECK_VARS := $(foreach level,$(LEVELS),CHECK_NETLIST_$(level)=$(BUILD)/$(level)/layout/final.v \
 	CHECK_LAYOUT_$(level)=$(BUILD)/$(level)/layout/final.def)
 
-signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal \
-	signoff-dsr_top_eco_metal signoff-checks signoff-checks-eco signoff-checks-metal \
-	signoff-dsr_lane_1200 signoff-dsr_encoder_1200 signoff-dsr_top_1200 signoff-dsr_top_eco_1200 \
-	signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200 signoff-checks-1200 signoff-checks-eco-1200 \
-	signoff-checks-metal-1200 signoff-dsr_top_clear signoff-dsr_top_eco_clear signoff-checks-clear \
-	signoff-checks-handoff
+signoff: signoff-dsr_lane signoff-dsr_encoder signoff-dsr_top signoff-dsr_top_eco signoff-checks \
+	signoff-checks-eco signoff-dsr_lane_1200 signoff-dsr_encoder_1200 signoff-dsr_top_1200 \
+	signoff-dsr_top_eco_1200 signoff-checks-1200 signoff-checks-eco-1200 signoff-checks-handoff
 
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -129,16 +122,12 @@ SIGNOFF_ARGS ?=
 # The top's levels check reads the partitions' own runs, so under make
 # signoff both revisions of the top run after both partitions
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal: | signoff-dsr_lane signoff-dsr_encoder
-signoff-dsr_top_clear signoff-dsr_top_eco_clear: | signoff-dsr_lane signoff-dsr_encoder
-signoff-dsr_top_1200 signoff-dsr_top_eco_1200 signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200: | \
-	signoff-dsr_lane_1200 signoff-dsr_encoder_1200
-signoff-checks-handoff: | signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_metal signoff-dsr_top_eco_metal \
-	signoff-dsr_top_clear signoff-dsr_top_eco_clear signoff-dsr_top_1200 signoff-dsr_top_eco_1200 \
-	signoff-dsr_top_metal_1200 signoff-dsr_top_eco_metal_1200
+signoff-dsr_top signoff-dsr_top_eco: | signoff-dsr_lane signoff-dsr_encoder
+signoff-dsr_top_1200 signoff-dsr_top_eco_1200: | signoff-dsr_lane_1200 signoff-dsr_encoder_1200
+signoff-checks-handoff: | signoff-dsr_top signoff-dsr_top_eco signoff-dsr_top_1200 signoff-dsr_top_eco_1200
 endif
 
-# The hand-off views of all eight revisions, their constraints timed alone
+# The hand-off views of all four revisions, their constraints timed alone
 # against each configuration's sign-off run, every hand-off check seen
 # failing, and every timing model against its layout
 .PHONY: signoff-checks-handoff
@@ -154,27 +143,6 @@ signoff-checks: $(foreach level,$(LEVELS),$(SIGNOFF_INPUTS_$(level)))
 # The same checks on the ECO revision
 signoff-checks-eco: $(SIGNOFF_INPUTS_dsr_top_eco)
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) checks-eco check-faults-eco check-spares-dsr_top_eco
-
-# The spares left on the metal revisions, their netlists' equivalence with
-# the patched RTL, scan, the four-state check and flat timing, and the ECO
-# metal revision's budgets
-.PHONY: signoff-checks-metal
-signoff-checks-metal: $(SIGNOFF_INPUTS_dsr_top_metal) $(SIGNOFF_INPUTS_dsr_top_eco_metal)
-	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) check-spares-dsr_top_metal check-spares-dsr_top_eco_metal \
-	    equiv-metal checks-metal
-	$(MAKE) --no-print-directory ECO_LAYOUT=$(LAYOUT_ROOT)/dsr_top_eco_metal/layout \
-	    ECO_CHECKS_OUT=$(BUILD)/checks_metal/dsr_top_eco_metal check-eco-budgets
-
-# The counter-clear revisions: spares left, equivalence with the patched
-# RTL, scan, the four-state check, flat timing with skew, the SLVT share,
-# and the ECO's budgets on the ECO top's revision
-.PHONY: signoff-checks-clear check-slvt-clear
-signoff-checks-clear: $(SIGNOFF_INPUTS_dsr_top_clear) $(SIGNOFF_INPUTS_dsr_top_eco_clear) $(CLEAR_SYNTH)
-	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) check-spares-dsr_top_clear check-spares-dsr_top_eco_clear \
-	    equiv-clear checks-clear check-slvt-clear check-eco-budgets-clear
-
-check-slvt-clear:
-	$(CHECKS_PYTHON) scripts/slvt_share.py $(BUILD)/dsr_top_clear/layout/final.def $(BUILD)/dsr_top_eco_clear/layout/final.def
 
 # Bench and mutants on the RTL: the top's bench, which tests the lanes where
 # they stand, and the encoder's own bench
@@ -192,21 +160,13 @@ bench-dsr_encoder:
 CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder synth-dsr_top \
 	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane \
 	lock-1200 synth-dsr_lane_1200 synth-dsr_encoder_1200 synth-dsr_top_1200 early-dsr_encoder_1200 \
-	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200 lock-clear
+	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200
 
 # The 1.2 GHz grade's configurations against their locked limits
-GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200 dsr_top_metal_1200 dsr_top_eco_metal_1200
+GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200
 .PHONY: lock-1200
-lock-1200: metal-src_1200 $(BENCH_SRC)
+lock-1200: $(BENCH_SRC)
 	@for config in $(GRADE_CONFIGS); do \
-	    signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config || exit 1; \
-	done
-
-# The counter-clear revisions' configurations against the locked limits
-CLEAR_CONFIGS := dsr_top_clear dsr_top_eco_clear
-.PHONY: lock-clear
-lock-clear: clear-src
-	@for config in $(CLEAR_CONFIGS); do \
 	    signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config || exit 1; \
 	done
 

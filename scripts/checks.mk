@@ -26,7 +26,7 @@ checks_stale = netlist=$(call checks_stitched,$(1)); database=$$(dirname $$netli
 .PHONY: checks check-xcheck check-slvt check-scan $(CHECK_LEVELS:%=check-scan-%) $(CHECK_LEVELS:%=check-scan-capture-%)
 .PHONY: check-faults check-xcheck-fault check-slvt-fault check-scan-fault check-scan-capture-fault
 
-checks: check-xcheck check-slvt check-scan
+checks: check-xcheck check-slvt check-scan check-sat-counter
 
 # No control output unknown after the resets, on the RTL and the netlists.
 # A netlist named in CHECK_SYNTH_<level> takes the place of the one under
@@ -67,7 +67,7 @@ check-scan-capture-dsr_top:
 	    --reference-block dsr_lane=$(call checks_synthesized,dsr_lane) --out $(CHECKS_OUT)/scan_capture
 
 # Each check must fail on a bad input
-check-faults: check-xcheck-fault check-slvt-fault check-scan-fault check-scan-capture-fault
+check-faults: check-xcheck-fault check-slvt-fault check-scan-fault check-scan-capture-fault check-sat-counter-fault
 
 check-xcheck-fault:
 	@mkdir -p $(CHECKS_OUT)/faults
@@ -175,3 +175,24 @@ cell-classes-1200:
 	        --report $(level)=$(BUILD)/$(level)_1200/layout/final_report.txt \
 	        --synth $(level)=$(BUILD)/$(level)_1200/synth/$(level).v) \
 	    $(CHECK_LEVELS)
+
+# Unit test of the saturating counter at widths 8, 10 and 12. The 32-bit
+# counters of the top need 2^32 events to saturate, which no test of the
+# top reaches, so the long branch is tested here at a small width.
+SAT_COUNTER_OUT := $(CHECKS_OUT)/sat_counter
+.PHONY: check-sat-counter check-sat-counter-fault
+check-sat-counter:
+	$(CHECKS_PYTHON) scripts/sat_counter.py --src . --out $(SAT_COUNTER_OUT)/counter
+
+# The same test on a copy whose long counter wraps instead of saturating
+check-sat-counter-fault: check-sat-counter
+	@mkdir -p $(SAT_COUNTER_OUT)
+	@echo "check-sat-counter-fault: the counter with low_ones & high_ones stuck at 0"
+	@! $(CHECKS_PYTHON) scripts/sat_counter.py --src . --fault --out $(SAT_COUNTER_OUT)/fault \
+	    > $(SAT_COUNTER_OUT)/fault.log 2>&1 \
+	    || { cat $(SAT_COUNTER_OUT)/fault.log; echo "check-sat-counter-fault: FAIL, the check passed"; exit 1; }
+	@grep -E "mismatch|FAIL" $(SAT_COUNTER_OUT)/fault.log
+	@grep -q "width 10: mismatch in cycle [0-9]*: count 0x000, expected 0x3ff" $(SAT_COUNTER_OUT)/fault.log \
+	    && grep -q "width 12: mismatch in cycle [0-9]*: count 0x000, expected 0xfff" $(SAT_COUNTER_OUT)/fault.log \
+	    || { echo "check-sat-counter-fault: FAIL, the wrap went unreported"; exit 1; }
+	@echo "check-sat-counter-fault: PASS, the check fails on the counter that wraps"

@@ -31,7 +31,7 @@ GRADE_CHECK_VARS := \
 	ECO_FLAT_SDC_PREFIX=dsr_top_eco_1200 ECO_BUDGET_BASE_SDC=constraints/dsr_top_1200.sdc \
 	ECO_BUDGET_RULES='$(GRADE_ECO_BUDGET_RULES)' SPARES_DEF_dsr_top_eco=$(GRADE_ECO_LAYOUT)/final.def
 
-.PHONY: signoff-checks-1200 signoff-checks-eco-1200 signoff-checks-metal-1200 check-floorplan-fault-1200
+.PHONY: signoff-checks-1200 signoff-checks-eco-1200 check-floorplan-fault-1200
 
 signoff-checks-1200: $(foreach level,$(GRADE_LEVELS),$(SIGNOFF_INPUTS_$(level)))
 	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) $(GRADE_LEVELS:%=check-floorplan-%) checks check-faults \
@@ -39,20 +39,6 @@ signoff-checks-1200: $(foreach level,$(GRADE_LEVELS),$(SIGNOFF_INPUTS_$(level)))
 
 signoff-checks-eco-1200: $(SIGNOFF_INPUTS_dsr_top_eco_1200)
 	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) checks-eco check-faults-eco check-spares-dsr_top_eco
-
-# The spares left on the grade's metal revisions, their netlists'
-# equivalence with the patched RTL, scan, the four-state check and flat
-# timing, the ECO metal revision's budgets, and every other layout
-# unchanged from release 1.3
-GRADE_METAL_REVISIONS := dsr_top_metal_1200 dsr_top_eco_metal_1200
-
-signoff-checks-metal-1200: $(foreach revision,$(GRADE_METAL_REVISIONS),$(SIGNOFF_INPUTS_$(revision))) $(METAL_SYNTH_1200)
-	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) METAL_CHECK_REVISIONS='$(GRADE_METAL_REVISIONS)' \
-	    METAL_CHECK_SYNTH=$(METAL_SYNTH_1200) METAL_CHECKS_OUT=$(BUILD)/checks_metal_1200 \
-	    $(GRADE_METAL_REVISIONS:%=check-spares-%) equiv-metal-1200 checks-metal
-	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) ECO_LAYOUT=$(call layout_dir,dsr_top_eco_metal_1200) \
-	    ECO_CHECKS_OUT=$(BUILD)/checks_metal_1200/dsr_top_eco_metal_1200 check-eco-budgets
-	$(MAKE) --no-print-directory check-release-layouts check-release-layouts-fault
 
 # The floorplan check on a faulty copy of the grade's placed lane and top,
 # written beside the checks and not into the layout folders

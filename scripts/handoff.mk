@@ -1,8 +1,7 @@
-# Hand-off views of both revisions of the top, of their metal revisions in
-# both speed grades, and of the counter-clear revisions
+# Hand-off views of both revisions of the top in both speed grades
 
 HANDOFF := $(LAYOUT_ROOT)/handoff
-HANDOFF_REVISIONS := base eco metal eco_metal base_1200 eco_1200 metal_1200 eco_metal_1200 clear eco_clear
+HANDOFF_REVISIONS := base eco base_1200 eco_1200
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS ?= $(LAYOUT_THREADS)
 
@@ -10,34 +9,16 @@ HANDOFF_THREADS ?= $(LAYOUT_THREADS)
 # Set HANDOFF_LAYOUT_eco to write the views of a trial layout.
 HANDOFF_LAYOUT_base ?= $(call layout_dir,dsr_top)
 HANDOFF_LAYOUT_eco ?= $(LAYOUT_ROOT)/dsr_top_eco/layout
-HANDOFF_LAYOUT_metal ?= $(LAYOUT_ROOT)/dsr_top_metal/layout
-HANDOFF_LAYOUT_eco_metal ?= $(LAYOUT_ROOT)/dsr_top_eco_metal/layout
 HANDOFF_LAYOUT_base_1200 ?= $(call layout_dir,dsr_top_1200)
 HANDOFF_LAYOUT_eco_1200 ?= $(LAYOUT_ROOT)/dsr_top_eco_1200/layout
-HANDOFF_LAYOUT_metal_1200 ?= $(LAYOUT_ROOT)/dsr_top_metal_1200/layout
-HANDOFF_LAYOUT_eco_metal_1200 ?= $(LAYOUT_ROOT)/dsr_top_eco_metal_1200/layout
-HANDOFF_LAYOUT_clear ?= $(LAYOUT_ROOT)/dsr_top_clear/layout
-HANDOFF_LAYOUT_eco_clear ?= $(LAYOUT_ROOT)/dsr_top_eco_clear/layout
 HANDOFF_SDC_base := constraints/dsr_top.sdc
 HANDOFF_SDC_eco := constraints/dsr_top_eco.sdc
-HANDOFF_SDC_metal := constraints/dsr_top.sdc
-HANDOFF_SDC_eco_metal := constraints/dsr_top_eco.sdc
 HANDOFF_SDC_base_1200 := constraints/dsr_top_1200.sdc
 HANDOFF_SDC_eco_1200 := constraints/dsr_top_eco_1200.sdc
-HANDOFF_SDC_metal_1200 := constraints/dsr_top_1200.sdc
-HANDOFF_SDC_eco_metal_1200 := constraints/dsr_top_eco_1200.sdc
-HANDOFF_SDC_clear := constraints/dsr_top.sdc
-HANDOFF_SDC_eco_clear := constraints/dsr_top_eco.sdc
 HANDOFF_CONFIG_base := signoff/dsr_top.toml
 HANDOFF_CONFIG_eco := signoff/dsr_top_eco.toml
-HANDOFF_CONFIG_metal := signoff/dsr_top_metal.toml
-HANDOFF_CONFIG_eco_metal := signoff/dsr_top_eco_metal.toml
 HANDOFF_CONFIG_base_1200 := signoff/dsr_top_1200.toml
 HANDOFF_CONFIG_eco_1200 := signoff/dsr_top_eco_1200.toml
-HANDOFF_CONFIG_metal_1200 := signoff/dsr_top_metal_1200.toml
-HANDOFF_CONFIG_eco_metal_1200 := signoff/dsr_top_eco_metal_1200.toml
-HANDOFF_CONFIG_clear := signoff/dsr_top_clear.toml
-HANDOFF_CONFIG_eco_clear := signoff/dsr_top_eco_clear.toml
 
 # Constraints and settings of one grade's views: grade suffix, empty at
 # 1.125 GHz. The 1.125 GHz views depend on none of the faster grade's files.

@@ -35,7 +35,7 @@ def inject_fault(counter, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--src", required=True, help="patched copy with rtl/ and tb/")
+    parser.add_argument("--src", required=True, help="folder that holds rtl/ and tb/")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--sim", help="simulator command with {files} and {top}; default $SIM")
     parser.add_argument("--fault", action="store_true", help="run the counter with the saturation term stuck at 0")

@@ -1,8 +1,7 @@
 # Spare cells of every level
 
 SPARES_OUT := $(BUILD)/checks/spares
-SPARES_METAL_REVISIONS := dsr_top_metal dsr_top_eco_metal dsr_top_metal_1200 dsr_top_eco_metal_1200
-SPARES_LEVELS := dsr_lane dsr_encoder dsr_top dsr_top_eco $(SPARES_METAL_REVISIONS)
+SPARES_LEVELS := dsr_lane dsr_encoder dsr_top dsr_top_eco
 
 # Final layout and settings of each level. The ECO revision keeps the base
 # top's spares, so it is held to the top's distance.
@@ -13,24 +12,11 @@ SPARES_DEF_dsr_top_eco ?= $(BUILD)/dsr_top_eco/layout/final.def
 $(foreach level,dsr_lane dsr_encoder dsr_top,$(eval SPARES_SETTINGS_$(level) ?= flow/settings/$(level).tcl))
 SPARES_SETTINGS_dsr_top_eco ?= flow/settings/dsr_top.tcl
 
-# The metal revisions are judged on the spares that their change leaves
-# unused
-$(foreach revision,$(SPARES_METAL_REVISIONS),$(eval SPARES_DEF_$(revision) ?= $(BUILD)/$(revision)/layout/final.def) \
-	$(eval SPARES_SETTINGS_$(revision) ?= flow/settings/dsr_top.tcl) \
-	$(eval SPARES_USED_$(revision) ?= $(BUILD)/$(revision)/layout/used_spares.txt))
-
 # The top reads its partitions as macros
 SPARES_BLOCK_LEFS_dsr_top := $(TOP_BLOCK_LEFS)
 SPARES_BLOCK_LEFS_dsr_top_eco := $(TOP_BLOCK_LEFS)
-SPARES_BLOCK_LEFS_dsr_top_metal := $(TOP_BLOCK_LEFS)
-SPARES_BLOCK_LEFS_dsr_top_eco_metal := $(TOP_BLOCK_LEFS)
-SPARES_BLOCK_LEFS_dsr_top_metal_1200 := $(call top_block_lefs,dsr_top_1200)
-SPARES_BLOCK_LEFS_dsr_top_eco_metal_1200 := $(call top_block_lefs,dsr_top_1200)
 spares_lefs = $(addprefix --lef ,$(LAYOUT_LEFS) $(SPARES_BLOCK_LEFS_$(1)))
 
-# A metal revision lists the spares that it uses in SPARES_USED_<level>,
-# one instance name a line; the distance is then judged on the others
-spares_used = $(if $(SPARES_USED_$(1)),--allow-used $(SPARES_USED_$(1)))
 
 spares_check = $(CHECKS_PYTHON) scripts/check_spares.py $(1) $(2) --settings $(SPARES_SETTINGS_$(1)) \
 	$(call spares_lefs,$(1))
@@ -42,7 +28,7 @@ check-spares: $(SPARES_LEVELS:%=check-spares-%)
 # Distance to a spare of each kind, ties, clock and scan nets, and counts
 $(SPARES_LEVELS:%=check-spares-%): check-spares-%:
 	@mkdir -p $(SPARES_OUT)
-	$(call spares_check,$*,$(SPARES_DEF_$*)) $(call spares_used,$*) --report $(SPARES_OUT)/$*.txt
+	$(call spares_check,$*,$(SPARES_DEF_$*)) --report $(SPARES_OUT)/$*.txt
 
 # A lane without the cluster whose loss hurts most, with a NAND input on a
 # logic net, an inverter input on a clock net and a buffer input on a scan

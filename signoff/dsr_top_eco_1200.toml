@@ -55,8 +55,8 @@ reason = "four-phase handshake between the ring node and the status block, one t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.ring_control", "u_status.snap_*"]
-reason = "CONTROL and the counter snapshot are held for the whole handshake round and taken only under the synchronized request or acknowledge"
+from = ["u_ring_node.ring_control", "u_ring_node.ring_clear", "u_status.snap_*"]
+reason = "CONTROL, the counter clears and the counter snapshot are held for the whole handshake round and taken only under the synchronized request or acknowledge"
 
 [[crossing]]
 scheme = "static"

@@ -46,7 +46,7 @@ FORCE:
 BENCH_SRC := $(BUILD)/bench/dsr_top_tb.sv
 $(BENCH_SRC): $(call stamp,tb/dsr_top_tb.sv tb/dsr_top_tb.patch)
 	@mkdir -p $(@D)
-	patch --fuzz=0 --no-backup-if-mismatch -s -o $@ tb/dsr_top_tb.sv tb/dsr_top_tb.patch
+	patch --fuzz=0 --no-backup-if-mismatch -s -o "$$(realpath -m $@)" tb/dsr_top_tb.sv tb/dsr_top_tb.patch
 
 .PHONY: bench-src
 bench-src: $(BENCH_SRC)

@@ -59,9 +59,15 @@ REs of all four lanes on the 256-bit output bus.
      - ``dsr_ref_out``
      - 256-bit output register
    * - top
+     - ``dsr_status``
+     - event counters of the register map, which count a carrier's misses
+       and overruns only while its sensing bit is set, and clear a counter
+       when a ring write asks for it
+   * - top
      - ``dsr_ring_node``
      - register ring node in the ring clock domain, and its handshake with
-       the core
+       the core, which carries ``CONTROL`` and the counter clears to the
+       core and a snapshot of the counters back
    * - encoder
      - ``enc_crc``, ``enc_segment``
      - CRCs with one context per carrier, code-block filling into the
@@ -348,7 +354,7 @@ The planned size is therefore about 122,000 cells after synthesis and
 
 A placed cell is any standard cell of a level's final layout other than a
 tap, an end cap or a filler. SRAMs and partitions are counted apart, and
-so are the spare cells of release 1.2 with their tie cells. You can class
+so are the spare cells with their tie cells. You can class
 every cell of the final layouts with ``make cell-classes``. The figures
 below come from the base layers of release 1.2 (run 22).
 
@@ -564,11 +570,11 @@ counts no filler, and the ECO's log gives their count.
 Spare cells
 -----------
 
-A change of function after the base layers are committed is made in the
-metal layers alone, with cells that are already placed. Every level
-therefore carries spare cells from release 1.2 on. The mix follows the
-changes that a block like this one is likely to need: gating an enable or
-a strobe (AND, NAND, NOR), forcing a bit (OR), inverting a sense
+Every level carries spare cells, so that a change of function after the
+base layers are committed can be made in the metal layers alone, with
+cells that are already placed. The mix follows the changes that a block
+like this one is likely to need: gating an enable or a strobe (AND, NAND,
+NOR), forcing a bit (OR), inverting a sense
 (inverter), selecting between two values (an AO22 with an inverter on the
 select, because the kit has no 2:1 multiplexer cell), a decode or parity
 term (AOI21, OAI21, XOR), a state bit (a flip-flop) and repowering a load
@@ -606,9 +612,9 @@ only. The flip-flop has its data and clock pins on the tie net. It is no
 scan flop, so it joins no chain, and it is on no clock net, so it joins no
 tree. A change that uses it connects its clock to a leaf of the tree
 beside it, which changes a clock net and adds an unscanned register, so
-such a change needs its own entries in the metal revision's frozen clock
-tree and in the scan statement, and a bench test of the new state. The
-change of release 1.2 uses no spare flip-flop.
+such a change needs its own entries in the frozen clock tree of its
+sign-off configuration and in the scan statement, and a bench test of the
+new state.
 
 Placement
 ~~~~~~~~~
@@ -678,16 +684,16 @@ short, so 5 um is added to the farthest point from a centre.
 
 The figures come from the placement step of the base layers of release
 1.2. A spare at the stated distance adds at most twice that length of
-wire to a changed net, for example 58 um of M2 to M4 in the lane, about
-12 fF and 40 ps at SS for an x2 gate by the stage estimate of the metal
-revisions below. A change on a path with less
-slack than that takes the stronger spare or a nearer spare of a related
-kind. The project check ``make check-spares`` measures the distance on the
-final layout of every level and of the ECO revision. On a metal revision
-the change has used spares, so the check reports the distance to the
-spares left unused without holding it to the stated distance, which is a
-property of the base layers; it still judges the ties, the counts and the
-clock and scan nets of every spare.
+wire to a changed net, for example 58 um of M2 to M4 in the lane. That
+is about 12 fF, and about 40 ps at SS behind an x2 gate: 0.5 ps for
+each micron of wire that the gate drives (0.25 ps behind an x4 or x6f
+spare, 1 ps behind an x1), plus 0.004 ps/um2 times the length squared for
+the wire's own RC. A change
+on a path with less slack than that takes the stronger spare or a nearer
+spare of a related kind. The project check ``make check-spares``
+measures the distance on the final layout of every level and of the ECO
+revision in both grades, and judges the ties, the counts and the clock
+and scan nets of every spare.
 
 A spare stays off the clock network and the scan chains. A used spare may
 read a functional net that also feeds a scan pin, such as a register's
@@ -695,173 +701,14 @@ output that is the next flop's scan input, but not a net that serves the
 scan chains alone, such as a hold buffer's output on a scan hop, and no
 spare output may drive a scan or clock pin.
 
-Metal revisions
----------------
-
-Release 1.2 makes its first change of function in metal alone, on both
-revisions: ``dsr_top_metal`` on the base revision and
-``dsr_top_eco_metal`` on the I/O ECO revision. The change lies in the
-top's status block and ring node only.
-
-* ``MISS_COUNT`` and ``OVERRUN_COUNT`` count an event of carrier ``c``
-  only while bit ``c`` of the core's copy of ``CONTROL`` is set. The core
-  samples the bit in the cycle in which the lane signals the event, at the
-  same edge at which its event register takes the event, so a miss that
-  is high on ``ref_miss[c]`` in cycle n counts when the bit is set in
-  cycle n - 1. The ports behave as before.
-* ``ID`` reads 0x44535202. Its low byte is the metal revision, and every
-  later metal change steps it.
-
-The change is an RTL and test patch in ``eco/metal/`` that the build
-applies to a copy of the frozen RTL and bench. The copy is synthesized
-again, and the registers whose next state differs between the two
-netlists are the change's scope: the eight event registers of the status
-block (``miss_event`` and ``overrun_event``) and bits 0 and 1 of the ring
-node's output byte (``ring_out_data``). No tool computes the patch. The
-metal script realizes each changed register's new next state from its old
-data net and nets that already exist, with spare gates:
-
-* an event register's data pin moves to an AND of its old data net and the
-  carrier's sensing bit in its true sense, which a chain of spares (an odd
-  count of inverting stages) carries from the bit's register output, or a
-  buffered copy of it that reaches a functional load, to the ANDs;
-* the ID bits take their old data net and a term that is true when the
-  ring node replaces the low byte of a read of address 0x00, so that bit
-  0 is cleared and bit 1 set in that byte alone. The term is a new gate on
-  existing nets, shared by both bits.
-
-Gates are shared between registers: each carrier's sensing bit takes one
-chain for both of its event registers. An AND may be an AND2 of either
-strength or an AO22 with its second pair tied low, so the three clusters
-nearest the status block supply the nine ANDs that the change needs. The
-tie net of a cluster takes 32 input pins, and neither the kit's Liberty
-nor the constraints set a fanout limit.
-
-The sensing bits' registers stand at x = 133 to 142 um in the central
-channel, and their event registers at x = 230 to 325 um. The channel
-holds no cluster between x = 126 and 231 um. Its rows between x = 150 and
-220 um hold no functional cell (only fill), so the stated distance, which
-is measured from functional cells, holds there, but a signal that runs
-along the channel must span that stretch, and each chain crosses it in
-one stage from cluster 0 (x = 122 to 126 um). A chain is the
-cheapest by a stage delay estimate at SS: each stage costs a gate delay
-(25 ps), the driver's resistance times the new wire's capacitance (0.25
-ps/um for an x4 or x6f spare, 0.5 ps/um for an x2, 1 ps/um for an x1) and
-half the wire's own RC (0.004 ps/um2), and no stage may drive farther than
-140, 135 or 30 um of cell distance for those strengths. The reaches are
-not derived from the estimate. They are the crossing that the layout
-needs, and sign-off's slew check at every corner judges each stage
-against the 320 ps limit. Any inverter,
-NAND2 or NOR2 spare serves as an inverting stage and any buffer, AND2 or
-OR2 spare as a buffering one, each with all its inputs on the stage's
-input. A chain starts on the net that the derivation names or on a copy
-of it behind buffers only, which has the same sense, so its count of
-inverting stages follows from the derived gate. Cluster 0 holds three
-spares of the strongest kinds (INVx4, BUFx6f, AND2x4) for four bits, so
-one bit crosses on an OR2x2.
-
-The script finds the registers, nets and spares by query on each
-revision's routed database, searches the spare kinds and existing nets
-for gates whose function equals the resynthesized next state (by
-simulation of both netlists from random register states, then proved by
-equivalence), takes the nearest unused spare of each kind it needs for the
-gates next to the registers, and plans the chains as above.
-It changes only pin connections. No cell is added, removed, resized or
-moved, and the fill stays.
-
-Routing
-~~~~~~~
-
-Only the nets whose pins change are routed again, on M1 to M4. Every
-other net keeps its wires: the router sees them as fixed shapes, and the
-new wires are spliced into the revision's routed layout, so M5 and the
-layers above with their vias (V4 included) stay as they are. A changed
-net whose old wires reach above M4 keeps them: the branch that served a
-pin it loses is cut back on M4 and below, and a pin it gains is joined to
-its wires by a new branch on M2 to M4. The run record lists every changed
-net with its length, and sign-off's slew, capacitance and slack checks
-judge the new branches, whose length no rule bounds.
-
-The cut-back removes a wire or via of the lost branch only where the rest
-of the net stays connected without it, and never a via that touches M5.
-It keeps the M4 wire that lands on a kept V4, whose enclosure alone would
-break the minimum area. A via below that landing wire goes, but its metal
-on the landing layer stays as a patch, so the landing keeps its area
-(``_06006_`` of the 1.2 GHz grade kept a lone M3 enclosure there
-otherwise). The cut-back applies at every try.
-
-The router session leaves out a kept net's wire where it lies under the
-pin of that net's new branch, so that the branch can land on it. The
-spliced result is then checked in a session of its own with every wire,
-and a short there fails the try like any other marker. Where the router
-or that check leaves a marker, the next try changes as follows:
-
-* a marker at a branch (between the branch and any net), or on a kept net
-  alone within 1 um of one of its joins, moves that join at least 1.5 um
-  away from the marker along the kept wire;
-* a marker between a new wire and a kept net makes the next try hold that
-  kept net's wire outside its branch pins too, a spacing away from each
-  pin;
-* a marker between other nets leaves out the clusters of the spares near
-  it.
-
-After four tries with markers the build stops without a layout. The check
-of the result fails on any router marker, antenna violation, unrouted
-listed net or wiring fault, but for two kinds that lie on a single net:
-a dead end of a net trimmed back from a lost pin, and a dead end or an
-overlap of a kept net within 0.1 um of one of its joins, where the new
-branch lands on the kept wire. Each accepted case is printed with its net,
-layer and place, and the run record lists them. A short between two nets
-is a router marker and an open is a wiring fault of its own kind, so
-neither is accepted. Sign-off then judges the whole layout: ``routing``
-runs the router's checker afresh and traces every wire for opens and
-shorts, ``drc`` runs the kit's deck, and ``lvs`` extracts the GDS and
-compares every pin of every instance with the database for opens and
-shorts.
-
-Sign-off of a metal revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each metal revision has its own sign-off configuration with the same
-locked limits and a frozen table on its revision's 1.2 layout: the base
-layers (the same cells in the same places, fill too), ports, pins, pin
-order, outline, clock tree, and the layers from M5 up with their vias.
-Its goals are no cell added, removed, resized or moved and at most 100
-nets routed again. Timing is met with no sizing: setup at SS at least
-+10 ps and hold at FF met, over the whole revision, so the base layers
-must leave that margin (release 1.2: +72.6 ps on ``dsr_top``, +36.0 ps on
-``dsr_top_eco``, run 22). The project's own scan shift and capture
-checks, the four-state check and flat timing in every mode at SS and FF
-run on both metal revisions as on their base revisions. A spare too weak for its path is exchanged for
-a stronger spare. The final netlists are proved equal to the resynthesized
-patched RTL, and the patched bench passes on the patched RTL and on both
-metal revisions' netlists, while the base bench passes on the base
-revisions. The latency table holds unchanged, because no register stage
-is added.
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - ``ID``
-     - base layers
-   * - ``dsr_top``, ``dsr_top_eco``
-     - 0x44535201
-     - release 1.2
-   * - ``dsr_top_metal``, ``dsr_top_eco_metal``
-     - 0x44535202
-     - the same, metal changed
-
 1.2 GHz speed grade
 -------------------
 
-Release 1.3 adds a faster grade of the same block for a chip whose sector
-fabric runs at 1.2 GHz. It is the same RTL (frozen at commit e5b7b20) with
-the same function, ``ID``, latency in cycles, outlines, pin places, macro
-places and spare plan, built again by the same flow with the grade's
-clock, budgets and the few settings named below. Both revisions of the top
-exist in both grades. The 1.125 GHz grade stays as released in release
-1.2.
+A faster grade of the same block serves a chip whose sector fabric runs
+at 1.2 GHz. It is built from the same RTL, with the same function,
+``ID``, latency in cycles, outlines, pin places, macro places and spare
+plan, by the same flow with the grade's clock, budgets and the few
+settings named below. Both revisions of the top exist in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1041,14 +888,6 @@ The grade's starting utilization differs a little from the specification's
 against 23,079). The floorplan check reports the grade's figure against
 the same tolerance.
 
-Release 1.3 has no metal revision of the grade, so both revisions of the
-grade read the base revisions' ``ID`` (0x44535201) and count every miss
-and overrun, as ``dsr_top`` and ``dsr_top_eco`` do. Release 1.4 adds the
-grade's metal revisions (section Metal revisions of the 1.2 GHz grade). A metal
-change of the grade would need the same +10 ps of setup at SS on its base
-layers as a metal revision of 1.125 GHz, and the grade's records state
-the margin that each base layer leaves.
-
 The two grades have the same module names, pins and outlines, so the
 chip cannot tell their views apart by name, and ``ID`` does not tell the
 grades apart either. The hand-off keeps each grade in a folder of its
@@ -1099,179 +938,6 @@ clock-to-output with the derate is fixed and only the logic behind it
 got faster. They stay the encoder's limit in the grade.
 
 
-Metal revisions of the 1.2 GHz grade
-------------------------------------
-
-Release 1.4 makes the change of function of release 1.2's metal
-revisions (``ID`` 0x44535202, ``MISS_COUNT`` and ``OVERRUN_COUNT`` gated
-by ``CONTROL``) on the grade's signed-off base layers of release 1.3:
-``dsr_top_metal_1200`` on ``dsr_top_1200`` and ``dsr_top_eco_metal_1200``
-on ``dsr_top_eco_1200``. The RTL and test patch is the same (``eco/metal/``).
-The build applies it to a copy of the grade's design description and
-synthesizes the copy with the grade's constraints, so the derivation
-compares the grade's own two netlists. The metal scripts, the reroute on
-M1 to M4 (section Routing, whose rules serve both grades) and the
-sign-off of a metal revision are those of the section Metal revisions,
-with the grade's constraints, the grade's locked limits and a frozen
-table on the grade's base layout of release 1.3. That layout is the
-file that the grade's base configuration names, and
-``make check-release-layouts`` holds its checksum, and every other final
-DEF and netlist, to release 1.3's.
-
-Derivation on the grade's layouts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The change's scope is again the ten registers (the eight event
-registers and bits 0 and 1 of ``ring_out_data``). The ID bits take the
-same gates as at 1.125 GHz. The grade places the core's ``CONTROL``
-copy differently, so the event registers take other inputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - carrier
-     - AND of ``miss_event`` (old data net, sensing bit)
-     - AND of ``overrun_event``
-     - sensing bit at the ANDs
-   * - 0
-     - ``_06006_``, ``net4510``
-     - ``_12679_``, ``net4510``
-     - ``net4510``, an inverted copy of the bit that the grade's top already
-       carries to the status block (INVx8 at x = 230 um)
-   * - 1
-     - ``net1199``, ``net4515``
-     - ``_12680_``, ``net4515``
-     - ``net4515``, likewise (INVx4 at x = 230 um)
-   * - 2
-     - ``_06008_``, chain
-     - ``_12681_``, chain
-     - a chain from ``_03720_``, the QN of ``sensing_on[2]`` at x = 72 um
-   * - 3
-     - ``_06009_``, chain
-     - ``_12682_``, chain
-     - a chain from ``_03721_``, the QN of ``sensing_on[3]`` at x = 72 um
-
-``net1199`` is carrier 1's old event data, behind a buffer that the
-repair added. Every input is a functional net. A net that serves the scan
-chains alone is never read, and the spare check holds the used spares to
-that rule.
-
-The registers of carriers 2 and 3 stand in the west at x = 72 um, so each
-chain starts at cluster 10 (x = 69 to 72 um, 15 and 17 um from the
-register's net, within the 40 um that a register's output may drive),
-crosses to cluster 0 (106 um) and then over the empty stretch of the
-central channel to clusters 12 and 18 (130 and 134 um), where an INVx4
-drives the two ANDs of the carrier. Each chain has one inverting stage on
-a QN, so the ANDs see the bit in its true sense. The stage estimate gives
-321 ps for carrier 2 and 380 ps for carrier 3 at SS. The top keeps its 20
-clusters at the places that the 1.125 GHz top has (the spare step places
-them on the same rows and outline), and the grade's spare check of run 29
-gives the distances.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - 1.125 GHz metal revisions (run 25)
-     - 1.2 GHz metal revisions
-   * - spare gates derived
-     - 15
-     - 13
-   * - chains (stages)
-     - four (2, 2, 2, 3)
-     - two (3, 3)
-   * - spares used
-     - 20
-     - 17
-   * - nets routed again
-     - 43
-     - 39
-   * - kept nets (wires above M4)
-     - 6
-     - 5
-   * - clusters used
-     - 0, 12, 15, 18, 19
-     - 0, 10, 12, 18, 19
-
-Both revisions of the grade take the same spares. The change uses
-cluster 0's AND2x4 and BUFx6f and cluster 10's, the INVx4 of clusters 12
-and 18, and the AND-capable spares (AND2x2, AND2x4, AO22) of clusters 12,
-18 and 19 next to the status block. A later change that crosses the
-central channel again finds cluster 0's INVx4, BUFx2, NAND2x2, NOR2x2 and
-OR2x2 there, which reach 135 um as x2 stages, and clusters 15 and 10
-keep their INVx4. The run record lists the spares left in each cluster
-that the change uses.
-
-Timing
-~~~~~~
-
-The goal of +10 ps of setup at SS, met with no sizing, applies to the
-revision's sign-off timing (the top with its partitions' views), as for
-the 1.125 GHz metal revisions. The partitions are not changed, so their
-own margins (lane +12.9 ps, encoder +9.1 ps in run 29) stay as signed off,
-and flat timing judges the revision with its own pass or fail.
-
-The change adds the two chains' paths and lengthens every path through
-the 39 rerouted nets: each event register's data now passes an AND at a
-spare up to 51 um away, and five nets gain a branch and a load. The
-chains' own budget at SS is the whole period: the ``sensing_on``
-register's clock-to-output, three stages of 100 to 135 um and the AND,
-against 833 ps less the setup time and uncertainty. The flow times every
-path through a used spare at every corner after the reroute, and
-sign-off's slack, slew and capacitance checks judge the revision. The
-records give the slack of the worst path through the change at SS and
-FF, the worst slew on a chain stage, and the revision's worst slack.
-All six chain stages use the strongest spare kinds, so a stage too weak
-for its path cannot be exchanged for a stronger one. It would need a
-fourth stage from the spares left (above) and a new try, and the goal would
-stay open until then.
-
-Hold of the new paths at FF is timed, not argued: the chains start at a
-register in another place than the old data, and the old data nets that
-lose a load get faster for their other loads. No cell can be added to
-repair hold, so a miss would stay open.
-
-The ECO metal revision keeps the grade's ECO budgets (459 and 417 ps)
-in sign-off and in ``make check-eco-budgets``, and its records report the
-``ref_`` outputs against 423 ps and the ``s_axis_`` inputs against 461 ps
-as well, as the grade's section asks.
-
-What differs from the 1.125 GHz metal revisions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* The base layers are the grade's (release 1.3), and the frozen table
-  holds the grade's base layout of each revision.
-* Sign-off reads the grade's constraints, its partitions' views and the
-  grade's locked limits.
-* The derivation gives two chains where 1.125 GHz has four, from
-  registers in the west, and takes cluster 10 in place of cluster 15.
-* The reroute met three cases that the 1.125 GHz layouts did not (section
-  Routing): a new wire over a kept wire left out under a branch pin
-  (``net1199``), a lone via below an M5 landing (``_06006_``), and joins on
-  short landing pieces (``net4510``, ``net4515``). The rules for them
-  serve both grades. The 1.125 GHz metal revisions, built again with them,
-  route clean at their first try and give DEFs and netlists byte-identical
-  to release 1.3's, with the one accepted dead end of release 1.3
-  (``_06163_``) and no accepted join.
-* Both grades read ``ID`` 0x44535202 on their metal revisions. ``ID``
-  tells the metal revisions from the base revisions but not one grade from
-  the other. Each grade's views stand in a folder of their own in the
-  hand-off, and a later metal change steps ``ID`` in both grades with the
-  same patch, so that one value means one function.
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - ``ID``
-     - base layers
-   * - ``dsr_top_1200``, ``dsr_top_eco_1200``
-     - 0x44535201
-     - release 1.3
-   * - ``dsr_top_metal_1200``, ``dsr_top_eco_metal_1200``
-     - 0x44535202
-     - the same, metal changed
-
 Timing models and their layouts
 -------------------------------
 
@@ -1315,166 +981,31 @@ A view that misses is fixed in its writer, not by a wider allowance. The
 1.2 GHz lane's SS view sets the setup arc of ``core_rst_n`` 2.14 ps above
 its layout at every index point, 0.32 ps beyond the allowance and on the
 pessimistic side. The view written again comes out the same, so the
-offset is the model writer's own. A fixed writer would change the view
-that the grade's tops are signed off with, and with it their layouts,
-which this release keeps. The miss stays in the pending list.
+offset is the model writer's own, and the miss stays in the pending
+list.
 
-Counter-clear revisions
------------------------
+Revisions of release 1.5
+------------------------
 
-Release 1.5 lets a ring write clear a counter (integration notes and the
-interface specification, section Counter clears). About 150 counter
-bits take a clear term and the ring node takes 22 new registers, far more
-than the spare cells near the status block can give (the five clusters
-within 20 um of it keep 66 unused spares, among them five DFFHQNx1
-registers without scan). The
-change is therefore made on all layers, as a functional ECO on the
-signed-off routed databases of the 1.125 GHz metal revisions, which
-already hold the change of release 1.2: ``dsr_top_clear`` on
-``dsr_top_metal`` and ``dsr_top_eco_clear`` on ``dsr_top_eco_metal``. It
-is not a new implementation. The partitions, the 1.2 GHz grade and every
-earlier revision stay as they are.
+Up to release 1.5, two changes of function were made on routed tops
+instead of in a new layout, each from an RTL and test patch applied to a
+copy of the RTL. The metal revisions (``ID`` 0x44535202) counted a
+carrier's misses and overruns only while its sensing bit was set in
+``CONTROL``. They were made in metal alone, with spare cells and a
+reroute on M1 to M4, on the base and I/O ECO revisions of release 1.2
+(``dsr_top_metal``, ``dsr_top_eco_metal``) and, in release 1.4, on those
+of the 1.2 GHz grade (``dsr_top_metal_1200``,
+``dsr_top_eco_metal_1200``). The counter-clear revisions of release 1.5
+(``dsr_top_clear``, ``dsr_top_eco_clear``, ``ID`` 0x44535203) let a ring
+write clear a counter. They were a functional ECO on every layer of the
+1.125 GHz metal revisions' routed tops.
 
-RTL change
-~~~~~~~~~~
-
-The change is an RTL and test patch in ``eco/clear/``, applied to the
-copy that already carries the metal revisions' patch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - change
-   * - ``dsr_ring_node``
-     - decodes a write's last byte into eleven clear bits (carriers 0 to 3
-       of ``MISS_COUNT`` and ``OVERRUN_COUNT``, ``DROP_COUNT``,
-       ``ENC_BITS``, ``ENC_CYCLES``); holds them in eleven pending
-       registers until a handshake round starts, and in eleven carried
-       registers (``ring_clear``) for the whole round, loaded like
-       ``ring_control``; ``ID`` 0x44535203
-   * - ``dsr_status``
-     - clears each counter that ``ring_clear`` names at the edge that
-       takes the round's snapshot (``capture``)
-   * - ``dsr_sat_counter``
-     - a synchronous clear that keeps the event of its own cycle, and
-       clears the all-ones flags of the long counters
-   * - ``dsr_top``
-     - connects ``ring_clear``
-
-The carried clears cross to the core like ``ring_control``: they change
-only when a round starts, while the request is low and the core has
-dropped its acknowledge, and the core samples them only under the
-synchronized request. The crossing therefore adds no synchronizer and no
-register stage, and the latency table holds.
-
-Patch on the routed netlists
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The patched copy is synthesized again with the top's constraints. Its
-registers keep their names, so each register of the routed netlist of a
-metal revision is found in the new netlist by name. The derivation
-compares the next state of every register in the two netlists (by
-simulation from random register states, then proved by equivalence) and
-takes as its scope the registers whose next state differs and the new
-registers. For each, the cone of its next state is copied from the new
-netlist down to nets that exist in the routed netlist with the same
-function (found the same way), so logic that the change leaves alone is
-read from its routed net and not copied. The cells of the old cones that
-are then left without loads are removed. The derivation prints the
-registers changed and added, the cells added and removed by kind and the
-nets that it reuses. The patch takes no spare cell. A spare that release
-1.2's change connected and that the new netlist leaves without loads
-(the ID term, because bit 0 of the low byte returns to 1) goes back to
-the spare pool: its inputs return to its cluster's tie net and its output
-is left open, as an unused spare's, and it is not removed.
-
-The derivation looks first, for each changed register, for a new next
-state that is a gate of its old data net and the round's clear, so that
-the old cone stays and only that gate is added (about 170 gates for the
-counters, the 22 new registers with about 30 gates of decoding, and the
-buffers of the eleven clear nets). Where it finds none it copies the
-cone; copying every counter's cone whole would add and remove about
-1,150 cells. On both metal revisions (run 36) 148 registers keep their
-old next state behind a clear term and 12 take a copied cone (the eleven
-count bits 0, whose clear loads the event, and bit 0 of the ring node's
-output byte), which adds 314 cells (22 of them registers) and removes
-16. The derivation prints its count before placement, and the
-build stops above 1,200 changed cells, so that the repair keeps at least
-300 of the 1,500.
-
-New cells are placed in free rows next to their loads and drivers. The
-counters, the event registers, the handshake registers and the ring
-node's registers stand in the channel between the partition columns (x =
-229 to 241 um, y = 62 to 96 um in both metal revisions), and the rest of
-the status block (the sensing bits and the snapshot) along the central
-channel (x = 133 to 324 um, y = 96 to 108 um). About 160 um2 of the
-column channel's rows and about 790 um2 of the central channel's between
-x = 120 and 340 um hold only fill, against about 100 um2 of new cells.
-Fill is cleared where a new cell goes and placed again after routing. Every cell of the metal revision keeps its place and master,
-except the removed cells of the old cones. The changed and new nets are
-routed again on every layer that the top uses, with every other wire
-kept, and then the timing is repaired with new buffers and sizing of the
-patch's own cells only. The derivation's removed and added cells and the
-repair's cells are counted apart (at most 1,500 in all, the same count as
-the I/O ECO's).
-
-Clock leaves and scan
-~~~~~~~~~~~~~~~~~~~~~
-
-The 22 new registers are on ``ring_clk``. Each is placed next to the ring
-node's registers and joins a leaf net of the existing ring clock tree that
-already drives them, spread over the leaves with the most slew and hold
-headroom. No clock buffer is added, removed, resized or moved, and the
-core clock tree is not touched, because the core gains no register. The
-added sinks change the load of their leaf nets and so the arrival at every
-register on them, and the timing checks judge all of them, not the new
-paths only. The ring domain runs at 5 ns, so its setup margins are wide,
-and hold on every path of the changed leaves is read after routing. The new registers are scan registers stitched into the top's
-ring-domain chain (``scan_in[7]``), which stays within 1,000 registers.
-They join the chain next to their neighbours in it, so the chain's order
-elsewhere is kept.
-
-Timing
-~~~~~~
-
-The new core paths start at the status block's synchronized request and
-acknowledge registers (at x = 231 um, y = 66 um, next to the counters),
-pass the ``capture`` gate and eleven ANDs with the carried clears, and fan
-out to up to 34 counter registers each, ahead of one more gate level in
-each counter bit. At the stage estimate of the metal revisions (25 ps a
-gate, a buffer level for each fanout of 16, 0.25 ps/um and 0.004 ps/um2
-for an x4 driver's wire) the path is about 140 ps with 40 um of wire in
-the column channel, against a core period of 889 ps less 27 ps of
-uncertainty. It is short of the revisions' worst paths (+72.6 ps on
-``dsr_top_metal``, +37.2 ps on ``dsr_top_eco_metal`` at SS, run 33, in
-the descriptor queue and at the ports) unless a clear net crosses the
-central channel's empty stretch, which the ANDs avoid by standing at the
-counters. Placement is judged against the goal before routing. The carried clears reach the counters through the ring
-to core bound of one core period (889 ps), as ``ring_control`` does. The
-new ring registers' paths run at 5 ns. Hold at FF on the new paths is
-judged after routing; the margins are +8.1 and +3.8 ps on the two metal
-revisions, and hold buffers of the repair count as repair cells. The
-goals are setup at SS at least +10 ps and hold at FF met, over the whole
-revision, in the functional and shift modes.
-
-Sign-off of a counter-clear revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each revision has its own sign-off configuration with the top's locked
-limits, the patched RTL for equivalence and the bench, and a frozen table
-on its metal revision's final layout: ports, pins, pin order, outline,
-clock tree and placement (no cell of the metal revision moved or removed),
-with every exception listed with its reason: the removed cells of the old
-cones and the new registers as sinks of the ring clock's leaf nets. The
-check does not count fill, and the run record gives how much was cleared
-and placed again. The partitions' views and GDS are unchanged. The goals are at
-most 1,500 top-level instances added, removed, resized or moved, and
-setup at SS at least +10 ps. The project's own checks run as on the metal
-revisions: scan shift and capture through every chain, the four-state
-check, flat timing of all levels in both modes at SS and FF with port
-paths, skew across the levels (at most 100 ps), the SLVT share, the spare
-check with the distance left reported, and on ``dsr_top_eco_clear`` the
-ECO budgets (489 and 445 ps). The patched bench passes on the patched RTL
-and on both final netlists, reads ``ID`` 0x44535203 and measures the
-latency unchanged.
+Both functions now stand in the RTL from which both revisions of the top
+are laid out in both grades, so none of these revisions is built. Their
+flows stay in ``eco/`` (``eco/metal/``, ``eco/clear/`` and their make
+files), outside the build and CI, and build at commit 33a4e0e (release
+1.5). Their derivations are recorded in runs 21 and 24 (the metal
+revisions), 32 (those of the 1.2 GHz grade) and 36 (the counter-clear
+revisions), their sign-off and release runs in runs 22 to 26, 29, 30, 33
+to 35 and 37 to 39, and their figures in the release notes of releases
+1.2, 1.4 and 1.5.

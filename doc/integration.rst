@@ -190,20 +190,20 @@ and are not counted; the ECO clears them around the moved and resized
 cells and fills the rows again. The revision is equivalent to the frozen
 RTL (``make equiv-eco`` and the sign-off command's equivalence checks).
 
-Spare cells and metal revisions
--------------------------------
+Spare cells
+-----------
 
-Every level carries spare cells from release 1.2 on, in clusters named
+Every level carries spare cells, in clusters named
 ``spare_CLUSTER_INDEX_KIND`` with a tie cell ``spare_CLUSTER_tie`` whose
 net ``spare_CLUSTER_tie_lo`` ties every input of the cluster low. The
 hand-off lists them for each level (``dsr_top_spares.csv`` and
 ``partitions/*_spares.csv``: instance, cell, kind, cluster, centre and
-whether a metal change uses it). For a later change you take the nearest
-unused spares of the kinds the change needs from that list, move their
-inputs from the tie net to the change's nets, and route only the nets
-whose pins change; the partitions' spares serve a change inside a
-partition the same way. ``eco/metal/`` does this for the change of
-release 1.2 and is the model for the next one.
+whether a change uses it). For a change in metal alone you take the
+nearest unused spares of the kinds the change needs from that list, move
+their inputs from the tie net to the change's nets, and route only the
+nets whose pins change. The partitions' spares serve a change inside a
+partition the same way. The metal revisions that releases 1.2 to 1.5
+delivered were made this way (see `Retired ECO flows`_).
 
 Every cluster holds one tie cell (TIELOx1) and the sixteen spares below,
 so each level carries as many of each cell as it has clusters.
@@ -246,122 +246,6 @@ so each level carries as many of each cell as it has clusters.
      - 23
      - 26
      - 20
-
-Each revision of the top has a metal revision on the same base layers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - base layers
-     - ``ID``
-   * - ``dsr_top``
-     - release 1.2, base revision
-     - 0x44535201
-   * - ``dsr_top_eco``
-     - release 1.2, I/O ECO revision
-     - 0x44535201
-   * - ``dsr_top_metal``
-     - those of ``dsr_top``, metal changed
-     - 0x44535202
-   * - ``dsr_top_eco_metal``
-     - those of ``dsr_top_eco``, metal changed
-     - 0x44535202
-   * - ``dsr_top_clear``
-     - those of ``dsr_top_metal``, every layer changed
-     - 0x44535203
-   * - ``dsr_top_eco_clear``
-     - those of ``dsr_top_eco_metal``, every layer changed
-     - 0x44535203
-
-A metal revision keeps its base revision's pins, abstract, partitions,
-clock tree and every layer from V4 up, so it needs no change of the
-chip's floorplan or of the masks above M4. Its timing views and netlist
-differ, and you read them from the hand-off folders ``metal`` and
-``eco_metal``. The low byte of ``ID`` tells software which metal
-revision it talks to; every later metal change steps it.
-
-Both metal revisions use the same 20 of the top's 320 spares, in clusters
-0, 6, 12, 15, 18 and 19 (the hand-off's spare lists mark them), and
-leave the rest as they were. A later change starts from a metal
-revision's spare list, not the base's. The top's central channel holds no
-cluster between x = 126 and 231 um, and the change of release 1.2 has
-used cluster 0's strongest spares (INVx4, BUFx6f, AND2x4) and its OR2x2
-to cross it, so a later signal that must cross that stretch finds only
-cluster 0's x1 and x2 spares left.
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - spares used
-     - nets routed again
-     - layers changed
-   * - ``dsr_top_metal`` (on ``dsr_top``)
-     - 20: 4 INVx4, 3 BUFx6f, 3 AND2x4, 4 AND2x2, 3 AO22x1, 2 OR2x2,
-       1 NAND2x2
-     - 43: 36 routed whole, 6 keep their wires above M4 (1 cut back,
-       6 branched), and the register data net that lost its only load
-     - M1 to M4 and V1 to V3: 44.8 um of new M2, 455.4 um of M3,
-       992.8 um of M4
-   * - ``dsr_top_eco_metal`` (on ``dsr_top_eco``)
-     - the same 20
-     - 43, the same
-     - M1 to M4 and V1 to V3: 52.4 um of M2, 458.0 um of M3, 983.6 um of M4
-
-``runs/img/dsr_top_metal_change.png`` shows the changed nets' wires over
-the base revision.
-
-Counter-clear revisions
------------------------
-
-The counter clears of release 1.5 (see the interface specification,
-section Counter clears) are a functional ECO on all layers of each metal
-revision's routed top. ``dsr_top_clear`` is made on ``dsr_top_metal`` and
-``dsr_top_eco_clear`` on ``dsr_top_eco_metal``. Each keeps its base's
-ports, pins, outline, partitions and clock tree, and no kept cell moves.
-New cells stand in free rows of the central channel next to the status
-block and the ring node, and only the nets that the change touches are
-routed again. Because every layer changes, a counter-clear revision needs
-a full mask set, but it keeps its metal revision's abstract, pins and
-partitions, so the chip's floorplan and the partitions' masks stay.
-
-The change is derived from the patched RTL's synthesis against the routed
-netlist. Of the 160 registers with a new next state, 148 keep their routed
-next-state logic behind an AND gate (an AO22 for a count's bit 0) with one
-of the 11 clear terms, and 12 take a copy of their new cone, in which
-routed nets that are proved equal are read again. The 22 new flops of the
-ring node hang on two existing leaves of the ring clock and join scan
-chain 7 between ``ring_out_frame`` and ``ring_out_data[2]``, which then
-holds 208 flops.
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - changed instances (limit 1,500)
-     - cells added (repair cells)
-     - cells removed
-     - nets routed again
-     - setup at SS, hold at FF
-   * - ``dsr_top_clear`` (on ``dsr_top_metal``)
-     - 330
-     - 314 (0)
-     - 16
-     - 651
-     - +72.6 ps, +8.1 ps
-   * - ``dsr_top_eco_clear`` (on ``dsr_top_eco_metal``)
-     - 359
-     - 343 (29)
-     - 16
-     - 766
-     - +33.8 ps, +7.7 ps
-
-The figures are sign-off's, from run 36. The change puts
-``spare_18_14_mux``, which release 1.2 used for ``ring_out_data[0]``, back
-on its tie net, so both counter-clear revisions use 19 of the top's 320
-spares. ``runs/img/dsr_top_clear_change.png`` shows the new cells and the
-touched nets' wires.
 
 Power and IR drop
 -----------------
@@ -428,117 +312,81 @@ so timing figures that rest on them are estimates.
 Speed grades
 ------------
 
-From release 1.3 the block comes in two speed grades of the same design:
-1.125 GHz (889 ps) and 1.2 GHz (833 ps). Both grades have the same LEF
-outline, pin places, pin layers, supply pins and M7 reservation, and the
-same cell names (``dsr_top``, ``dsr_lane``, ``dsr_encoder``), so either
-drops into the same chip floorplan. What differs is everything that
-timing made: the netlists, the placement and routing inside the outline,
-the GDS, the parasitics, the timing models and the constraints. Take
-every view of a revision from one grade's folder, because a view of one
-grade read with another grade's GDS or netlist passes every abstract
-check and still misses timing.
+The block comes in two speed grades of the same design: 1.125 GHz
+(889 ps) and 1.2 GHz (833 ps). Both grades have the same LEF outline, pin
+places, pin layers, supply pins and M7 reservation, and the same cell
+names (``dsr_top``, ``dsr_lane``, ``dsr_encoder``), so either drops into
+the same chip floorplan. What differs is everything that timing made:
+the netlists, the placement and routing inside the outline, the GDS, the
+parasitics, the timing models and the constraints. Take every view of a
+revision from one grade's folder, because a view of one grade read with
+another grade's GDS or netlist passes every abstract check and still
+misses timing.
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - revisions (hand-off folders)
      - Liberty libraries
      - constraints
    * - 1.125 GHz
-     - ``base``, ``eco``, ``metal``, ``eco_metal``, ``clear``,
-       ``eco_clear``
      - ``dsr_top_ss``, ``dsr_top_tt``, ``dsr_top_ff``
      - ``core_clk`` 889 ps; ``s_axis_`` 445, ``echo_`` 400, ``ref_`` 356
        ps; after the ECO 489 and 445 ps
    * - 1.2 GHz
-     - ``base_1200``, ``eco_1200``, ``metal_1200``, ``eco_metal_1200``
      - ``dsr_top_1200_ss``, ``dsr_top_1200_tt``, ``dsr_top_1200_ff``
      - ``core_clk`` 833 ps; ``s_axis_`` 417, ``echo_`` 375, ``ref_`` 334
        ps; after the ECO 459 and 417 ps
 
-The grade cannot be read from the silicon: ``ID`` reads 0x44535201 in both
-revisions of both grades and 0x44535202 in the metal revisions of both
-grades. The counter-clear revisions (0x44535203) exist at 1.125 GHz
-only. From release 1.4 each grade has both metal revisions, made on
-that grade's own base layers, so a metal revision's masks serve only the
-base layers of its grade and revision:
+Each grade has both revisions of the top, four revisions in all, built
+from the same RTL. ``ID`` reads the same value in every revision, so the
+grade cannot be read from the silicon.
 
 .. list-table::
    :header-rows: 1
 
    * - revision
-     - base layers
+     - made by
      - hand-off folder
      - sign-off configuration
    * - base, 1.125 GHz
-     - release 1.2
+     - the flow
      - ``base``
      - ``dsr_top``
    * - ECO, 1.125 GHz
-     - release 1.2
+     - the I/O ECO on the routed top of ``base``
      - ``eco``
      - ``dsr_top_eco``
-   * - metal, 1.125 GHz
-     - those of ``base``
-     - ``metal``
-     - ``dsr_top_metal``
-   * - ECO metal, 1.125 GHz
-     - those of ``eco``
-     - ``eco_metal``
-     - ``dsr_top_eco_metal``
-   * - counter clears, 1.125 GHz
-     - a new set made from ``metal``
-     - ``clear``
-     - ``dsr_top_clear``
-   * - ECO counter clears, 1.125 GHz
-     - a new set made from ``eco_metal``
-     - ``eco_clear``
-     - ``dsr_top_eco_clear``
    * - base, 1.2 GHz
-     - release 1.3
+     - the flow
      - ``base_1200``
      - ``dsr_top_1200``
    * - ECO, 1.2 GHz
-     - release 1.3
+     - the I/O ECO on the routed top of ``base_1200``
      - ``eco_1200``
      - ``dsr_top_eco_1200``
-   * - metal, 1.2 GHz
-     - those of ``base_1200``
-     - ``metal_1200``
-     - ``dsr_top_metal_1200``
-   * - ECO metal, 1.2 GHz
-     - those of ``eco_1200``
-     - ``eco_metal_1200``
-     - ``dsr_top_eco_metal_1200``
 
-Every revision of a grade reads the partitions' views of that grade
-(``dsr_lane_1200`` and ``dsr_encoder_1200`` for 1.2 GHz), and the
-hand-off folder of each revision carries its own partitions' netlists,
-parasitics and spare lists. A later metal change steps ``ID`` in both
-grades with the same patch, so that one value means one function. The
-metal revisions count a miss or an overrun only while the carrier's bit
-of ``CONTROL`` is set, and the base revisions count every one. The latency is 10 core
-cycles in both grades (8.9 ns at 1.125 GHz, 8.3 ns at 1.2 GHz), and the
-SRAM power of the specification scales with the clock (3.2, 5.33 and 6.4
-mW a macro at 1.2 GHz).
+The partitions have a sign-off configuration in each grade
+(``dsr_lane`` and ``dsr_encoder``, ``dsr_lane_1200`` and
+``dsr_encoder_1200``), and every revision of a grade reads the
+partitions' views of that grade. The hand-off folder of each revision
+carries its own partitions' netlists, parasitics and spare lists. The
+latency is 10 core cycles in both grades (8.9 ns at 1.125 GHz, 8.3 ns at
+1.2 GHz), and the SRAM power of the specification scales with the clock
+(3.2, 5.33 and 6.4 mW a macro at 1.2 GHz).
 
 Hand-off views
 --------------
 
-All ten revisions of the top are handed over as the same set of views.
-You write them with ``make handoff``, which puts the base revision's views
-in ``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``,
-the metal revisions' in ``metal`` and ``eco_metal``, and the 1.2 GHz
-grade's in ``base_1200``, ``eco_1200``, ``metal_1200`` and
-``eco_metal_1200``, and the counter-clear revisions' in ``clear`` and
-``eco_clear``.
-``make handoff-REVISION`` writes one revision.
-The views are made from each revision's final layout
-(``build/dsr_top/layout`` and ``build/dsr_top_eco/layout``), which make
-builds first where it is missing or out of date. A missing input stops the
-rule. The cell name is ``dsr_top`` in both revisions.
+All four revisions of the top are handed over as the same set of views.
+You write them with ``make handoff``, which puts the views of each
+revision in its folder under ``build/handoff`` (``base``, ``eco``,
+``base_1200`` and ``eco_1200``). ``make handoff-REVISION`` writes one
+revision. The views are made from each revision's final layout
+(``build/dsr_top/layout``, ``build/dsr_top_eco/layout`` and the same with
+``_1200``), which make builds first where it is missing or out of date. A
+missing input stops the rule. The cell name is ``dsr_top`` in every
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +412,7 @@ rule. The cell name is ``dsr_top`` in both revisions.
    * - ``dsr_top_spares.csv``, ``partitions/dsr_lane_spares.csv``,
        ``partitions/dsr_encoder_spares.csv``
      - the spare cells and their tie cells of each level: instance, cell,
-       kind, cluster, centre in um and whether a metal change has used it
+       kind, cluster, centre in um and whether a change has used it
    * - ``SHA256SUMS``
      - a checksum of every file above
 
@@ -667,14 +515,6 @@ registers. The latency at the reference register (make handoff, runs 32 and 34):
      - 507.7 / 139.8 ps
      - 374.8 / 100.9 ps
      - 298.8 / 79.4 ps
-   * - ``metal``
-     - 508.1 / 140.0 ps
-     - 375.0 / 101.1 ps
-     - 298.9 / 79.5 ps
-   * - ``eco_metal``
-     - 508.0 / 140.0 ps
-     - 374.9 / 101.0 ps
-     - 298.9 / 79.5 ps
    * - ``base_1200``
      - 551.4 / 145.3 ps
      - 408.7 / 104.2 ps
@@ -683,22 +523,6 @@ registers. The latency at the reference register (make handoff, runs 32 and 34):
      - 551.3 / 145.3 ps
      - 408.7 / 104.2 ps
      - 327.8 / 82.5 ps
-   * - ``metal_1200``
-     - 551.8 / 145.8 ps
-     - 409.0 / 104.5 ps
-     - 328.1 / 82.7 ps
-   * - ``eco_metal_1200``
-     - 551.6 / 145.9 ps
-     - 408.9 / 104.6 ps
-     - 328.0 / 82.8 ps
-   * - ``clear``
-     - 508.8 / 138.3 ps
-     - 375.5 / 100.3 ps
-     - 298.9 / 79.1 ps
-   * - ``eco_clear``
-     - 508.4 / 138.4 ps
-     - 375.2 / 100.3 ps
-     - 298.9 / 79.1 ps
 
 ``make handoff-ports`` reads each revision's copy in OpenSTA from the
 hand-off folder, the kit and the partitions' Liberty views, and compares
@@ -805,9 +629,14 @@ The other targets are these:
      - the level's layout through GDS (``make views`` and ``make
        views_1200`` write the partitions' LEF and Liberty for the top of
        each grade)
+   * - ``make bench-src``
+     - the top's bench in ``build/bench``: the locked testbench with
+       ``tb/dsr_top_tb.patch`` applied, which adds the tests of the current
+       RTL
    * - ``make checks``
-     - the four-state reset check, the SLVT share, the scan shift and the
-       whole scan pattern through every chain
+     - the four-state reset check, the SLVT share, the scan shift, the
+       whole scan pattern through every chain and the saturating counter's
+       unit bench
    * - ``make check-flat``
      - flat timing of all levels in every mode at SS and FF, port paths
        included, and the skew across the levels
@@ -821,39 +650,15 @@ The other targets are these:
        fault runs included
    * - ``make equiv-eco``
      - equivalence of the ECO revision's netlist with the frozen RTL
-   * - ``make metal``
-     - both metal revisions: the patched copy of the RTL and bench
-       (``eco/metal/``), its synthesis, the derived spare connections on
-       each revision's routed top, the reroute of the changed nets, and
-       GDS
-   * - ``make equiv-metal``
-     - equivalence of both metal revisions' netlists with the patched RTL
-   * - ``make checks-metal``
-     - the project's own scan shift and capture, four-state and flat
-       timing checks on both metal revisions
-   * - ``make metal-pictures``
-     - a picture of each metal revision's change in ``runs/img``
-   * - ``make clear``
-     - both counter-clear revisions: the patched copy of the RTL
-       (``eco/clear/``), its synthesis, the patch derived on each metal
-       revision's routed netlist, its placement, routing and repair, and
-       GDS
-   * - ``make equiv-clear``, ``make check-eco-budgets-clear``
-     - equivalence of both counter-clear netlists with the patched RTL,
-       and the ECO's port budgets on ``dsr_top_eco_clear``
-   * - ``make checks-clear``, ``make clear-pictures``
-     - scan shift and capture, four-state, flat timing and spare checks on
-       both counter-clear revisions, and a picture of each change
    * - ``make handoff``
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and
-       the spare list of every level, for both revisions and both metal
-       revisions of 1.125 GHz and both revisions of 1.2 GHz, in
+       the spare list of every level, for both revisions of both grades, in
        ``build/handoff``
    * - ``make check-spares``
-     - the spare cells of every level and of every revision: the distance
-       from every cell to a spare of each kind (reported, not judged, on
-       the metal revisions), their ties, clock and scan nets, and their
-       counts (``make check-spares-fault`` shows it failing)
+     - the spare cells of every level and of the ECO revision: the
+       distance from every cell to a spare of each kind, their ties, clock
+       and scan nets, and their counts (``make check-spares-fault`` shows
+       it failing)
    * - ``make cell-classes``, ``make cell-classes-1200``
      - the placed cells of every level by class, and their growth from
        synthesis, in each grade
@@ -868,13 +673,12 @@ The other targets are these:
      - the flow's setup at SS and hold at FF on sign-off's worst 20
        endpoints of each level, against sign-off's slack
    * - ``make signoff``
-     - every level, both revisions of the top and both metal revisions,
-       and every level and both revisions of the 1.2 GHz grade, from a
-       clean checkout through GDS and the sign-off command, then the
-       project's own checks on the final layouts of every revision, the
-       metal ones included (``make -k signoff`` shows
-       every verdict; ``SIGNOFF_ARGS=--record`` renews
-       ``runs/signoff.csv``)
+     - the eight configurations (both partitions and both revisions of
+       the top, in both grades), from a clean checkout through GDS and the
+       sign-off command, then the project's own checks on the final
+       layouts of every revision, and the hand-off views with their checks
+       (``make -k signoff`` shows every verdict; ``SIGNOFF_ARGS=--record``
+       renews ``runs/signoff.csv``)
    * - ``python3 -m model.gen_cases``
      - the top-level testbench vectors in ``tests/cases``
    * - ``python3 -m model.gen_encoder_cases``
@@ -885,8 +689,8 @@ the ECO's moved pins, the four-state reset check, the SLVT share, scan
 shift and a whole scan pattern through every chain, flat timing of all
 levels in both modes at SS and FF, the ECO's port budgets, and the spare
 cells of every level and revision (``make check-spares``). They run on
-every revision, the metal ones included (``make checks-metal``), and on
-the 1.2 GHz grade (``make signoff-checks-1200`` and
+both revisions of both grades (``make signoff-checks``,
+``signoff-checks-eco``, ``signoff-checks-1200`` and
 ``signoff-checks-eco-1200``). Each is shown failing on a bad input.
 
 Repository
@@ -904,16 +708,18 @@ Repository
    * - ``model/``
      - the bit-exact reference model and the vector generator
    * - ``tb/``, ``tests/``
-     - the top-level testbench, the encoder's own testbench, their vectors
-       and the lane's unit bench, and the pending list (``tb/pending``)
+     - the top-level testbench and the patch that ``make bench-src``
+       applies to it, the encoder's own testbench, their vectors, the unit
+       benches of the lane and the saturating counter, and the pending list
+       (``tb/pending``)
    * - ``constraints/``
      - SDC by level and mode, for both revisions of the top, in both
        grades (the 1.2 GHz files set the grade's clock and budgets and
        read the 1.125 GHz ones)
    * - ``eco/``
      - the I/O ECO script on the base revision's routed top, its settings
-       and make rules, and in ``eco/metal/`` the change of function's
-       patches, its derivation and the spare connections
+       and make rules, and the retired flows of release 1.5 (``eco/metal/``,
+       ``eco/clear/``)
    * - ``flow/``, ``scripts/``
      - the layout stages and the project's own checks
    * - ``signoff/``
@@ -925,3 +731,40 @@ Repository
      - the table of runs and their records
    * - ``tools/``
      - everything that names the tools
+
+Retired ECO flows
+-----------------
+
+The hand-off of release 1.5 also held six revisions that changed the
+function on routed tops: the metal revisions (``ID`` 0x44535202)
+``metal``, ``eco_metal``, ``metal_1200`` and ``eco_metal_1200``, made in
+metal alone on the base layers of their revision and grade, and the
+counter-clear revisions ``clear`` and ``eco_clear``
+(``ID`` 0x44535203), a functional ECO on every layer of the 1.125 GHz
+metal revisions. Their function now stands in the RTL of all four
+revisions, so they are no longer built, handed off or signed off, and
+nothing of them is in CI.
+
+Their flows stay in the tree, outside the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - flow
+   * - ``eco/metal/``, ``eco/metal.mk``, ``flow/metal_route.tcl``,
+       ``flow/metal_check.tcl``, ``scripts/metal_checks.mk``
+     - the metal revisions of both grades: the RTL and bench patches, the
+       derivation of the spare connections, the reroute and its check, and
+       their own checks
+   * - ``eco/clear/``, ``eco/clear.mk``, ``scripts/clear_checks.mk``
+     - the counter-clear revisions: the RTL, bench and unit bench patches,
+       the derivation of the patch on the routed netlist, its placement,
+       routing and repair, and their own checks
+   * - ``signoff/dsr_top_*metal*.toml``, ``signoff/dsr_top_*clear*.toml``
+     - their sign-off configurations
+
+They run at commit 33a4e0e (release 1.5), where ``make metal``, ``make
+metal_1200`` and ``make clear`` build them and ``make signoff`` signs
+them off with the other eight configurations. The make files in the
+current tree are not included by the Makefile.

@@ -1,6 +1,84 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the lane and both tops, in both grades,
+from the RTL whose ``ID`` reads 0x44535204. That RTL holds the function
+of release 1.5's counter-clear revisions and six repairs, so the block is
+delivered in four revisions: the base and I/O ECO revisions at 1.125 GHz
+and at 1.2 GHz, from the configurations ``dsr_lane``, ``dsr_encoder``,
+``dsr_top`` and ``dsr_top_eco`` and the same with ``_1200``. The encoder
+partition's RTL is unchanged.
+
+.. TO-FILL
+
+What changed
+~~~~~~~~~~~~
+
+* ``MISS_COUNT`` and ``OVERRUN_COUNT`` count a carrier's events only
+  while its bit of ``CONTROL`` is set, and a ring write clears a counter
+  (the interface specification, section Counter clears), in every
+  revision.
+* Six repairs of the RTL:
+
+  * Bit selection: every row of the interleaver reads the right bits,
+    also where its start reaches 32,768 before the reduction modulo the
+    buffer length, as at low code rates and in retransmissions.
+  * Readout records: a strobe in the cycle in which its symbol's record is
+    stored drops that record like an older one, so the next symbol is
+    written in full.
+  * Readout records: a strobe drops exactly the records of older symbols,
+    wherever they stand, and a finished readout removes the record it read.
+  * Weight bank return: a bank is freed when its slot's last symbol is
+    dropped before or as the slot's weights reach the lane.
+  * Sensing switched off in mid-slot: once a message of a slot is
+    discarded, the rest of the slot is discarded up to the carrier's next
+    descriptor, and its symbols not written in full are answered by
+    ``ref_miss``.
+  * Ready outputs at a core reset: they fall at an edge of ``core_clk``
+    (the interface specification, section Resets), not between edges.
+
+* The top's bench is the locked testbench with ``tb/dsr_top_tb.patch``
+  applied (``make bench-src``), which adds the tests of the counting, the
+  counter clears and the repairs. The saturating counter's unit bench runs
+  in ``make checks``.
+* The metal and counter-clear revisions are no longer built. Their flows
+  (``eco/metal/``, ``eco/clear/``, their make files, own checks and
+  sign-off configurations) stay in the tree outside the build and CI, and
+  build at commit 33a4e0e (release 1.5).
+* ``make signoff`` covers eight configurations and ``make handoff`` writes
+  four revisions.
+* The interface specification is corrected in the sections Flow control,
+  Discarding, Normal operation, Messages, Allocation descriptor, Weight
+  message, Frames, Registers and Resets, and the integration notes count
+  the I/O ECO's changed instances on the delivered revision.
+* The encoder's throughput is stated as a limit. The specification's
+  Rates section derives the need of retransmissions, and the interface
+  specification gives the loads that the block serves in real time for
+  redundancy versions 1 to 3 and the sender order that they need.
+
+What moved
+~~~~~~~~~~
+
+The figures of the new layouts against release 1.5's base and I/O ECO
+revisions, and the I/O ECO's changed instances:
+
+.. TO-FILL
+
+Still open
+~~~~~~~~~~
+
+* Four full-band carriers at redundancy version 2 or 3 lose symbols when
+  ``tbs_lbrm`` is above the limit that the interface specification gives.
+  The bench's case of it stays in the pending list.
+* The pending rows ``eco-port-budgets`` (a fault of the sign-off command)
+  and ``check-models-dsr_lane_1200-ss`` stand as in release 1.5.
+* The SRAM views are typical-only.
+
+.. TO-FILL
+
 Release 1.5
 -----------
 
@@ -125,8 +203,8 @@ What changed
 * The reroute of a metal change holds a kept wire that a new wire ran
   over, keeps the metal of a removed via under a landing wire, and moves
   a join on a marker of its kept net alone; its check accepts a dead end
-  or overlap of a kept net at its join, printed (the specification's
-  section Routing). The 1.125 GHz metal revisions come out byte-identical
+  or overlap of a kept net at its join, printed (the specification of
+  release 1.4, section Routing). The 1.125 GHz metal revisions come out byte-identical
   with these rules.
 * The hand-off constraints name, for each corner, the register that the
   port budgets count from (``port_reference.sdc``) and read with the

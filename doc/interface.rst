@@ -263,9 +263,10 @@ Flow control
 
 ``s_axis_tready`` is high whenever the core is out of reset, except while
 the ingress holds a segment or weight message whose carrier has no free
-place (see below), and while weight words wait for the lane bus. The
-sender should never rely on the first kind of hold, because it stops all
-four carriers.
+place (see below), while weight words wait for the lane bus, and for up to
+7 cycles after each segment header, while its code-block descriptor goes to
+the lane bus. The sender should never rely on the first kind of hold,
+because it stops all four carriers.
 
 ``s_axis_carrier_ready[c]`` is high when carrier ``c`` has a descriptor for
 the slot, its lane has an unreserved circular-buffer bank and the encoder
@@ -329,8 +330,9 @@ Each lane writes the modulation indices of its data symbols into its
 4,096-RE window, one RE a cycle, and keeps a record of each symbol (slot
 tag, symbol number, place, length). A symbol is in the window once all its
 data REs are written. A lane holds at most eight symbol records, and each
-symbol starts on a new window word (four REs); writing waits while either
-is full. A symbol without data REs (a DMRS symbol with ``cdm_nodata`` = 1)
+symbol starts on a new window word (four REs). Writing waits while the
+window is full, and a complete symbol waits for its record while eight are
+held. A symbol without data REs (a DMRS symbol with ``cdm_nodata`` = 1)
 gets no record, so a strobe for it is answered by ``ref_miss``.
 
 A strobe on ``echo_strobe[c]`` in cycle 0 asks for the symbol that

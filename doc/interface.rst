@@ -149,7 +149,8 @@ Messages
 ~~~~~~~~
 
 A message is one header beat followed by its payload beats, with
-``s_axis_tlast`` on its last beat. The header's common fields are:
+``s_axis_tlast`` on its last beat. Bits outside the listed fields are
+ignored. The header's common fields are:
 
 =========== ========= ===================================================
 bits        field     meaning
@@ -182,7 +183,10 @@ bits           field        meaning
 ``[49:48]``    rv           redundancy version
 ``[65:50]``    rnti         n_RNTI
 ``[75:66]``    n_id         data scrambling identity n_ID
-``[95:76]``    tbs_lbrm     TBS_LBRM of TS 38.212 section 5.4.2.1
+``[95:76]``    tbs_lbrm     TBS_LBRM of TS 38.212 section 5.4.2.1, up to
+                            2^20 - 1, which covers three layers of 256QAM
+                            or four of 64QAM on 273 PRBs (larger values are
+                            not supported)
 ============== ============ ==============================================
 
 Payload beat:
@@ -214,7 +218,8 @@ Weight message
 ~~~~~~~~~~~~~~
 
 A header and one payload beat for each weight word. Word ``i`` of the
-message is written at weight index ``first + i``.
+message is written at weight index ``first + i``, and ``first`` +
+``count`` is at most 256.
 
 ============== ============= =============================================
 bits           field         meaning
@@ -272,10 +277,16 @@ because it stops all four carriers.
 the slot, its lane has an unreserved circular-buffer bank and the encoder
 has an unreserved information place. Accepting a segment header reserves
 one of each. The output follows a reservation in the second cycle after the
-header beat, so you must sample it at least two cycles after the header of
-the carrier's previous segment. ``s_axis_weight_ready[c]`` is high when lane
-``c`` has a free weight bank, with the same two-cycle rule. A weight bank is
-freed when the last symbol of its slot has been read out or dropped.
+header beat. Because the encoder's information places are shared, a header
+of any carrier can change every carrier's output, so you must sample it at
+least two cycles after the header of the previous segment of any carrier.
+A descriptor counts until the carrier's next descriptor, so the output can
+stay high after the slot's last segment.
+
+``s_axis_weight_ready[c]`` is high when lane ``c`` has a free weight bank,
+and you must sample it at least two cycles after the header of the
+carrier's previous weight message. A weight bank is freed when the last
+symbol of its slot has been read out or dropped.
 
 Discarding
 ~~~~~~~~~~
@@ -347,6 +358,9 @@ while ``ref_valid`` is 0. Otherwise ``ref_miss[c]`` is high
 in cycle 10 alone, ``MISS_COUNT`` counts it, and a symbol that was asked for
 but not complete is freed and its remaining REs are discarded, together with
 those of any older symbol, so that the next symbol is written in full.
+
+Discarded REs pass through selection and the writer at one RE a cycle
+once their blocks arrive, so the symbols after them are written only then.
 
 Strobes of one carrier must be at least n + 16 cycles apart. A strobe that
 comes while its lane still reads out is ignored and counted in
@@ -612,7 +626,8 @@ The node passes every byte to ``ring_out_data`` and ``ring_out_frame`` one
 ``ring_clk`` cycle later. When the node address equals ``sector_id``, a
 write takes bytes 2 to 5 into the register and passes them on unchanged,
 and a read replaces bytes 2 to 5 with the register's value. Frames to other
-nodes pass unchanged. During a ring reset the node drives
+nodes pass unchanged. A frame may start in the cycle after the previous
+frame's byte 5. During a ring reset the node drives
 ``ring_out_frame`` and ``ring_out_data`` to 0, so a frame that meets the
 reset is cut, and the sender must repeat it. Writes to read-only or unknown addresses are ignored;
 reads of unknown addresses return 0.
@@ -626,7 +641,8 @@ address  name               reset meaning
 0x00     ``ID``             -     0x44535201 (read-only), 0x44535202 in
                                   the metal revisions, 0x44535203 with
                                   counter clears
-0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier
+0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier,
+                                  bits ``[31:4]`` read 0
 0x02     ``MISS_COUNT``     0     ``ref_miss`` answers, 8 bits a carrier
 0x03     ``OVERRUN_COUNT``  0     ignored strobes, 8 bits a carrier
 0x04     ``DROP_COUNT``     0     discarded messages

@@ -163,7 +163,9 @@ bits        field     meaning
 
 Messages of one carrier come in this order for each slot: the allocation
 descriptor, then the weight message, then the segments of code blocks 0 to
-C-1. The sender interleaves the carriers freely at message boundaries.
+C-1. The sender interleaves the carriers freely at message boundaries,
+but at full load the order decides which symbols are ready in time (see
+`Real-time load`_).
 
 Allocation descriptor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -383,6 +385,53 @@ Latency
 
 The first RE, or ``ref_miss``, is at the port 10 cycles after the strobe
 for every lane. The specification's bound is 13.
+
+Real-time load
+~~~~~~~~~~~~~~
+
+A strobe finds its symbol only if the symbol's code blocks have been
+encoded and written by then. For redundancy versions 1 to 3 the encoder
+sends the columns of d up to the end of the selected span (see
+`dsr_encoder`_), which at rv 2 and 3 is nearly all of N_cb, so its load
+grows with ``tbs_lbrm`` and not with the code rate. Redundancy versions 1
+and 2 never send more columns of a block than rv 3.
+
+.. FIGURE-TO-CONFIRM
+
+For redundancy versions 1 to 3 the block serves four full-band carriers in
+real time up to ``tbs_lbrm`` 638,984 (two layers of 256QAM on 273 PRBs),
+if you send the carriers' segments in turn or always the segment whose
+symbol is needed first. It does not serve them at ``tbs_lbrm`` 950,984
+(three layers) with either order that was run. Loads between those two values
+were not run.
+
+.. FIGURE-TO-CONFIRM
+
+The figures were measured in run 40 at rv 3, with a slot of 14 symbols on
+264 PRBs on each carrier, DMRS at symbol 0 (``cdm_nodata`` 0), 256QAM,
+``rate`` 841 (65 code blocks of Z = 384), and the strobes of all four
+carriers in the same cycle once a symbol period (10,045 cycles), from
+30,000 cycles after the stream starts. The sender obeyed every ready
+output.
+
+.. FIGURE-TO-CONFIRM
+
+============ =========================================== ================
+tbs_lbrm     sender order                                ``ref_miss``
+============ =========================================== ================
+638,984      carriers in turn                            0 of 56
+638,984      segment whose symbol is needed first        0 of 56
+638,984      random among the ready carriers             up to 1 of 56
+638,984      lowest-numbered ready carrier first         5 of 56, all of
+                                                         carrier 3
+950,984      segment whose symbol is needed first        32 of 56
+950,984      carriers in turn                            45 of 56
+============ =========================================== ================
+
+.. FIGURE-TO-CONFIRM
+
+At ``tbs_lbrm`` 950,984, rv 2 misses symbols alike, and rv 0 reads every
+symbol.
 
 Lane bus and partition ports
 ----------------------------

@@ -91,18 +91,44 @@ Rates
 A symbol with its cyclic prefix lasts 8.93 us at 120 kHz, which is 10,045
 core cycles. A full-band carrier needs 3,168 REs a symbol, or 0.315 RE a
 cycle. Four carriers at 256QAM on two layers need
-4 x 3,168 x 8 x 2 / 10,045 = 20.2 rate-matched bits a cycle.
+4 x 3,168 x 8 x 2 / 10,045 = 20.2 rate-matched bits a cycle. A lane writes
+one RE a cycle into its window and reads one RE a cycle out of it, 3.2
+times the need.
 
-A lane writes one RE a cycle into its window and reads one RE a cycle out
-of it, 3.2 times the need. The encoder retires one circulant, one nonzero
-entry of the base graph's parity-check matrix, a cycle. At Z = 384 on base
-graph 1 a code block has 66 x 384 = 25,344 coded bits and 316 circulants,
-about 80 bits a cycle, four times the need. The encoder's circulant width
+The encoder has to produce more than the rate-matched bits. It sends every
+column of d up to the end of the span that selection reads,
+ceil(min(N_cb, k_0 + E_r + K - K') / Z) columns a block. For a first
+transmission (k_0 = 0) that is E_r and the filler bits, rounded up to a
+column, so the need stays near 20 coded bits a cycle. For a retransmission
+k_0 moves into the buffer, and for rv 2 and 3 the span reaches the end of
+N_cb, or nearly, whatever the code rate. With N_ref = floor(TBS_LBRM /
+(C x 2/3)) and N_cb = min(N, N_ref), four carriers whose 14-symbol slots
+carry C blocks each then need up to
+
+   4 C ceil(N_cb / Z) Z / (14 x 10,045) coded bits a cycle.
+
+While N_ref is below N, C N_cb is about 1.5 TBS_LBRM, so the need is about
+TBS_LBRM / 23,400 and does not depend on the code rate. Full-band slots at
+256QAM and ``rate`` 841 have C = 65 and Z = 384. At TBS_LBRM 638,984 (two
+layers of 256QAM on 273 PRBs) N_cb is 14,745, or 39 columns, and the need
+is 27.7 bits a cycle. At 950,984 (three layers) N_cb is 21,945, or 58
+columns, and the need is 41.2.
+
+The encoder retires one circulant, one nonzero entry of the base graph's
+parity-check matrix, a cycle. At Z = 384 on base graph 1 a code block has
+66 x 384 = 25,344 coded bits and 316 circulants, about 80 bits a cycle,
+four times the need of first transmissions. The encoder's circulant width
 (``CIRCULANT_WIDTH``, 192 to 384 bits) sets its shift network and parity
 accumulators. At a width of 192 the same block takes 632 cycles plus 22
 information-write stalls, 38.8 bits a cycle. The goal of 36 bits a cycle
-is twice the need, less about 10% for those stalls and per-block
-overhead.
+is twice the need of first transmissions, less about 10% for those stalls
+and per-block overhead. It is below the need of four full-band carriers at
+rv 2 and 3 once TBS_LBRM passes about 832,000 (51 columns a block), and
+the encoder's 38.8 bits a cycle is below it from about 898,000 (55
+columns). Such loads lie outside the goal. The loads that are served in
+real time, and the order in which the sender must interleave the carriers
+for them, are given in the interface specification, section Real-time
+load.
 
 Memories
 --------

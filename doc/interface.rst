@@ -149,7 +149,8 @@ Messages
 ~~~~~~~~
 
 A message is one header beat followed by its payload beats, with
-``s_axis_tlast`` on its last beat. The header's common fields are:
+``s_axis_tlast`` on its last beat. Bits outside the listed fields are
+ignored. The header's common fields are:
 
 =========== ========= ===================================================
 bits        field     meaning
@@ -162,7 +163,9 @@ bits        field     meaning
 
 Messages of one carrier come in this order for each slot: the allocation
 descriptor, then the weight message, then the segments of code blocks 0 to
-C-1. The sender interleaves the carriers freely at message boundaries.
+C-1. The sender interleaves the carriers freely at message boundaries,
+but at full load the order decides which symbols are ready in time (see
+`Real-time load`_).
 
 Allocation descriptor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -182,7 +185,10 @@ bits           field        meaning
 ``[49:48]``    rv           redundancy version
 ``[65:50]``    rnti         n_RNTI
 ``[75:66]``    n_id         data scrambling identity n_ID
-``[95:76]``    tbs_lbrm     TBS_LBRM of TS 38.212 section 5.4.2.1
+``[95:76]``    tbs_lbrm     TBS_LBRM of TS 38.212 section 5.4.2.1, up to
+                            2^20 - 1, which covers three layers of 256QAM
+                            or four of 64QAM on 273 PRBs (larger values are
+                            not supported)
 ============== ============ ==============================================
 
 Payload beat:
@@ -214,7 +220,8 @@ Weight message
 ~~~~~~~~~~~~~~
 
 A header and one payload beat for each weight word. Word ``i`` of the
-message is written at weight index ``first + i``.
+message is written at weight index ``first + i``, and ``first`` +
+``count`` is at most 256.
 
 ============== ============= =============================================
 bits           field         meaning
@@ -263,18 +270,25 @@ Flow control
 
 ``s_axis_tready`` is high whenever the core is out of reset, except while
 the ingress holds a segment or weight message whose carrier has no free
-place (see below), and while weight words wait for the lane bus. The
-sender should never rely on the first kind of hold, because it stops all
-four carriers.
+place (see below), while weight words wait for the lane bus, and for up to
+7 cycles after each segment header, while its code-block descriptor goes to
+the lane bus. The sender should never rely on the first kind of hold,
+because it stops all four carriers.
 
 ``s_axis_carrier_ready[c]`` is high when carrier ``c`` has a descriptor for
 the slot, its lane has an unreserved circular-buffer bank and the encoder
 has an unreserved information place. Accepting a segment header reserves
 one of each. The output follows a reservation in the second cycle after the
-header beat, so you must sample it at least two cycles after the header of
-the carrier's previous segment. ``s_axis_weight_ready[c]`` is high when lane
-``c`` has a free weight bank, with the same two-cycle rule. A weight bank is
-freed when the last symbol of its slot has been read out or dropped.
+header beat. Because the encoder's information places are shared, a header
+of any carrier can change every carrier's output, so you must sample it at
+least two cycles after the header of the previous segment of any carrier.
+A descriptor counts until the carrier's next descriptor, so the output can
+stay high after the slot's last segment.
+
+``s_axis_weight_ready[c]`` is high when lane ``c`` has a free weight bank,
+and you must sample it at least two cycles after the header of the
+carrier's previous weight message. A weight bank is freed when the last
+symbol of its slot has been read out or dropped.
 
 Discarding
 ~~~~~~~~~~
@@ -329,8 +343,9 @@ Each lane writes the modulation indices of its data symbols into its
 4,096-RE window, one RE a cycle, and keeps a record of each symbol (slot
 tag, symbol number, place, length). A symbol is in the window once all its
 data REs are written. A lane holds at most eight symbol records, and each
-symbol starts on a new window word (four REs); writing waits while either
-is full. A symbol without data REs (a DMRS symbol with ``cdm_nodata`` = 1)
+symbol starts on a new window word (four REs). Writing waits while the
+window is full, and a complete symbol waits for its record while eight are
+held. A symbol without data REs (a DMRS symbol with ``cdm_nodata`` = 1)
 gets no record, so a strobe for it is answered by ``ref_miss``.
 
 A strobe on ``echo_strobe[c]`` in cycle 0 asks for the symbol that
@@ -345,6 +360,9 @@ while ``ref_valid`` is 0. Otherwise ``ref_miss[c]`` is high
 in cycle 10 alone, ``MISS_COUNT`` counts it, and a symbol that was asked for
 but not complete is freed and its remaining REs are discarded, together with
 those of any older symbol, so that the next symbol is written in full.
+
+Discarded REs pass through selection and the writer at one RE a cycle
+once their blocks arrive, so the symbols after them are written only then.
 
 Strobes of one carrier must be at least n + 16 cycles apart. A strobe that
 comes while its lane still reads out is ignored and counted in
@@ -367,6 +385,53 @@ Latency
 
 The first RE, or ``ref_miss``, is at the port 10 cycles after the strobe
 for every lane. The specification's bound is 13.
+
+Real-time load
+~~~~~~~~~~~~~~
+
+A strobe finds its symbol only if the symbol's code blocks have been
+encoded and written by then. For redundancy versions 1 to 3 the encoder
+sends the columns of d up to the end of the selected span (see
+`dsr_encoder`_), which at rv 2 and 3 is nearly all of N_cb, so its load
+grows with ``tbs_lbrm`` and not with the code rate. Redundancy versions 1
+and 2 never send more columns of a block than rv 3.
+
+.. FIGURE-TO-CONFIRM
+
+For redundancy versions 1 to 3 the block serves four full-band carriers in
+real time up to ``tbs_lbrm`` 638,984 (two layers of 256QAM on 273 PRBs),
+if you send the carriers' segments in turn or always the segment whose
+symbol is needed first. It does not serve them at ``tbs_lbrm`` 950,984
+(three layers) with either order that was run. Loads between those two values
+were not run.
+
+.. FIGURE-TO-CONFIRM
+
+The figures were measured in run 40 at rv 3, with a slot of 14 symbols on
+264 PRBs on each carrier, DMRS at symbol 0 (``cdm_nodata`` 0), 256QAM,
+``rate`` 841 (65 code blocks of Z = 384), and the strobes of all four
+carriers in the same cycle once a symbol period (10,045 cycles), from
+30,000 cycles after the stream starts. The sender obeyed every ready
+output.
+
+.. FIGURE-TO-CONFIRM
+
+============ =========================================== ================
+tbs_lbrm     sender order                                ``ref_miss``
+============ =========================================== ================
+638,984      carriers in turn                            0 of 56
+638,984      segment whose symbol is needed first        0 of 56
+638,984      random among the ready carriers             up to 1 of 56
+638,984      lowest-numbered ready carrier first         5 of 56, all of
+                                                         carrier 3
+950,984      segment whose symbol is needed first        32 of 56
+950,984      carriers in turn                            45 of 56
+============ =========================================== ================
+
+.. FIGURE-TO-CONFIRM
+
+At ``tbs_lbrm`` 950,984, rv 2 misses symbols alike, and rv 0 reads every
+symbol.
 
 Lane bus and partition ports
 ----------------------------
@@ -610,7 +675,8 @@ The node passes every byte to ``ring_out_data`` and ``ring_out_frame`` one
 ``ring_clk`` cycle later. When the node address equals ``sector_id``, a
 write takes bytes 2 to 5 into the register and passes them on unchanged,
 and a read replaces bytes 2 to 5 with the register's value. Frames to other
-nodes pass unchanged. During a ring reset the node drives
+nodes pass unchanged. A frame may start in the cycle after the previous
+frame's byte 5. During a ring reset the node drives
 ``ring_out_frame`` and ``ring_out_data`` to 0, so a frame that meets the
 reset is cut, and the sender must repeat it. Writes to read-only or unknown addresses are ignored;
 reads of unknown addresses return 0.
@@ -624,7 +690,8 @@ address  name               reset meaning
 0x00     ``ID``             -     0x44535201 (read-only), 0x44535202 in
                                   the metal revisions, 0x44535203 with
                                   counter clears
-0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier
+0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier,
+                                  bits ``[31:4]`` read 0
 0x02     ``MISS_COUNT``     0     ``ref_miss`` answers, 8 bits a carrier
 0x03     ``OVERRUN_COUNT``  0     ignored strobes, 8 bits a carrier
 0x04     ``DROP_COUNT``     0     discarded messages

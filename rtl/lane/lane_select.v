@@ -187,8 +187,8 @@ module lane_select (
 
     wire [2:0] last_row = {active_qm, 1'b1};
 
-    wire [14:0] acc_sum  = init_acc + active_step;
-    wire [14:0] acc_next = (acc_sum >= active_m) ? acc_sum - active_m : acc_sum;
+    wire [15:0] acc_sum  = init_acc + active_step;
+    wire [14:0] acc_next = (acc_sum >= {1'b0, active_m}) ? acc_sum - {1'b0, active_m} : acc_sum[14:0];
     wire        acc_seg  = init_acc < active_fs;
     wire [14:0] acc_pos  = acc_seg ? init_acc : init_acc + active_fe - active_fs;
     wire [14:0] acc_rem  = acc_seg ? active_fs - init_acc : active_m - init_acc;

@@ -44,8 +44,10 @@ module lane_records (
 
     localparam DEPTH = 8;
 
-    reg  [2:0] head;
-    reg  [3:0] count;
+    reg  [2:0]       head;
+    reg  [3:0]       count;
+    reg  [DEPTH-1:0] live;
+    reg  [DEPTH-1:0] reading;
 
     wire accept = request_valid & ~reader_busy;
 
@@ -57,7 +59,6 @@ module lane_records (
     wire [DEPTH-1:0]    entry_wbank;
     wire [DEPTH-1:0]    entry_dmrs;
     wire [DEPTH-1:0]    entry_ptrs;
-    wire [DEPTH-1:0]    entry_valid;
     wire [DEPTH-1:0]    entry_older;
     wire [DEPTH-1:0]    entry_same;
 
@@ -73,9 +74,6 @@ module lane_records (
             reg        wbank;
             reg        dmrs;
             reg        ptrs;
-
-            wire [2:0] index = g;
-            wire [2:0] age   = index - head;
 
             always @(posedge clk) begin
                 if (record_push & (push_index == g)) begin
@@ -98,7 +96,6 @@ module lane_records (
                 .same          (entry_same[g])
             );
 
-            assign entry_valid[g]            = {1'b0, age} < count;
             assign entry_slot[8*g +: 8]      = slot;
             assign entry_symbol[4*g +: 4]    = symbol;
             assign entry_start[11*g +: 11]   = start;
@@ -110,12 +107,9 @@ module lane_records (
     endgenerate
 
     // Drop older records, find the requested one
-    // Records are stored in write order, so the older ones are the front of the
-    // store and the requested one, if present, comes right after them.
-    wire [DEPTH-1:0] drop = entry_valid & entry_older;
-    wire [DEPTH-1:0] hit  = entry_valid & entry_same;
+    wire [DEPTH-1:0] drop = live & entry_older;
+    wire [DEPTH-1:0] hit  = live & entry_same;
 
-    reg  [3:0]  drop_count;
     reg  [9:0]  hit_word;
     reg  [11:0] hit_length;
     reg         hit_wbank;
@@ -124,14 +118,12 @@ module lane_records (
     integer     i;
 
     always @* begin
-        drop_count = 4'd0;
         hit_word   = 10'd0;
         hit_length = 12'd0;
         hit_wbank  = 1'b0;
         hit_dmrs   = 1'b0;
         hit_ptrs   = 1'b0;
         for (i = 0; i < DEPTH; i = i + 1) begin
-            drop_count = drop_count + {3'd0, drop[i]};
             hit_word   = hit_word | ({10{hit[i]}} & entry_start[11*i +: 10]);
             hit_length = hit_length | ({12{hit[i]}} & entry_length[12*i +: 12]);
             hit_wbank  = hit_wbank | (hit[i] & entry_wbank[i]);
@@ -150,16 +142,42 @@ module lane_records (
     assign start_dmrs   = hit_dmrs;
     assign start_ptrs   = hit_ptrs;
 
-    // Store pointers
-    wire [3:0] removed = accept ? drop_count : {3'd0, reader_done};
+    // Remember the record that is read out
+    always @(posedge clk) begin
+        if (start_hit)
+            reading <= hit;
+    end
+
+    // Pass the dead entries at the head
+    // A request drops older records wherever they stand and a readout removes the
+    // one it read, so dead entries can lie between live ones. The head passes
+    // those in front of it a cycle after they die, and frees their window space.
+    wire [2*DEPTH-1:0] live_twice  = {live, live} >> head;
+    wire [DEPTH-1:0]   live_by_age = live_twice[DEPTH-1:0];
+    reg  [3:0]         lead;
+    integer            k;
+
+    always @* begin
+        lead = DEPTH;
+        for (k = DEPTH - 1; k >= 0; k = k - 1) begin
+            if (live_by_age[k])
+                lead = k;
+        end
+    end
+
+    wire [3:0]       dead        = (live == {DEPTH{1'b0}}) ? count : lead;
+    wire [DEPTH-1:0] push_select = {{(DEPTH-1){1'b0}}, record_push} << push_index;
+    wire [DEPTH-1:0] removed     = ({DEPTH{accept}} & drop) | ({DEPTH{reader_done}} & reading);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             head  <= 3'd0;
             count <= 4'd0;
+            live  <= {DEPTH{1'b0}};
         end else begin
-            head  <= head + removed[2:0];
-            count <= count - removed + {3'd0, record_push};
+            head  <= head + dead[2:0];
+            count <= count - dead + {3'd0, record_push};
+            live  <= (live & ~removed) | push_select;
         end
     end
 
@@ -190,15 +208,12 @@ module lane_records (
     wire [1:0] bank_same;
     wire [1:0] bank_done;
 
-    wire [7:0] head_slot   = entry_slot[8*head +: 8];
-    wire [3:0] head_symbol = entry_symbol[4*head +: 4];
-    wire       head_wbank  = entry_wbank[head];
-
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_bank
             reg       valid;
             reg [7:0] bank_slot;
             reg [3:0] bank_last;
+            reg       reading_last;
 
             lane_order u_order (
                 .first_slot    (bank_slot),
@@ -209,9 +224,18 @@ module lane_records (
                 .same          (bank_same[g])
             );
 
+            // Mark a readout of the last symbol
+            always @(posedge clk) begin
+                if (!rst_n)
+                    reading_last <= 1'b0;
+                else if (start_hit)
+                    reading_last <= valid & bank_same[g] & (hit_wbank == g);
+                else if (reader_done)
+                    reading_last <= 1'b0;
+            end
+
             // Free after the last symbol is read, or once a request passes it
-            wire read_last = reader_done & (head_wbank == g) &
-                             (head_slot == bank_slot) & (head_symbol == bank_last);
+            wire read_last = reader_done & reading_last;
             wire passed    = accept & (bank_older[g] | (bank_same[g] & ~any_hit));
 
             assign bank_done[g]  = valid & (read_last | passed);

@@ -165,8 +165,26 @@ module lane_records (
         end
     end
 
+    // Drop a new record at or before the request taken in its cycle
+    // The writer tests its symbol against the previous request only, so a record
+    // that it stores in the cycle of a request is tested here. The entry is taken
+    // dead and passed like any other, which keeps the compare off the store count.
+    wire push_older;
+    wire push_same;
+
+    lane_order u_push_order (
+        .first_slot    (record_slot),
+        .first_symbol  (record_symbol),
+        .second_slot   (request_slot),
+        .second_symbol (request_symbol),
+        .older         (push_older),
+        .same          (push_same)
+    );
+
+    wire push_kept = record_push & ~(accept & (push_older | push_same));
+
     wire [3:0]       dead        = (live == {DEPTH{1'b0}}) ? count : lead;
-    wire [DEPTH-1:0] push_select = {{(DEPTH-1){1'b0}}, record_push} << push_index;
+    wire [DEPTH-1:0] push_select = {{(DEPTH-1){1'b0}}, push_kept} << push_index;
     wire [DEPTH-1:0] removed     = ({DEPTH{accept}} & drop) | ({DEPTH{reader_done}} & reading);
 
     always @(posedge clk) begin

@@ -232,6 +232,8 @@ module lane_records (
             reg [7:0] bank_slot;
             reg [3:0] bank_last;
             reg       reading_last;
+            wire      horizon_older;
+            wire      horizon_same;
 
             lane_order u_order (
                 .first_slot    (bank_slot),
@@ -240,6 +242,15 @@ module lane_records (
                 .second_symbol (request_symbol),
                 .older         (bank_older[g]),
                 .same          (bank_same[g])
+            );
+
+            lane_order u_horizon_order (
+                .first_slot    (bank_slot),
+                .first_symbol  (bank_last),
+                .second_slot   (horizon_slot),
+                .second_symbol (horizon_symbol),
+                .older         (horizon_older),
+                .same          (horizon_same)
             );
 
             // Mark a readout of the last symbol
@@ -253,10 +264,13 @@ module lane_records (
             end
 
             // Free after the last symbol is read, or once a request passes it
+            // A request taken before the header or in its cycle is not seen by the
+            // request test, so the latest request is also tested a cycle after.
             wire read_last = reader_done & reading_last;
             wire passed    = accept & (bank_older[g] | (bank_same[g] & ~any_hit));
+            wire behind    = horizon_valid & (horizon_older | horizon_same) & ~reading_last;
 
-            assign bank_done[g]  = valid & (read_last | passed);
+            assign bank_done[g]  = valid & (read_last | passed | behind);
 
             always @(posedge clk) begin
                 if (!rst_n) begin

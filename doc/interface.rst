@@ -290,6 +290,15 @@ The ingress discards, up to and including their ``tlast`` beat:
 
 A discarded message is counted in ``DROP_COUNT``.
 
+Once a segment or weight message of a slot is discarded, every later
+segment and weight message of its carrier is discarded too, up to the
+carrier's next descriptor. The lane takes a slot's code blocks
+in order, so the rest of the slot is never written after a gap. Symbols that
+were written in full before the gap are read out as usual, and the slot's
+other symbols are answered by ``ref_miss``. The discard leaves
+``s_axis_carrier_ready`` as it was, so you can send the rest of the slot. The
+carrier's next slot and the other carriers are not affected.
+
 Derived parameters
 ------------------
 

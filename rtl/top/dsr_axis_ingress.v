@@ -184,6 +184,10 @@ module dsr_axis_ingress (
     // follows the head of the FIFO through two register stages, has settled on it
     reg  segment_settled;
     wire side_free     = !side_valid || side_ready;
+
+    // A discarded segment or weight message closes its carrier until the next descriptor.
+    // The lane and the encoder take a slot's blocks in order with no index, so the rest of
+    // the slot must not follow a gap.
     wire carrier_open  = sensing_on[head_carrier] && seen[head_carrier];
     wire segment_grant = segment_settled && derived[message_carrier] && (bank_credit[message_carrier] != 2'd0)
                          && (info_credit != 2'd0) && side_free;
@@ -208,14 +212,16 @@ module dsr_axis_ingress (
                 if (head_valid) begin
                     if (head_type == TYPE_SEGMENT) begin
                         if (!carrier_open || head_last) begin
-                            discard = 1'b1;
+                            discard    = 1'b1;
+                            seen_clear = 1'b1;
                         end else begin
                             latch_message = 1'b1;
                             mode_next     = MODE_SEGMENT;
                         end
                     end else if (head_type == TYPE_WEIGHTS) begin
                         if (!carrier_open) begin
-                            discard = 1'b1;
+                            discard    = 1'b1;
+                            seen_clear = 1'b1;
                         end else if (weight_credit[head_carrier] != 2'd0 && side_free) begin
                             take_weight   = 1'b1;
                             latch_message = 1'b1;

@@ -764,14 +764,24 @@ Resets
        core keeps its copy of ``CONTROL``
 
 Both resets may be asserted at any time, alone or together, and release in
-any order. Each reset pin is synchronized in its own clock domain, so a
-reset ends at the second rising edge of its clock after the pin rises, and
-it takes effect within one cycle of the pin falling. While the core is in
-reset no port accepts a transfer: tready, both ready outputs and every
-``ref_`` output are 0, and strobes are ignored. A strobe in the cycle that
-follows the core reset's end is taken, and tready rises in that cycle or
-the next. A ring frame whose first byte is in the ``ring_clk`` cycle that
-follows the ring reset's end is taken. After a ring reset alone the core goes on with
+any order. Each reset pin is synchronized in its own clock domain, and the
+logic sees the synchronized reset change only at a rising edge of its clock,
+so every output changes only at an edge, during a reset as at any other
+time. A reset takes effect at the second rising edge of its clock after the
+pin falls and ends at the second rising edge after the pin rises.
+
+Count the rising edges of ``core_clk`` after the fall of ``core_rst_n`` as
+edge 1, 2 and so on. The core reset takes effect at edge 2, or at edge 3
+when the pin falls less than a setup time before edge 1. At that edge
+``s_axis_tready``, both ready outputs and every ``ref_`` output fall to 0,
+and they stay 0 until the reset ends, so no port accepts a transfer while
+the core is in reset. At edges 1 and 2 the ready outputs still hold their
+earlier values, so a beat that meets tready at 1 there completes its
+transfer, but the reset discards it together with the rest of its message.
+Strobes from edge 1 on are ignored. A strobe in the cycle that follows the
+core reset's end is taken, and tready rises in that cycle or the next. A
+ring frame whose first byte is in the ``ring_clk`` cycle that follows the
+ring reset's end is taken. After a ring reset alone the core goes on with
 its traffic, and ring reads return reset values until the next copy. A
 core reset alone ends every readout at once, clears every window and
 queue, and leaves the ring's registers as they were.

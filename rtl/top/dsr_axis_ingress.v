@@ -2,7 +2,6 @@
 module dsr_axis_ingress (
     input              clk,
     input              rst_n,
-    input              port_rst_n,
 
     // stream
     input      [127:0] s_axis_tdata,
@@ -68,16 +67,14 @@ module dsr_axis_ingress (
     integer i;
     integer j;
 
-    // Gate the ready registers with the reset, so that nothing is taken in the first cycle of a reset
-    // The gate takes its own synchronized copy of the core reset, kept near the pins. It may be
-    // released a cycle apart from rst_n, which is harmless because ready rises only a cycle after rst_n.
+    // Drive the ready outputs from their registers
     reg        ready;
     reg [3:0]  carrier_ready;
     reg [3:0]  weight_ready;
 
-    assign s_axis_tready        = ready & port_rst_n;
-    assign s_axis_carrier_ready = carrier_ready & {4{port_rst_n}};
-    assign s_axis_weight_ready  = weight_ready & {4{port_rst_n}};
+    assign s_axis_tready        = ready;
+    assign s_axis_carrier_ready = carrier_ready;
+    assign s_axis_weight_ready  = weight_ready;
 
     // Pin registers, loaded every cycle
     reg [127:0] in_data;

@@ -35,32 +35,29 @@ module dsr_top (
 );
 
     // Synchronize resets
-    // The port copy of the core reset gates only the three ready outputs, so that its net stays
-    // short beside the stream pins instead of reaching the whole top.
+    // The top's own logic, the port registers included, takes the clocked copy of each reset.
+    // The ring domain needs no copy that asserts at once, so its second stage is left unread.
     wire core_rst_sync_n;
-    wire port_rst_sync_n;
-    wire ring_rst_sync_n;
+    wire core_reset_n;
+    wire ring_reset_n;
 
     dsr_reset_sync u_core_reset_sync (
-        .clk         (core_clk),
-        .rst_async_n (core_rst_n),
-        .rst_sync_n  (core_rst_sync_n)
-    );
-
-    dsr_reset_sync u_port_reset_sync (
-        .clk         (core_clk),
-        .rst_async_n (core_rst_n),
-        .rst_sync_n  (port_rst_sync_n)
+        .clk           (core_clk),
+        .rst_async_n   (core_rst_n),
+        .rst_sync_n    (core_rst_sync_n),
+        .rst_clocked_n (core_reset_n)
     );
 
     dsr_reset_sync u_ring_reset_sync (
-        .clk         (ring_clk),
-        .rst_async_n (ring_rst_n),
-        .rst_sync_n  (ring_rst_sync_n)
+        .clk           (ring_clk),
+        .rst_async_n   (ring_rst_n),
+        .rst_sync_n    (),
+        .rst_clocked_n (ring_reset_n)
     );
 
     // Register one reset copy per partition
-    // These flops stay off the scan chains, like the synchronizers.
+    // These flops stay off the scan chains, like the synchronizers. They copy the second stage,
+    // so the partitions enter reset at the same edge as the top and leave it one edge later.
     reg       encoder_rst_n;
     reg [3:0] lane_rst_n;
 
@@ -103,8 +100,7 @@ module dsr_top (
 
     dsr_axis_ingress u_ingress (
         .clk                  (core_clk),
-        .rst_n                (core_rst_sync_n),
-        .port_rst_n           (port_rst_sync_n),
+        .rst_n                (core_reset_n),
         .s_axis_tdata         (s_axis_tdata),
         .s_axis_tvalid        (s_axis_tvalid),
         .s_axis_tlast         (s_axis_tlast),
@@ -145,7 +141,7 @@ module dsr_top (
 
     dsr_desc_queue u_desc_queue (
         .clk                (core_clk),
-        .rst_n              (core_rst_sync_n),
+        .rst_n              (core_reset_n),
         .descriptor_seen    (descriptor_seen),
         .descriptor_header  (descriptor_header),
         .descriptor_payload (descriptor_payload),
@@ -207,7 +203,7 @@ module dsr_top (
 
     dsr_lane_bus u_lane_bus (
         .clk              (core_clk),
-        .rst_n            (core_rst_sync_n),
+        .rst_n            (core_reset_n),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
         .enc_cw_valid     (enc_cw_valid),
@@ -246,7 +242,7 @@ module dsr_top (
 
     dsr_echo_timing u_echo_timing (
         .clk         (core_clk),
-        .rst_n       (core_rst_sync_n),
+        .rst_n       (core_reset_n),
         .echo_strobe (echo_strobe),
         .echo_slot   (echo_slot),
         .echo_symbol (echo_symbol),
@@ -367,7 +363,7 @@ module dsr_top (
     // Register the output bus
     dsr_ref_out u_ref_out (
         .clk       (core_clk),
-        .rst_n     (core_rst_sync_n),
+        .rst_n     (core_reset_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
         .re_valid  (re_valid),
@@ -395,7 +391,7 @@ module dsr_top (
 
     dsr_status u_status (
         .clk             (core_clk),
-        .rst_n           (core_rst_sync_n),
+        .rst_n           (core_reset_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .re_miss         (re_miss),
@@ -418,7 +414,7 @@ module dsr_top (
     // Serve the register ring
     dsr_ring_node u_ring_node (
         .clk             (ring_clk),
-        .rst_n           (ring_rst_sync_n),
+        .rst_n           (ring_reset_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .sector_id       (sector_id),

@@ -2,7 +2,6 @@
 module dsr_axis_ingress (
     input              clk,
     input              rst_n,
-    input              port_rst_n,
 
     // stream
     input      [127:0] s_axis_tdata,
@@ -68,16 +67,14 @@ module dsr_axis_ingress (
     integer i;
     integer j;
 
-    // Gate the ready registers with the reset, so that nothing is taken in the first cycle of a reset
-    // The gate takes its own synchronized copy of the core reset, kept near the pins. It may be
-    // released a cycle apart from rst_n, which is harmless because ready rises only a cycle after rst_n.
+    // Drive the ready outputs from their registers
     reg        ready;
     reg [3:0]  carrier_ready;
     reg [3:0]  weight_ready;
 
-    assign s_axis_tready        = ready & port_rst_n;
-    assign s_axis_carrier_ready = carrier_ready & {4{port_rst_n}};
-    assign s_axis_weight_ready  = weight_ready & {4{port_rst_n}};
+    assign s_axis_tready        = ready;
+    assign s_axis_carrier_ready = carrier_ready;
+    assign s_axis_weight_ready  = weight_ready;
 
     // Pin registers, loaded every cycle
     reg [127:0] in_data;
@@ -184,6 +181,10 @@ module dsr_axis_ingress (
     // follows the head of the FIFO through two register stages, has settled on it
     reg  segment_settled;
     wire side_free     = !side_valid || side_ready;
+
+    // A discarded segment or weight message closes its carrier until the next descriptor.
+    // The lane and the encoder take a slot's blocks in order with no index, so the rest of
+    // the slot must not follow a gap.
     wire carrier_open  = sensing_on[head_carrier] && seen[head_carrier];
     wire segment_grant = segment_settled && derived[message_carrier] && (bank_credit[message_carrier] != 2'd0)
                          && (info_credit != 2'd0) && side_free;
@@ -208,14 +209,16 @@ module dsr_axis_ingress (
                 if (head_valid) begin
                     if (head_type == TYPE_SEGMENT) begin
                         if (!carrier_open || head_last) begin
-                            discard = 1'b1;
+                            discard    = 1'b1;
+                            seen_clear = 1'b1;
                         end else begin
                             latch_message = 1'b1;
                             mode_next     = MODE_SEGMENT;
                         end
                     end else if (head_type == TYPE_WEIGHTS) begin
                         if (!carrier_open) begin
-                            discard = 1'b1;
+                            discard    = 1'b1;
+                            seen_clear = 1'b1;
                         end else if (weight_credit[head_carrier] != 2'd0 && side_free) begin
                             take_weight   = 1'b1;
                             latch_message = 1'b1;

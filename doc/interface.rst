@@ -360,7 +360,7 @@ gets no record, so a strobe for it is answered by ``ref_miss``.
 A strobe on ``echo_strobe[c]`` in cycle 0 asks for the symbol that
 ``echo_slot`` and ``echo_symbol`` name for carrier ``c``. Lane ``c`` drops
 every record of an older symbol. Slot tags compare modulo 256: tag ``a`` is
-older than ``b`` when ``(b - a) mod 256`` is 1 to 127. If the head record
+older than ``b`` when ``(b - a) mod 256`` is 1 to 127. If a held record
 is the requested symbol and it is in the window, the lane reads it out:
 ``ref_valid[c]`` is high in cycles 10 to 10 + n - 1 for its n data REs,
 with no gap, ``ref_first[c]`` in cycle 10 and ``ref_last[c]`` in the last.
@@ -369,6 +369,8 @@ while ``ref_valid`` is 0. Otherwise ``ref_miss[c]`` is high
 in cycle 10 alone, ``MISS_COUNT`` counts it, and a symbol that was asked for
 but not complete is freed and its remaining REs are discarded, together with
 those of any older symbol, so that the next symbol is written in full.
+A symbol at or older than the last strobe that the lane took, hit or miss,
+is discarded as it is written and gets no record.
 
 Discarded REs pass through selection and the writer at one RE a cycle
 once their blocks arrive, so the symbols after them are written only then.
@@ -696,9 +698,7 @@ Registers
 ======== ================== ===== ==========================================
 address  name               reset meaning
 ======== ================== ===== ==========================================
-0x00     ``ID``             -     0x44535201 (read-only), 0x44535202 in
-                                  the metal revisions, 0x44535203 with
-                                  counter clears
+0x00     ``ID``             -     0x44535204 (read-only)
 0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier,
                                   bits ``[31:4]`` read 0
 0x02     ``MISS_COUNT``     0     ``ref_miss`` answers, 8 bits a carrier
@@ -720,37 +720,27 @@ time is free. A write to ``CONTROL`` reaches the core within 64
 ``ring_clk`` cycles, and so does the ring's value after either reset. The
 core's copy of ``CONTROL`` is 0xF after a core reset.
 
-Metal revisions
-~~~~~~~~~~~~~~~
+Counting and sensing
+~~~~~~~~~~~~~~~~~~~~
 
-The metal revisions of release 1.2 (``ID`` 0x44535202) change two things;
-everything else in this document holds for them unchanged.
-
-* ``MISS_COUNT`` and ``OVERRUN_COUNT`` count an event of carrier ``c`` only
-  while bit ``c`` of the core's copy of ``CONTROL`` is set. The lane signals
-  an event to the top for one cycle, and the core's event register takes
-  it at the end of that cycle together with the sensing bit of the same
-  cycle. A miss answer that is high on ``ref_miss[c]`` in cycle n is
-  therefore counted when the core's copy holds bit ``c`` set in cycle
-  n - 1, because the output register of ``ref_miss`` takes the same
-  signal at the same edge. An ignored strobe is sampled the same way, a
-  fixed number of cycles after the strobe. Because a write to
-  ``CONTROL`` reaches the core's copy within 64 ``ring_clk`` cycles,
-  whether an event within that time of the write is counted is free.
-  ``ref_miss``, the readout and the ignored strobe itself behave as in the
-  base layers.
-* ``ID`` reads 0x44535202. Its low byte is the metal revision, and every
-  later metal change steps it.
+``MISS_COUNT`` and ``OVERRUN_COUNT`` count an event of carrier ``c`` only
+while bit ``c`` of the core's copy of ``CONTROL`` is set. The lane signals
+an event to the top for one cycle, and the core's event register takes
+it at the end of that cycle together with the sensing bit of the same
+cycle. A miss answer that is high on ``ref_miss[c]`` in cycle n is
+therefore counted when the core's copy holds bit ``c`` set in cycle
+n - 1, because the output register of ``ref_miss`` takes the same
+signal at the same edge. An ignored strobe is sampled the same way, a
+fixed number of cycles after the strobe. Because a write to
+``CONTROL`` reaches the core's copy within 64 ``ring_clk`` cycles,
+whether an event within that time of the write is counted is free.
+``ref_miss``, the readout and the ignored strobe itself do not depend on
+the sensing bit.
 
 Counter clears
 ~~~~~~~~~~~~~~
 
-The revisions of release 1.5 (``dsr_top_clear`` and ``dsr_top_eco_clear``,
-``ID`` 0x44535203) let a ring write clear a counter while traffic runs.
-They hold the function of the metal revisions, the gating of
-``MISS_COUNT`` and ``OVERRUN_COUNT`` by ``CONTROL`` included, and add the
-following. Nothing else at the ports changes, the latency included.
-``ID`` 0x44535203 stands for this function in either speed grade.
+A ring write to a counter clears it while traffic runs.
 
 ================== ==========================================================
 written register   what is cleared

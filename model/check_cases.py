@@ -162,6 +162,28 @@ def check_window(errors):
     if lane.misses != 4 or lane.records:
         errors.append(f"window: {lane.misses} misses and {len(lane.records)} records left, expected 4 and 0")
 
+    # Slot 10 is 128 slots behind 138 and not older, slot 11 is 127 behind
+    # and older, so the strobe for 138 drops slot 11 alone. A symbol that
+    # a strobe has passed gets no record.
+    lane = window.LaneWindow()
+    for tag, symbol in [(10, 0), (10, 1), (11, 0), (11, 1)]:
+        lane.write(tag, symbol, 10)
+    steps = [
+        ((138, 0), None),       # drops slot 11, keeps slot 10
+        ((10, 0), (10, 0)),     # read out from behind the head
+        ((11, 0), None),        # dropped by the strobe for 138
+    ]
+    for request, expected in steps:
+        answer = lane.strobe(*request)
+        got = None if answer is None else (answer.tag, answer.symbol)
+        if got != expected:
+            errors.append(f"window: strobe {request} gave {got}, expected {expected}")
+    # The strobe for (11, 0) dropped (10, 1); (11, 0) is written after it
+    lane.write(11, 0, 10)
+    lane.write(11, 1, 10)
+    if [(record.tag, record.symbol) for record in lane.records] != [(11, 1)]:
+        errors.append(f"window: records {[(r.tag, r.symbol) for r in lane.records]}, expected (11, 1) alone")
+
 
 def main():
     parser = argparse.ArgumentParser()

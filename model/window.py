@@ -29,8 +29,21 @@ class LaneWindow:
         self.records = []
         self.misses = 0
         self.dropped = []
+        self.last_request = None
+
+    def passed(self, tag, symbol):
+        """The symbol is at or older than the last strobe that the lane took."""
+        if self.last_request is None:
+            return False
+        if (tag, symbol) == self.last_request:
+            return True
+        return record_older(Record(tag, symbol, 0), *self.last_request)
 
     def write(self, tag, symbol, length, complete=True):
+        # A symbol that a strobe has passed is discarded as it is written
+        if self.passed(tag, symbol):
+            self.dropped.append(Record(tag, symbol, length, complete))
+            return
         self.records.append(Record(tag, symbol, length, complete))
 
     def finish(self, tag, symbol):
@@ -40,15 +53,21 @@ class LaneWindow:
 
     def strobe(self, tag, symbol):
         """Return the record that is read out, or None for a miss."""
-        while self.records and record_older(self.records[0], tag, symbol):
-            self.dropped.append(self.records.pop(0))
-        head = self.records[0] if self.records else None
-        if head is not None and (head.tag, head.symbol) == (tag, symbol):
-            self.records.pop(0)
-            if head.complete:
-                return head
-            # A symbol asked for before it is complete is freed, and its
-            # remaining REs are never written.
-            self.dropped.append(head)
+        self.last_request = (tag, symbol)
+
+        # Drop every older record, wherever it stands
+        self.dropped.extend(record for record in self.records if record_older(record, tag, symbol))
+        self.records = [record for record in self.records if not record_older(record, tag, symbol)]
+
+        # Read out a held record of the symbol
+        for index, record in enumerate(self.records):
+            if (record.tag, record.symbol) == (tag, symbol):
+                self.records.pop(index)
+                if record.complete:
+                    return record
+                # A symbol asked for before it is complete is freed, and its
+                # remaining REs are never written.
+                self.dropped.append(record)
+                break
         self.misses += 1
         return None

@@ -83,6 +83,9 @@ include scripts/correlate.mk
 # Setup paths by cause
 include scripts/path_classes.mk
 
+# Repair tests and the encoder throughput case on the top's bench
+include scripts/repairs.mk
+
 # Synthesis
 synth: $(LEVELS:%=synth-%)
 synth_1200: $(GRADE_LEVELS:%=synth-%)

@@ -1,0 +1,117 @@
+"""Testbench cases of the repair and throughput tests"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+from . import gen_cases, tbs
+from .cases import Builder, Case, dmrs, re_per_prb
+from .resources import Allocation
+
+COMMAND = "python3 -m model.repair_cases"
+
+# Slots of the strobe-edge case, enough for a bisection of 13 steps and the repeats at the edge
+EDGE_SLOTS = 20
+
+# Three layers of 256QAM on 273 PRBs, and two
+LBRM_THREE_LAYERS = tbs.lbrm_size(273, 3, 8)
+LBRM_TWO_LAYERS = tbs.lbrm_size(273, 2, 8)
+
+
+def select_wrap():
+    b = Builder(2001, 40)
+    b.add(2, 2, 99, 3, Allocation(0, 5, 0, 138, 0), size=3752, tbs_lbrm=999708)
+    b.add(0, 4, 602, 0, Allocation(0, 12, 0, 114, 0), size=16392, tbs_lbrm=1048575)
+    notes = ("Interleaver rows whose start in the circular buffer, before the reduction modulo N_cb - F, "
+             "lies at or above 32,768: rv 3 with k0 16,512 and rows of 16,560 bits on BG2, and rv 0 with "
+             "rows of 16,416 bits on BG1.")
+    return Case("select_wrap", "bit selection with row starts past 32,768 before the wrap, on BG2 and BG1",
+                b.slots, False, notes)
+
+
+def strobe_edge():
+    b = Builder(2002, 48)
+    alloc = Allocation(0, 4, 0, 264, 0, prg_shift=2)
+    size = tbs.from_allocation(re_per_prb(alloc), alloc.num_prb, 602, 2)
+    for _ in range(EDGE_SLOTS):
+        b.add(0, 2, 602, 0, alloc, size=size)
+    notes = ("Each slot has four full-band QPSK symbols of 3,168 REs, one code block each, so that a symbol "
+             "and the one after it do not fit the window together.")
+    return Case("strobe_edge", f"{EDGE_SLOTS} slots of four full-band symbols on carrier 0", b.slots, False, notes)
+
+
+def sensing_gap():
+    b = Builder(2003, 64)
+    b.add(1, 4, 900, 0, Allocation(0, 14, 0, 68, 0, prg_shift=2))
+    b.add(1, 4, 600, 0, Allocation(2, 3, 100, 8, 0, prg_shift=1))
+    b.tag = 80
+    b.add(3, 6, 700, 0, Allocation(1, 4, 40, 24, 0, prg_shift=1))
+    b.add(3, 2, 500, 0, Allocation(3, 2, 0, 6, 0, prg_shift=1))
+    notes = ("Carrier 1 loses segment 1 of nine to sensing switched off, carrier 3 its weight message. "
+             "The next slot of each carrier is complete.")
+    return Case("sensing_gap", "a slot of each of carriers 1 and 3 that loses a message to sensing, then a whole slot",
+                b.slots, False, notes)
+
+
+def older_tag():
+    b = Builder(2004, 10)
+    for _ in range(2):
+        b.add(1, 4, 500, 0, Allocation(0, 2, 20, 2, 0, prg_shift=1))
+    b.tag = 250
+    for _ in range(2):
+        b.add(2, 4, 500, 0, Allocation(0, 2, 20, 2, 0, prg_shift=1))
+    return Case("older_tag", "two slots of two small symbols on lane 1 (tags 10, 11) and lane 2 (tags 250, 251)",
+                b.slots, False)
+
+
+def bank_free():
+    b = Builder(2005, 10)
+    for round_number in range(5):
+        b.tag = 10 if round_number < 4 else 13
+        for _ in range(3):
+            b.add(round_number % 4, 4, 500, 0, Allocation(0, 4, 20, 2, 0, prg_shift=1))
+    notes = ("Five rounds of three slots, on carriers 0 to 3 and then 0 again: slot tags 10 to 12, and 13 to "
+             "15 in the last round.")
+    return Case("bank_free", "rounds of three slots of four small symbols", b.slots, False, notes)
+
+
+def throughput(rv, tbs_lbrm):
+    b = Builder(2006, 96)
+    alloc = Allocation(0, 14, 0, 264, dmrs(0), cdm_nodata=0, prg_shift=2)
+    for carrier in range(4):
+        b.add(carrier, 8, 841, rv, alloc, size=540776, tbs_lbrm=tbs_lbrm)
+    return Case(f"throughput_rv{rv}_lbrm{tbs_lbrm}",
+                f"four full-band 256QAM slots of 14 symbols, rate 841, rv {rv}, TBS_LBRM {tbs_lbrm}",
+                b.slots, True)
+
+
+NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free]
+
+
+def make_case(name):
+    for make in NAMED:
+        if make.__name__ == name:
+            return make()
+    match = re.fullmatch(r"throughput_rv([0-3])_lbrm([0-9]+)", name)
+    if match and int(match.group(2)) < 1 << 20:
+        return throughput(int(match.group(1)), int(match.group(2)))
+    raise SystemExit(f"unknown case {name}")
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("names", nargs="+")
+    args = parser.parse_args(argv)
+    for name in args.names:
+        case = make_case(name)
+        print(f"{case.name}: building {len(case.slots)} slots", flush=True)
+        totals = gen_cases.write_case(case, args.out, COMMAND)
+        print(f"{case.name}: wrote {args.out / case.name}/ with {totals['beats']} beats, {totals['messages']} "
+              f"messages, {totals['symbols']} symbols, {totals['res']} REs", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -42,3 +42,7 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call equivalence_rule,$(level
 # Simulation command of the project's own checks, with {files} for the file
 # list and {top} for the top module: four states, no cell timing
 SIM := poppy sim --threads 2 -nospecify --seed 1 -f {files} --top {top}
+
+# Compiler of the top's bench into one binary, with the sign-off bench's
+# options, for the repair tests and the throughput runs
+BENCH_COMPILE := poppy verilate

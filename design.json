@@ -69,7 +69,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/repair_cases"
     ],
     "seconds": 40,
     "plusargs": [

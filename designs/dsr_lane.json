@@ -57,7 +57,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/repair_cases"
     ],
     "seconds": 40,
     "instance": "dut.u_lane0",

@@ -139,7 +139,7 @@ def ptrs_dmrs():
                 b.slots, False)
 
 
-def lbrm():
+def lbrm(repairs=False):
     b = Builder(1005, 0x80)
     narrow_lbrm = tbs.lbrm_size(32, 2, 6)
     alloc = Allocation(2, 8, 0, 32, dmrs(2), cdm_nodata=0, prg_shift=1)
@@ -154,18 +154,20 @@ def lbrm():
         b.add(1, 4, 600, rv, short, size=2024, tbs_lbrm=3000, bits=bits)
 
     # Interleaver rows that start at 32,768 or above before the reduction modulo N_cb - F
-    b.add(2, 2, 99, 3, Allocation(0, 5, 0, 138, 0), size=3752, tbs_lbrm=999708)
-    b.add(0, 4, 602, 0, Allocation(0, 12, 0, 114, 0), size=16392, tbs_lbrm=1048575)
     notes = ("The first four slots carry one transport block in rv 0 to 3 with TBS_LBRM for a bandwidth part "
-             "of at most 32 PRBs, two layers and the 64QAM table. The next four carry one BG2 block with "
-             "TBS_LBRM set to 3,000, below what the standard's rule gives, to reach N_cb < N on a short block. "
-             "The last two, with N_cb = N, have interleaver rows that start at 32,768 or above before the "
-             "reduction modulo N_cb - F: rv 3 on BG2 with k0 16,512 and rows of 16,560 bits, and rv 0 on BG1 "
-             "with rows of 16,416 bits.")
+             "of at most 32 PRBs, two layers and the 64QAM table. The last four carry one BG2 block with "
+             "TBS_LBRM set to 3,000, below what the standard's rule gives, to reach N_cb < N on a short block.")
+    if repairs:
+        b.add(2, 2, 99, 3, Allocation(0, 5, 0, 138, 0), size=3752, tbs_lbrm=999708)
+        b.add(0, 4, 602, 0, Allocation(0, 12, 0, 114, 0), size=16392, tbs_lbrm=1048575)
+        notes = notes.replace("The last four", "The next four") + (
+            " The last two, with N_cb = N, have interleaver rows that start at 32,768 or above before the "
+            "reduction modulo N_cb - F: rv 3 on BG2 with k0 16,512 and rows of 16,560 bits, and rv 0 on BG1 "
+            "with rows of 16,416 bits.")
     return Case("lbrm", "retransmissions rv 0 to 3 with N_cb < N on BG1 and BG2", b.slots, False, notes)
 
 
-def small_alloc():
+def small_alloc(repairs=False):
     b = Builder(1006, 0xA0)
     # Keep the PRBs and prg_shift of every slot the same, so that slot n + 2
     # writes the very weight indices that slot n still reads from that bank.
@@ -177,14 +179,16 @@ def small_alloc():
         b.add(0, 4 + 2 * index, 553, 0, Allocation(0, 8, 30, 10, 0, prg_shift=1))
     # Repeat a tiny block several times over, so that selection crosses the filler and then wraps
     b.add(2, 2, 20, 0, Allocation(0, 4, 0, 10, 0, prg_shift=1))
-    # Give lane 3 two slots for a strobe 128 tags after the first, then three slots for the weight banks
-    for _ in range(2):
-        b.add(3, 4, 500, 0, Allocation(0, 2, 20, 2, 0, prg_shift=1))
-    for _ in range(3):
-        b.add(3, 4, 500, 0, Allocation(0, 4, 20, 2, 0, prg_shift=1))
-    return Case("small_alloc", "10 PRBs by 12 data symbols in four slots in a row, new weights every slot,"
-                " two slots of 8 symbols on carrier 0, one repeated block on carrier 2 and five slots of 2 PRBs"
-                " on carrier 3", b.slots, False)
+    summary = ("10 PRBs by 12 data symbols in four slots in a row, new weights every slot,"
+               " two slots of 8 symbols on carrier 0 and one repeated block on carrier 2")
+    if repairs:
+        # Give lane 3 two slots for a strobe 128 tags after the first, then three slots for the weight banks
+        for _ in range(2):
+            b.add(3, 4, 500, 0, Allocation(0, 2, 20, 2, 0, prg_shift=1))
+        for _ in range(3):
+            b.add(3, 4, 500, 0, Allocation(0, 4, 20, 2, 0, prg_shift=1))
+        summary = summary.replace(" and one repeated", ", one repeated") + " and five slots of 2 PRBs on carrier 3"
+    return Case("small_alloc", summary, b.slots, False)
 
 
 def misc():

@@ -5,7 +5,7 @@ import pathlib
 import re
 import sys
 
-from . import gen_cases, tbs
+from . import cases, gen_cases, tbs
 from .cases import Builder, Case, dmrs, re_per_prb
 from .resources import Allocation
 
@@ -86,7 +86,15 @@ def throughput(rv, tbs_lbrm):
                 b.slots, True)
 
 
-NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free]
+def lbrm():
+    return cases.lbrm(repairs=True)
+
+
+def small_alloc():
+    return cases.small_alloc(repairs=True)
+
+
+NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, lbrm, small_alloc]
 
 
 def make_case(name):

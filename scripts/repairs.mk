@@ -10,7 +10,7 @@ REPAIR_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.j
 $(REPAIR_BENCH): $(call stamp,$(RTL_dsr_top) $(wildcard sim/*.v) tb/dsr_top_tb.sv tb/dsr_top_tb.patch) $(BENCH_SRC)
 	@mkdir -p $(@D)
 	@echo "repairs: building the bench in $(@D)"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	@$(BENCH_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j 4 \
 	    -CFLAGS -O1 --Mdir $(@D) --top-module dsr_top_tb -o bench -Itb $(REPAIR_BENCH_FILES) \
 	    > $(REPAIRS_OUT)/build.log 2>&1 || { tail -30 $(REPAIRS_OUT)/build.log; rm -f $@; exit 1; }

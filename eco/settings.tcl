@@ -13,9 +13,11 @@ set eco_pin_length 0.384
 set eco_wide_spacing 0.072
 
 # Clear fillers this far either side of a moved buffer's place, and this
-# many rows down; a buffer that lands further than the reach stops the ECO
+# many rows down; a buffer that lands further than the reach stops the ECO.
+# Six rows are 1.6 um: where the top rows under the pins are full, a buffer
+# then goes a few rows down rather than along the row.
 set eco_filler_window 2.0
-set eco_filler_rows 2
+set eco_filler_rows 6
 set eco_buffer_reach 12.0
 
 # Strengthen a moved output's driver when its slack at SS is below the
@@ -24,7 +26,7 @@ set eco_setup_margin 10
 set eco_slew_limit 250
 set eco_resize_rounds 5
 set eco_stronger {
-    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8
+    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8 INVx6 INVx8
     BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
     BUFx8 BUFx12f BUFx10 BUFx12f
 }

@@ -43,8 +43,15 @@ while {$clock_insertion_target - $mean > $clock_insertion_tolerance} {
     set mean [mean_clock_arrival core_clk slow]
     puts "eco: root delay buffer $delay_index, mean register arrival at slow [format %.1f $mean]"
     incr delay_index
-    if {$mean <= $previous} {
+
+    # The first buffer takes the root wire off the port's driving cell,
+    # which then switches faster by up to the buffer's own delay, so only a
+    # later buffer that adds nothing stops the stage
+    if {$mean <= $previous && $delay_index > 1} {
         error "eco: a root buffer did not delay the tree"
+    }
+    if {$delay_index > 6} {
+        error "eco: six root buffers did not bring the tree to the target"
     }
 }
 if {$mean - $clock_insertion_target > $clock_insertion_tolerance} {

@@ -407,42 +407,34 @@ sends the columns of d up to the end of the selected span (see
 grows with ``tbs_lbrm`` and not with the code rate. Redundancy versions 1
 and 2 never send more columns of a block than rv 3.
 
-.. FIGURE-TO-CONFIRM
-
 For redundancy versions 1 to 3 the block serves four full-band carriers in
 real time up to ``tbs_lbrm`` 638,984 (two layers of 256QAM on 273 PRBs),
 if you send the carriers' segments in turn or always the segment whose
-symbol is needed first. It does not serve them at ``tbs_lbrm`` 950,984
-(three layers) with either order that was run. Loads between those two values
-were not run.
+symbol is needed first. A sender that prefers one carrier, or picks among
+the ready carriers at random, can starve another and lose symbols at that
+load. At ``tbs_lbrm`` 950,984 (three layers) the block serves rv 0 and rv 1
+but not rv 2 or rv 3. Loads between those two values were not run.
 
-.. FIGURE-TO-CONFIRM
+The figures come from run 40, with a slot of 14 symbols on 264 PRBs on
+each carrier, DMRS at symbol 0 (``cdm_nodata`` 0), 256QAM, ``rate`` 841
+(65 code blocks of Z = 384), and the strobes of all four carriers in the
+same cycle once a symbol period (10,045 cycles), from 30,000 cycles after
+the stream starts. The sender obeyed every ready output.
 
-The figures were measured in run 40 at rv 3, with a slot of 14 symbols on
-264 PRBs on each carrier, DMRS at symbol 0 (``cdm_nodata`` 0), 256QAM,
-``rate`` 841 (65 code blocks of Z = 384), and the strobes of all four
-carriers in the same cycle once a symbol period (10,045 cycles), from
-30,000 cycles after the stream starts. The sender obeyed every ready
-output.
-
-.. FIGURE-TO-CONFIRM
-
-============ =========================================== ================
-tbs_lbrm     sender order                                ``ref_miss``
-============ =========================================== ================
-638,984      carriers in turn                            0 of 56
-638,984      segment whose symbol is needed first        0 of 56
-638,984      random among the ready carriers             up to 1 of 56
-638,984      lowest-numbered ready carrier first         5 of 56, all of
-                                                         carrier 3
-950,984      segment whose symbol is needed first        32 of 56
-950,984      carriers in turn                            45 of 56
-============ =========================================== ================
-
-.. FIGURE-TO-CONFIRM
-
-At ``tbs_lbrm`` 950,984, rv 2 misses symbols alike, and rv 0 reads every
-symbol.
+======== ============ =========================================== ==============
+rv       tbs_lbrm     sender order                                ``ref_miss``
+======== ============ =========================================== ==============
+3        638,984      carriers in turn                            0 of 56
+3        638,984      segment whose symbol is needed first        0 of 56
+3        638,984      random among the ready carriers             2 of 56
+3        638,984      lowest-numbered ready carrier first         6 of 56, all
+                                                                  of carrier 3
+3        950,984      carriers in turn                            42 of 56
+3        950,984      segment whose symbol is needed first        42 of 56
+2        950,984      segment whose symbol is needed first        39 of 56
+1        950,984      segment whose symbol is needed first        0 of 56
+0        950,984      segment whose symbol is needed first        0 of 56
+======== ============ =========================================== ==============
 
 Lane bus and partition ports
 ----------------------------

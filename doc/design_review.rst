@@ -19,7 +19,11 @@ and added N1 to N17. The plan of the counter-clear revisions was
 reviewed by one reviewer given only the specification with the plan, and
 added C1 to C9. The
 last column names the bench run or layout run that covers the case; a run
-that does not exist yet is marked as planned.
+that does not exist yet is marked as planned. The metal and counter-clear
+revisions were ECOs on the layouts of release 1.4; from release 1.6 their
+functions stand in the RTL, so the rows M1 to M17, N1 to N17 and C1 to C9
+cite sections of the specification of release 1.5 (commit 33a4e0e) and
+runs of that release.
 
 .. list-table::
    :header-rows: 1

@@ -824,9 +824,10 @@ edge 1, 2 and so on. The core reset takes effect at edge 2, or at edge 3
 when the pin falls less than a setup time before edge 1. At that edge
 ``s_axis_tready``, both ready outputs and every ``ref_`` output fall to 0,
 and they stay 0 until the reset ends, so no port accepts a transfer while
-the core is in reset. At edges 1 and 2 the ready outputs still hold their
-earlier values, so a beat that meets tready at 1 there completes its
-transfer, but the reset discards it together with the rest of its message.
+the core is in reset. Up to edge 2 the ready outputs hold their earlier
+values, so a beat that meets ``s_axis_tready`` at 1 at edge 1 or edge 2
+completes its transfer, but the reset discards it together with the rest
+of its message.
 Strobes from edge 1 on are ignored. A strobe in the cycle that follows the
 core reset's end is taken, and tready rises in that cycle or the next. A
 ring frame whose first byte is in the ``ring_clk`` cycle that follows the

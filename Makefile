@@ -163,7 +163,7 @@ bench-dsr_encoder:
 CI_CHECKS := bench bench-dsr_encoder lock-eco synth-dsr_lane synth-dsr_encoder synth-dsr_top \
 	early-dsr_encoder early-dsr_top ci-layout place-dsr_lane early-dsr_lane equiv-placed-dsr_lane \
 	lock-1200 synth-dsr_lane_1200 synth-dsr_encoder_1200 synth-dsr_top_1200 early-dsr_encoder_1200 \
-	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200
+	early-dsr_top_1200 place-dsr_lane_1200 early-dsr_lane_1200 check-repairs check-throughput
 
 # The 1.2 GHz grade's configurations against their locked limits
 GRADE_CONFIGS := $(GRADE_LEVELS) dsr_top_eco_1200

@@ -21,13 +21,16 @@ module dsr_reset_sync (
         end
     end
 
-    // Copy the first stage for logic that takes the reset as a synchronous input
-    // The copy changes only at an edge, so no D input, gate enable or port follows the pin
-    // between edges. It asserts one edge after the pin falls and releases with stage2.
+    // Copy the second stage at every edge
     always @(posedge clk)
-        clocked <= stage1;
+        clocked <= stage2;
 
+    // Reset for logic that takes it as a synchronous input: it asserts with the copy,
+    // one edge after the pin falls, and releases with stage2. Both change only at an edge,
+    // because stage2 falls between edges only while the copy still holds the output high,
+    // so no D input, gate enable or port follows the pin between edges. Stage 1 feeds
+    // stage 2 alone, as a synchronizer's first stage must.
     assign rst_sync_n    = stage2;
-    assign rst_clocked_n = clocked;
+    assign rst_clocked_n = clocked | stage2;
 
 endmodule

@@ -180,7 +180,7 @@ proc repair_extracted {rounds} {
         set setup [extracted_worst_slack max slow]
         set hold [extracted_worst_slack min fast]
         foreach corner [dict keys $corner_tags] {
-            if {$corner ni {slow fast}} {
+            if {$corner ne "fast"} {
                 set hold [expr {min($hold, [extracted_worst_slack min $corner])}]
             }
         }

@@ -282,6 +282,71 @@ if {[info exists hold_recovery_cushion]} {
     report_worst_slack -min -digits 1
 }
 
+# Give SLVT logic its LVT flavor of the same footprint again where the
+# level asks for it and its output has slack to spare at SS, because the
+# tree's repair swaps thresholds by the thousand on placement estimates.
+# The swaps on paths that then fall below the routed margin are taken back,
+# a round at a time, so setup keeps the margin that the repairs left.
+if {[info exists slvt_recovery_margin]} {
+    read_routed_parasitics eco_extract
+    set recovered {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base] || [$master isSequential]
+                || [$master getType] ne "CORE" || [regexp {^(ICG|hold|TAP|FILL|DECAP)} [$master getName]]
+                || [regexp {^(hold|clock_delay|sram_clock|clkbuf|spare)} [$inst getName]]} {
+            continue
+        }
+        set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        if {$slower eq "NULL"} {
+            continue
+        }
+        set worst ""
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+            if {[$iterm isOutputSignal]} {
+                set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+        if {$clock_cell || $worst eq "" || $worst < $slvt_recovery_margin} {
+            continue
+        }
+        dict set recovered [$inst getName] $master
+        $inst swapMaster $slower
+    }
+    puts "eco: [dict size $recovered] SLVT cells with [format %.0f $slvt_recovery_margin] ps to spare given LVT"
+    for {set round 1} {$round <= 10} {incr round} {
+        set restored 0
+        foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $routed_setup_margin] {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell eq ""} {
+                    continue
+                }
+                set name [get_full_name $cell]
+                if {[dict exists $recovered $name]} {
+                    [$block findInst $name] swapMaster [dict get $recovered $name]
+                    dict unset recovered $name
+                    incr restored
+                }
+            }
+        }
+        puts "eco: recovery round $round, [format %.1f [extracted_worst_slack max slow]] ps at slow, $restored cells back to SLVT"
+        if {$restored == 0} {
+            break
+        }
+    }
+    puts "eco: [dict size $recovered] SLVT cells kept their LVT flavor"
+}
+
 repair_extracted $eco_rounds
 
 # Buffer each port that a late repair left on logic, because sign-off

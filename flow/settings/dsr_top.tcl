@@ -108,6 +108,15 @@ set cts_max_skew 25
 # and the top's at 520, against 467 with the shared tree.
 set cts_after_tree {top_port_buffers.tcl top_clock_levels.tcl}
 
+# Hang each port register whose edge on the built tree lies more than 10 ps
+# from the mean on the nearest leaf, within 40 um, that lies nearer it.
+# Routing makes a late branch later: at 889 ps 27 of the stream ingress's
+# input registers stood up to 44.9 ps after the mean at FF, over the 5% of
+# the period (44.45 ps) that sign-off allows at a port.
+lappend cts_after_tree top_port_clocks.tcl
+set port_clock_limit 10
+set port_clock_reach 40
+
 # Repair hold on the tree as well as on the global routes
 set cts_hold_repair 1
 

@@ -112,7 +112,42 @@ foreach corner [dict keys $corner_tags] {
 }
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
-foreach name [lsort [dict keys $port_registers]] {
+
+# Where the level caps the registers that a leaf takes, at a share of its
+# own, the registers farthest from the mean go first, so that the extra
+# load does not push the leaf's slew over the limit
+proc port_register_offset {name means} {
+    global block corner_tags
+    set offset ""
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+            set offset 0.0
+            foreach corner [dict keys $corner_tags] mean $means {
+                set edge [port_clock_edge $iterm $corner]
+                if {$edge eq ""} {
+                    return 0.0
+                }
+                set offset [expr {max($offset, abs($edge - $mean))}]
+            }
+        }
+    }
+    return [expr {$offset eq "" ? 0.0 : $offset}]
+}
+set names [lsort [dict keys $port_registers]]
+set taken [dict create]
+if {[info exists port_clock_leaf_share]} {
+    set ranked {}
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} {
+            lappend ranked [list $name [port_register_offset $name $means]]
+        }
+    }
+    set names {}
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        lappend names [lindex $entry 0]
+    }
+}
+foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         continue
@@ -152,6 +187,10 @@ foreach name [lsort [dict keys $port_registers]] {
         if {$leaf eq $own_net || $leaf_source ne $source || $distance > $port_clock_reach || "" in $edges} {
             continue
         }
+        if {[info exists port_clock_leaf_share] && [dict exists $taken $leaf]
+                && [dict get $taken $leaf] >= max(1, int($port_clock_leaf_share * $registers))} {
+            continue
+        }
         set leaf_offset 0.0
         foreach edge $edges mean $means {
             set leaf_offset [expr {max($leaf_offset, abs($edge - $mean))}]
@@ -168,6 +207,7 @@ foreach name [lsort [dict keys $port_registers]] {
     }
     $clock_pin disconnect
     $clock_pin connect [$block findNet $best]
+    dict incr taken $best
     incr moved
     puts [format "cts: port register %s %.1f ps from the mean edge, moved from %s to %s (%.1f ps)" \
         $name $offset $own_net $best $best_offset]

@@ -117,6 +117,11 @@ lappend cts_after_tree top_port_clocks.tcl
 set port_clock_limit 10
 set port_clock_reach 40
 
+# A leaf takes moved port registers up to a quarter of its own, the latest
+# first. Uncapped, 31 and 24 of them went onto two leaves, whose clock slew
+# then stood at 63.5 ps at TT against sign-off's 60 ps.
+set port_clock_leaf_share 0.25
+
 # Repair hold on the tree as well as on the global routes
 set cts_hold_repair 1
 

@@ -9,7 +9,10 @@ did not reach that figure.
 RTL freeze is declared at commit e5b7b20, the last change of ``rtl/``,
 after the whole sign-off runs of run 08 asked for no RTL change. A later
 change of ``rtl/`` needs a reason from a report, a review or a failing
-test, and gets a row here.
+test, and gets a row here. Release 1.6 changed ``rtl/`` at commits 094bc07
+(the miss counting and counter clears of the metal and counter-clear
+revisions), cfdf763 to d8851f2 and 2fafef2 (six repairs, each with a test
+that failed before it, run 41).
 
 .. list-table::
    :header-rows: 1
@@ -1037,3 +1040,36 @@ test, and gets a row here.
      - 0
      - 2,923; 2,935
      - 39_release_1_5
+   * - 40
+     - 030830c
+     - dsr_top
+     - bench: four full-band carriers at rv 0 to 3, tbs_lbrm 638,984 and 950,984, four sender orders
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40_retransmission_load
+   * - 41
+     - 030830c
+     - dsr_top
+     - bench: six repair tests fail before the repairs and pass after, sign-off bench 12 of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 41_rtl_repairs
+   * - 42
+     - 929554b
+     - all eight configurations
+     - new layout from synthesis, whole sign-off with --record, own checks, hand-off views
+     - lane +10.0, +13.0; encoder +26.0, +9.1; top +83.7, +94.9; ECO +39.1, +71.6
+     - 0
+     - lane +7.5, +2.9; encoder +6.9, +4.4; tops +6.5, +5.4
+     - 0
+     - 0
+     - lane 3,625; encoder 3,538; top 2,943 (1.125 GHz)
+     - 42_new_layout

@@ -161,30 +161,32 @@ floorplan puts the echo divider north of the block.
      - 356 ps
      - 356 ps
 
-The changed top-level instances, as the sign-off frozen check counts them
-against the base revision's routed layout (release 1.1, run 18):
+The changed top-level instances of the delivered ECO revision, as the
+sign-off frozen check counts them against the base revision's routed
+layout (run 42):
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - count
-   * - buffers behind the 52 moved inputs, moved to the channel row under
-       their pins
-     - 149
-   * - output drivers strengthened for the longer route, of which the
-       legalizer shifted 90 by a few sites
-     - 266 resized, 90 of them also moved
+     - 1.125 GHz
+     - 1.2 GHz
+   * - buffers behind the 52 moved inputs, moved to the rows under their
+       pins
+     - 136
+     - 165
+   * - output drivers strengthened for the longer route
+     - 271
+     - 263
    * - hold buffers added at the moved inputs' registers
-     - 26
-   * - removed
      - 0
+     - 7
    * - cells added, removed, resized and moved, as the sign-off goal
-       counts them
-     - 531 of 1,500
+       counts them (at most 1,500)
+     - 522 (0 added, 271 resized, 251 moved)
+     - 496 (7 added, 263 resized, 226 moved)
 
-Release 1.0's ECO changed 634 instances (68 added, 269 resized, 297
-moved). No clock buffer, clock gate, register or partition changed, which
+No clock buffer, clock gate, register or partition changed, which
 the ECO script and the frozen check both test. Filler cells carry no logic
 and are not counted; the ECO clears them around the moved and resized
 cells and fills the rows again. The revision is equivalent to the frozen

@@ -10,9 +10,10 @@ of release 1.5's counter-clear revisions and six repairs, so the block is
 delivered in four revisions: the base and I/O ECO revisions at 1.125 GHz
 and at 1.2 GHz, from the configurations ``dsr_lane``, ``dsr_encoder``,
 ``dsr_top`` and ``dsr_top_eco`` and the same with ``_1200``. The encoder
-partition's RTL is unchanged.
-
-.. TO-FILL
+partition's RTL is unchanged. Six of the eight configurations were
+signed off whole with SIGNOFF PASS in run 42 (commit 929554b); the two
+1.2 GHz tops passed every check but ``levels`` in their first whole runs,
+which started before the 1.2 GHz lane's own run had ended.
 
 What changed
 ~~~~~~~~~~~~
@@ -62,10 +63,43 @@ What changed
 What moved
 ~~~~~~~~~~
 
-The figures of the new layouts against release 1.5's base and I/O ECO
-revisions, and the I/O ECO's changed instances:
+The figures of the new layouts (run 42) against release 1.5's base and
+I/O ECO revisions (run 33):
 
-.. TO-FILL
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - setup at SS, 1.125 GHz (lane, encoder, top, ECO)
+     - +14.3, +26.0, +72.6, +36.0 ps
+     - +10.0, +26.0, +83.7, +39.1 ps
+   * - hold at FF, 1.125 GHz (lane, encoder, tops)
+     - +7.4, +6.9, +8.5 and +4.7 ps
+     - +7.5, +6.9, +6.5 ps
+   * - setup at SS, 1.2 GHz (lane, encoder, top, ECO)
+     - +12.9, +9.1, +71.6, +54.7 ps
+     - +13.0, +9.1, +94.9, +71.6 ps
+   * - hold at FF, 1.2 GHz (lane, encoder, tops)
+     - +7.7, +4.4, +6.3 ps
+     - +2.9, +4.4, +5.4 ps
+   * - skew across the levels at SS and FF
+     - 54.0 and 47.7 ps; 1.2 GHz 87.8 and 62.5 ps
+     - 81.1 and 71.0 ps; 1.2 GHz 64.9 and 45.1 ps
+   * - I/O ECO changed instances
+     - 570; 1.2 GHz 491
+     - 522; 1.2 GHz 496
+   * - placed cells without spares
+     - 134,937; 1.2 GHz 138,025
+     - 135,946; 1.2 GHz 136,920
+   * - SLVT share of the 1.2 GHz lane
+     - 13.1%
+     - 5.2%
+   * - power of the whole design at TT, 1.125 GHz
+     - 180.4 mW
+     - 180.5 mW
+
 
 Still open
 ~~~~~~~~~~
@@ -73,11 +107,12 @@ Still open
 * Four full-band carriers at redundancy version 2 or 3 lose symbols when
   ``tbs_lbrm`` is above the limit that the interface specification gives.
   The bench's case of it stays in the pending list.
-* The pending rows ``eco-port-budgets`` (a fault of the sign-off command)
-  and ``check-models-dsr_lane_1200-ss`` stand as in release 1.5.
+* ``eco-port-budgets``, a fault of the sign-off command, stands as in
+  release 1.5; the model check's row of release 1.5 is closed, because
+  every view of the new layouts agrees with its layout.
+* The 1.2 GHz tops' whole runs in order (``levels`` after the lane's own
+  run) were under way at the release commit.
 * The SRAM views are typical-only.
-
-.. TO-FILL
 
 Release 1.5
 -----------

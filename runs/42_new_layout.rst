@@ -88,8 +88,11 @@ before the lanes and tops were laid out. The 1.2 GHz tops' first whole
 runs started while the 1.2 GHz lane's own run was still going, so
 ``levels`` found no finished run of that lane; every other check passed.
 Run alone once the lane's run had ended, ``levels`` passes (``PASS levels
-2 of 2 items passed``). A second whole run of both 1.2 GHz tops was under
-way when these records were written.
+2 of 2 items passed``), and the second whole runs of both 1.2 GHz tops,
+started after the lane's run, ended ``SIGNOFF PASS dsr_top_1200: 29
+passed`` and ``SIGNOFF PASS dsr_top_eco_1200: 30 passed``, with the same
+figures and the whole design's power (193.74 and 193.68 mW, IR drop 0.61%
+at the top).
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +135,13 @@ way when these records were written.
    * - ``dsr_top_1200``
      - +94.9
      - +5.4
-     - 34.03 (the lanes not counted, see above)
-     - 0.43%
+     - 193.74
+     - 0.61%
    * - ``dsr_top_eco_1200``
      - +71.6
      - +5.4
-     - 33.97 (the same)
-     - 0.43%
+     - 193.68
+     - 0.61%
 
 The I/O ECO revisions change 522 instances at 1.125 GHz (271 resized,
 251 moved) and 496 at 1.2 GHz (7 added, 263 resized, 226 moved), against
@@ -165,9 +168,12 @@ levels::
 1.125 GHz (limit 138,000) and 136,920 at 1.2 GHz (limit 140,000). ``make
 handoff`` wrote the views of the four revisions, and ``make check-models``
 passed on every view, the 1.2 GHz lane's SS view included, so the pending
-row of that view is removed. ``make handoff-ports`` was run on the two
-1.125 GHz revisions; the 1.2 GHz revisions' port check waits for their
-second sign-off runs.
+row of that view is removed. ``make handoff-ports`` passed on three
+revisions and failed on the 1.2 GHz ECO revision: every port group's slack
+agrees within 0.01 ps, but at SS its hand-off constraints count the ring
+ports from ``u_ring_node.enc_words_copy[6]`` (155.264 ps) and sign-off
+from ``u_ring_node.miss_copy[15]`` (155.270 ps), two registers 0.006 ps
+apart at the mean arrival. The miss stays listed in ``tb/pending``.
 
 The pending row ``eco-port-budgets`` was tried again on the new
 ``dsr_top_eco``: a copy of its constraints with 470 and 400 ps in place

@@ -108,6 +108,9 @@ Still open
 * ``eco-port-budgets``, a fault of the sign-off command, stands as in
   release 1.5; the model check's row of release 1.5 is closed, because
   every view of the new layouts agrees with its layout.
+* ``handoff-ports-eco_1200``: the 1.2 GHz ECO revision's hand-off
+  constraints count the ring ports from a register 0.006 ps from
+  sign-off's reference; every port slack agrees within 0.01 ps.
 * The SRAM views are typical-only.
 
 Release 1.5

@@ -80,7 +80,7 @@ dsr_top_1200,exceptions,15
 dsr_top_1200,hold_slack_ns,0.005381
 dsr_top_1200,max_delays_ns,15.833
 dsr_top_1200,period_ns,0.833
-dsr_top_1200,power_mw,34.0339
+dsr_top_1200,power_mw,193.737
 dsr_top_1200,setup_slack_ns,0.094888
 dsr_top_1200,synth_cells,13009
 dsr_top_1200,timed_endpoints,18436
@@ -131,7 +131,7 @@ dsr_top_eco_1200,exceptions,15
 dsr_top_eco_1200,hold_slack_ns,0.005381
 dsr_top_eco_1200,max_delays_ns,15.833
 dsr_top_eco_1200,period_ns,0.833
-dsr_top_eco_1200,power_mw,33.9737
+dsr_top_eco_1200,power_mw,193.677
 dsr_top_eco_1200,setup_slack_ns,0.071602
 dsr_top_eco_1200,synth_cells,13009
 dsr_top_eco_1200,timed_endpoints,18436

@@ -189,6 +189,10 @@ module dsr_lane (
     wire        record_wbank;
     wire        record_dmrs;
     wire        record_ptrs;
+    wire        slot_start;
+    wire        slot_start_bank;
+    wire        slot_end;
+    wire        slot_end_bank;
     wire        alloc_write;
     wire        alloc_bank;
     wire [8:0]  alloc_start_prb;
@@ -237,6 +241,10 @@ module dsr_lane (
         .record_wbank    (record_wbank),
         .record_dmrs     (record_dmrs),
         .record_ptrs     (record_ptrs),
+        .slot_start      (slot_start),
+        .slot_start_bank (slot_start_bank),
+        .slot_end        (slot_end),
+        .slot_end_bank   (slot_end_bank),
         .read_enable     (window_read_enable),
         .read_word       (window_read_word),
         .read_data       (window_data)
@@ -277,8 +285,10 @@ module dsr_lane (
         .record_ptrs    (record_ptrs),
         .header_valid   (bus_valid & (bus_kind == KIND_HEADER)),
         .header_bank    (bus_addr[8]),
-        .header_slot    (bus_data[7:0]),
-        .header_last    (bus_data[11:8]),
+        .slot_start     (slot_start),
+        .slot_start_bank (slot_start_bank),
+        .slot_end       (slot_end),
+        .slot_end_bank  (slot_end_bank),
         .horizon_valid  (horizon_valid),
         .horizon_slot   (horizon_slot),
         .horizon_symbol (horizon_symbol),

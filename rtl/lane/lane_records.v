@@ -28,8 +28,11 @@ module lane_records (
 
     input              header_valid,
     input              header_bank,
-    input      [7:0]   header_slot,
-    input      [3:0]   header_last,
+
+    input              slot_start,
+    input              slot_start_bank,
+    input              slot_end,
+    input              slot_end_bank,
 
     output reg         horizon_valid,
     output reg [7:0]   horizon_slot,
@@ -220,57 +223,41 @@ module lane_records (
     end
 
     // Weight banks
+    // A bank is freed once the writer has left its slot and no record of the slot
+    // is held, so a request never frees a bank whose symbols can still be written.
+    // The writer never starts a slot whose blocks were all discarded, so that slot
+    // is left when the writer starts the slot of the newer header.
+    reg        newest_bank;
     reg        free_pending;
-
-    wire [1:0] bank_older;
-    wire [1:0] bank_same;
     wire [1:0] bank_done;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            newest_bank <= 1'b0;
+        else if (header_valid)
+            newest_bank <= header_bank;
+    end
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_bank
-            reg       valid;
-            reg [7:0] bank_slot;
-            reg [3:0] bank_last;
-            reg       reading_last;
-            wire      horizon_older;
-            wire      horizon_same;
+            reg  valid;
+            reg  written;
 
-            lane_order u_order (
-                .first_slot    (bank_slot),
-                .first_symbol  (bank_last),
-                .second_slot   (request_slot),
-                .second_symbol (request_symbol),
-                .older         (bank_older[g]),
-                .same          (bank_same[g])
-            );
+            wire [DEPTH-1:0] bank_records = live & (g ? entry_wbank : ~entry_wbank);
+            wire             skipped      = slot_start & (slot_start_bank != g) & (newest_bank != g);
 
-            lane_order u_horizon_order (
-                .first_slot    (bank_slot),
-                .first_symbol  (bank_last),
-                .second_slot   (horizon_slot),
-                .second_symbol (horizon_symbol),
-                .older         (horizon_older),
-                .same          (horizon_same)
-            );
-
-            // Mark a readout of the last symbol
+            // Mark the slot written once the writer has left it
             always @(posedge clk) begin
-                if (!rst_n)
-                    reading_last <= 1'b0;
-                else if (start_hit)
-                    reading_last <= valid & bank_same[g] & (hit_wbank == g);
-                else if (reader_done)
-                    reading_last <= 1'b0;
+                if (!rst_n) begin
+                    written <= 1'b0;
+                end else if (header_valid & (header_bank == g)) begin
+                    written <= 1'b0;
+                end else if ((slot_end & (slot_end_bank == g)) | skipped) begin
+                    written <= 1'b1;
+                end
             end
 
-            // Free after the last symbol is read, or once a request passes it
-            // A request taken before the header or in its cycle is not seen by the
-            // request test, so the latest request is also tested a cycle after.
-            wire read_last = reader_done & reading_last;
-            wire passed    = accept & (bank_older[g] | (bank_same[g] & ~any_hit));
-            wire behind    = horizon_valid & (horizon_older | horizon_same) & ~reading_last;
-
-            assign bank_done[g]  = valid & (read_last | passed | behind);
+            assign bank_done[g] = valid & written & ~(|bank_records);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -279,13 +266,6 @@ module lane_records (
                     valid <= 1'b1;
                 end else if (bank_done[g]) begin
                     valid <= 1'b0;
-                end
-            end
-
-            always @(posedge clk) begin
-                if (header_valid & (header_bank == g)) begin
-                    bank_slot <= header_slot;
-                    bank_last <= header_last;
                 end
             end
         end

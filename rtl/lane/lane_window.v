@@ -43,6 +43,11 @@ module lane_window (
     output             record_dmrs,
     output             record_ptrs,
 
+    output             slot_start,
+    output             slot_start_bank,
+    output             slot_end,
+    output             slot_end_bank,
+
     input              read_enable,
     input      [9:0]   read_word,
     output reg [63:0]  read_data
@@ -168,8 +173,11 @@ module lane_window (
     );
 
     // A symbol at or before the latest request was asked for or passed over, so the
-    // rest of its REs is dropped and its space is given back.
-    wire discard   = horizon_valid & (tail_older | tail_same);
+    // rest of its REs is dropped and its space is given back. The drop holds to the
+    // end of the symbol, because the REs stored after a gap would not start at its
+    // first word if a request for an older symbol made it live again.
+    reg  tail_dropped;
+    wire discard   = tail_dropped | (horizon_valid & (tail_older | tail_same));
     wire tail_live = tail_valid & ~discard;
 
     // Window space in words
@@ -294,6 +302,22 @@ module lane_window (
             endcase
         end
     end
+
+    // Hold the drop of the tail
+    always @(posedge clk) begin
+        if (!rst_n)
+            tail_dropped <= 1'b0;
+        else if (state == W_SYMBOL)
+            tail_dropped <= 1'b0;
+        else if ((state == W_RUN) & run_accept & discard)
+            tail_dropped <= 1'b1;
+    end
+
+    // Mark where the writing of a slot starts and ends
+    assign slot_start      = (state == W_IDLE) & head_valid & head_new_tb;
+    assign slot_start_bank = head_desc0[83];
+    assign slot_end        = ((state == W_SYMBOL) & symbol_past) | ((state == W_RUN) & head_valid & head_new_tb);
+    assign slot_end_bank   = tb_wbank;
 
     // Load the transport block context
     always @(posedge clk) begin

@@ -5,6 +5,8 @@ import pathlib
 import re
 import sys
 
+import numpy as np
+
 from . import cases, gen_cases, tbs
 from .cases import Builder, Case, dmrs, re_per_prb
 from .resources import Allocation
@@ -13,6 +15,9 @@ COMMAND = "python3 -m model.repair_cases"
 
 # Slots of the strobe-edge case, enough for a bisection of 13 steps and the repeats at the edge
 EDGE_SLOTS = 20
+
+# Equal slots of the half-discard case, one for each halving of the bench's 4,096-cycle range of strobe offsets
+HALF_DISCARD_TRIALS = 12
 
 # Three layers of 256QAM on 273 PRBs, and two
 LBRM_THREE_LAYERS = tbs.lbrm_size(273, 3, 8)
@@ -76,6 +81,72 @@ def bank_free():
     return Case("bank_free", "rounds of three slots of four small symbols", b.slots, False, notes)
 
 
+def bank_reuse():
+    b = Builder(2007, 60)
+    for _ in range(3):
+        b.add(2, 4, 500, 0, Allocation(0, 4, 20, 2, 0, prg_shift=1))
+    notes = ("Slots 60, 61 and 62 of carrier 2 have the same PRBs and prg_shift, so that slot 62's weights "
+             "overwrite every weight index that slot 60 reads if they take its bank.")
+    return Case("bank_reuse", "three slots of four symbols on 2 PRBs of carrier 2 (tags 60 to 62)", b.slots, False,
+                notes)
+
+
+# Slot of 14 symbols without DMRS or PT-RS at rv 0
+def full_slot(b, carrier, tag, num_prb, qm, rate, bits=None):
+    b.tag = tag
+    return b.add(carrier, qm, rate, 0, Allocation(0, 14, 0, num_prb, 0, prg_shift=2), bits=bits)
+
+
+def half_discard():
+    b = Builder(2008, 60)
+    full_slot(b, 0, 70, 72, 4, 578)
+    full_slot(b, 1, 60, 100, 2, 200)
+    full_slot(b, 2, 60, 61, 6, 689)
+    alloc = Allocation(0, 14, 0, 60, 0, prg_shift=2)
+    size = tbs.from_allocation(re_per_prb(alloc), alloc.num_prb, 694, 4)
+    bits = b.rng.integers(0, 2, size, dtype=np.uint8)
+    for index in range(HALF_DISCARD_TRIALS + 2):
+        full_slot(b, 3, 60 + index, 60, 4, 694, bits=bits)
+    full_slot(b, 0, 60, 120, 8, 800)
+    notes = ("Every slot has 14 symbols without DMRS or PT-RS at rv 0. Code block 2 of carrier 0's slot 70 "
+             "(72 PRBs, C = 7) starts on the first RE of symbol 4, block 1 of carrier 1's slot 60 (100 PRBs, "
+             "C = 4) on RE 600 of symbol 3 and block 5 of carrier 2's slot 60 (61 PRBs, C = 10) on the last RE "
+             f"of symbol 6. Carrier 3 has {HALF_DISCARD_TRIALS + 2} equal slots (tags 60 to "
+             f"{61 + HALF_DISCARD_TRIALS}, 60 PRBs, C = 7, the same transport block) whose block 1 starts on "
+             "symbol 2. The last slot, tag 60 of carrier 0, fills 120 PRBs.")
+    return Case("half_discard", "slots of 14 symbols whose code blocks end at chosen REs of a symbol", b.slots,
+                False, notes)
+
+
+# Carrier, tag of the slot read before the pause, first tag after it and (PRBs, symbols, Qm) of the six slots
+# after it, for each sensing-pause variant in the bench's order
+SENSING_VARIANTS = [
+    (0, 100, 44, [(2, 4, 4)] * 6),
+    (1, 100, 44, [(6, 3, 6)] * 6),
+    (2, 100, 44, [(12, 2, 2)] * 6),
+    (3, 100, 44, [(2, 1, 4), (6, 2, 6), (24, 2, 2), (2, 4, 8), (12, 3, 4), (36, 1, 2)]),
+    (0, 150, 94, [(2, 6, 8)] * 6),
+    (1, 150, 94, [(24, 2, 4)] * 6),
+    (2, 150, 94, [(6, 4, 2)] * 6),
+    (3, 150, 94, [(12, 3, 6)] * 6),
+]
+
+
+def sensing_pause():
+    b = Builder(2009, 100)
+    for carrier, read_tag, first_tag, sizes in SENSING_VARIANTS:
+        b.tag = read_tag
+        b.add(carrier, 4, 500, 0, Allocation(0, 2, 20, 2, 0, prg_shift=1))
+        b.tag = first_tag
+        for num_prb, num_symbols, qm in sizes:
+            b.add(carrier, qm, 500, 0, Allocation(0, num_symbols, 30, num_prb, 0, prg_shift=1))
+    notes = ("Eight variants, two a carrier. Each has a slot that is read before sensing pauses (tag 100, "
+             "then 150) and six slots after the pause whose tags compare as older (44 to 49, which are 300 "
+             "to 305 modulo 256, then 94 to 99).")
+    return Case("sensing_pause", "a read slot, then six slots of older tags, in eight variants of sizes",
+                b.slots, False, notes)
+
+
 def throughput(rv, tbs_lbrm):
     b = Builder(2006, 96)
     alloc = Allocation(0, 14, 0, 264, dmrs(0), cdm_nodata=0, prg_shift=2)
@@ -94,7 +165,8 @@ def small_alloc():
     return cases.small_alloc(repairs=True)
 
 
-NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, lbrm, small_alloc]
+NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, bank_reuse, half_discard, sensing_pause, lbrm,
+         small_alloc]
 
 
 def make_case(name):

@@ -287,8 +287,13 @@ stay high after the slot's last segment.
 
 ``s_axis_weight_ready[c]`` is high when lane ``c`` has a free weight bank,
 and you must sample it at least two cycles after the header of the
-carrier's previous weight message. A weight bank is freed when the last
-symbol of its slot has been read out or dropped.
+carrier's previous weight message. A weight bank is freed once the lane
+has written or discarded every RE of its slot and holds no record of the
+slot, that is once the slot's last symbol has been read out, its record
+dropped, or the symbol discarded as it was written. A slot that is not
+written to its end, because one of its messages was discarded or not
+sent, has its bank freed once the lane starts writing the carrier's next
+slot and holds no record of it.
 
 Discarding
 ~~~~~~~~~~
@@ -369,8 +374,10 @@ while ``ref_valid`` is 0. Otherwise ``ref_miss[c]`` is high
 in cycle 10 alone, ``MISS_COUNT`` counts it, and a symbol that was asked for
 but not complete is freed and its remaining REs are discarded, together with
 those of any older symbol, so that the next symbol is written in full.
-A symbol at or older than the last strobe that the lane took, hit or miss,
-is discarded as it is written and gets no record.
+A symbol is discarded whole, with no record, when one of its REs is
+written while the symbol is at or older than the last strobe that the lane
+took, hit or miss. A later strobe for an older symbol does not bring it
+back.
 
 Discarded REs pass through selection and the writer at one RE a cycle
 once their blocks arrive, so the symbols after them are written only then.

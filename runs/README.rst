@@ -1073,3 +1073,14 @@ that failed before it, run 41).
      - 0
      - lane 3,625; encoder 3,538; top 2,943 (1.125 GHz)
      - 42_new_layout
+   * - 43
+     - e4e0b25
+     - dsr_top
+     - bench: three tests of two lane repairs fail before the repairs and pass after, nine repair tests, sign-off bench 16 of 16 items
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 43_lane_repairs

@@ -394,6 +394,14 @@ if {[llength $bare_ports] > 0} {
     repair_extracted $eco_rounds
 }
 
+# Run the level's own last steps on the routed database, where its settings
+# name them
+if {[info exists eco_after_repair]} {
+    foreach script $eco_after_repair {
+        source $flow_dir/$script
+    }
+}
+
 # Check antennas and the router's rules
 set antenna_count [check_antennas -report_file $results/eco_antenna.rpt]
 puts "eco: $antenna_count antenna violations"

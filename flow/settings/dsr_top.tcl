@@ -147,6 +147,15 @@ set routed_hold_margin 4
 # Take out hold buffers left with 3 ps to spare beyond the routed margin
 set hold_recovery_cushion 3
 
+# Pad each end that the routed repair leaves under its hold margin for want
+# of room beside it. In the channel between the west lanes the rows were
+# full at u_desc_queue.reach[11], which stayed at -1.1 ps at FF (run 44).
+set eco_after_repair {hold_pads.tcl}
+set hold_pad_cell BUFx2_ASAP7_75t_R
+set hold_pad_rounds 3
+set hold_pad_room 4
+set hold_pad_setup_cushion 20
+
 # Repair slew on global routes with 10% of the limit in hand: a lane bus
 # register's input came out at 323 ps against 320 once extracted
 set route_slew_margin 10

@@ -58,6 +58,13 @@ if {$mean - $clock_insertion_target > $clock_insertion_tolerance} {
     puts "eco: the tree arrives [format %.1f [expr {$mean - $clock_insertion_target}]] ps after the target"
 }
 
+# Run the level's own steps on the routed tree, where its settings name them
+if {[info exists eco_after_tree]} {
+    foreach script $eco_after_tree {
+        source $flow_dir/$script
+    }
+}
+
 # Clock an SRAM earlier where its read paths bind and its write paths have
 # room: its clock buffer takes the faster flavor of the same footprint,
 # which needs no new wire. The swap stands only if it raises the worse of

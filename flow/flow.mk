@@ -168,7 +168,8 @@ $(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/floorplan.odb): $(c
 $(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl flow/top_port_buffers.tcl flow/top_port_clocks.tcl) \
 	$(call top_block_libs,dsr_top,ff) $(call top_block_libs,dsr_top,tt)
 
-$(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/eco.odb): $(call stamp,flow/hold_pads.tcl)
+$(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/eco.odb): \
+	$(call stamp,flow/hold_pads.tcl flow/top_clock_balance.tcl flow/top_clock_levels.tcl)
 
 $(call layout_dir,dsr_top_1200)/cts.odb: $(call stamp,flow/top_clock_levels.tcl flow/top_port_buffers.tcl flow/top_port_clocks.tcl) \
 	$(call top_block_libs,dsr_top_1200,ff) $(call top_block_libs,dsr_top_1200,tt)

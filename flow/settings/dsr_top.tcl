@@ -147,14 +147,23 @@ set routed_hold_margin 4
 # Take out hold buffers left with 3 ps to spare beyond the routed margin
 set hold_recovery_cushion 3
 
+# Bring each partition whose registers stand over 12 ps ahead of the
+# top's mean edge at SS on the routed tree within that distance, so that
+# the levels keep to the skew limit of 100 ps
+set eco_after_tree {top_clock_balance.tcl}
+set clock_balance_tolerance 12
+set clock_balance_rounds 4
+
 # Pad each end that the routed repair leaves under its hold margin for want
 # of room beside it. In the channel between the west lanes the rows were
 # full at u_desc_queue.reach[11], which stayed at -1.1 ps at FF (run 44).
+# The pad goes on a stretch of the path with 200 ps of setup slack to
+# spare, because a pad that found room only 26.8 um off took 197 ps.
 set eco_after_repair {hold_pads.tcl}
 set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_pad_rounds 3
 set hold_pad_room 4
-set hold_pad_setup_cushion 20
+set hold_pad_setup_cushion 200
 
 # Repair slew on global routes with 10% of the limit in hand: a lane bus
 # register's input came out at 323 ps against 320 once extracted

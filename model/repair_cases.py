@@ -147,6 +147,25 @@ def sensing_pause():
                 b.slots, False, notes)
 
 
+# (symbols, Qm) of the slots that follow the lead-in slot on each carrier of the bank-order case
+BANK_ORDER_SLOTS = [(4, 4), (3, 6), (2, 2), (4, 8)]
+
+
+def bank_order():
+    b = Builder(2010, 20)
+    for carrier, first_tag, lead in [(0, 20, 0), (1, 30, 1), (2, 40, 0), (3, 50, 1)]:
+        b.tag = first_tag
+        for num_symbols, qm in [(2, 4)] * lead + BANK_ORDER_SLOTS:
+            b.add(carrier, qm, 500, 0, Allocation(0, num_symbols, 20, 2, 0, prg_shift=1))
+    notes = ("Four slots on each carrier, all on the same 2 PRBs and prg_shift, so that a slot's weights "
+             "overwrite every weight index of a slot that still holds the same bank. Carriers 1 and 3 "
+             "first have a lead-in slot (tags 30 and 50), so that their four slots start on the other "
+             "weight bank than those of carriers 0 and 2. The first of the four slots of carriers 2 and 3 "
+             "(tags 40 and 51) loses its segments to sensing switched off.")
+    return Case("bank_order", "four slots of small symbols on each carrier, two of them after a lead-in slot",
+                b.slots, False, notes)
+
+
 def throughput(rv, tbs_lbrm):
     b = Builder(2006, 96)
     alloc = Allocation(0, 14, 0, 264, dmrs(0), cdm_nodata=0, prg_shift=2)
@@ -165,8 +184,8 @@ def small_alloc():
     return cases.small_alloc(repairs=True)
 
 
-NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, bank_reuse, half_discard, sensing_pause, lbrm,
-         small_alloc]
+NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, bank_reuse, half_discard, sensing_pause, bank_order,
+         lbrm, small_alloc]
 
 
 def make_case(name):

@@ -163,7 +163,7 @@ floorplan puts the echo divider north of the block.
 
 The changed top-level instances of the delivered ECO revision, as the
 sign-off frozen check counts them against the base revision's routed
-layout (run 42):
+layout (run 44):
 
 .. list-table::
    :header-rows: 1
@@ -173,18 +173,18 @@ layout (run 42):
      - 1.2 GHz
    * - buffers behind the 52 moved inputs, moved to the rows under their
        pins
-     - 136
-     - 165
+     - 142
+     - 159
    * - output drivers strengthened for the longer route
+     - 272
      - 271
-     - 263
    * - hold buffers added at the moved inputs' registers
-     - 0
-     - 7
+     - 20
+     - 39
    * - cells added, removed, resized and moved, as the sign-off goal
        counts them (at most 1,500)
-     - 522 (0 added, 271 resized, 251 moved)
-     - 496 (7 added, 263 resized, 226 moved)
+     - 516 (20 added, 272 resized, 224 moved)
+     - 541 (39 added, 271 resized, 231 moved)
 
 No clock buffer, clock gate, register or partition changed, which
 the ECO script and the frozen check both test. Filler cells carry no logic

@@ -1,6 +1,89 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of the lane and both tops, in both grades,
+from the RTL whose ``ID`` reads 0x44535205, which repairs two defects of
+the lane. The block is delivered in the four revisions of release 1.6,
+and every one of them carries the repairs. The encoder partition's RTL
+and layouts are unchanged. All eight configurations were signed off whole
+with SIGNOFF PASS in run 44 (layouts of commit 19d4f19).
+
+What changed
+~~~~~~~~~~~~
+
+* Two repairs of the lane, both reached when a strobe names a symbol
+  older than the lane's previous strobe, as after a pause of sensing
+  while the slot tags move on by 128 or more:
+
+  * Weight bank return: a bank is freed once the lane has written or
+    discarded its slot and holds no record of it, no longer at the
+    request that passes the slot's last symbol, so a slot written after
+    a strobe for an older symbol is read with its own weights.
+  * A symbol that loses an RE to the discard is discarded whole, so a
+    strobe for an older symbol in mid-symbol no longer lets its later REs
+    be read out as the symbol.
+
+* The interface specification states both rules in its sections Flow
+  control and Normal operation.
+* The top's bench adds four tests of the repairs and of the weight
+  banks' order (``make check-repairs`` runs ten).
+* The top's routed stage brings each partition whose registers stand
+  over 12 ps ahead of the top's mean clock edge back to it (the
+  specification, section Floorplan), and puts a hold buffer where the
+  repair found no room beside the register.
+
+What moved
+~~~~~~~~~~
+
+The figures of the new layouts (run 44) against release 1.6 (run 42):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - setup at SS, 1.125 GHz (lane, encoder, top, ECO)
+     - +10.0, +26.0, +83.7, +39.1 ps
+     - +22.1, +26.0, +26.9, +27.2 ps
+   * - hold at FF, 1.125 GHz (lane, encoder, tops)
+     - +7.5, +6.9, +6.5 ps
+     - +6.6, +6.9, +5.1 and +4.9 ps
+   * - setup at SS, 1.2 GHz (lane, encoder, top, ECO)
+     - +13.0, +9.1, +94.9, +71.6 ps
+     - +12.0, +9.1, +91.4, +61.3 ps
+   * - hold at FF, 1.2 GHz (lane, encoder, tops)
+     - +2.9, +4.4, +5.4 ps
+     - +6.3, +4.4, +5.5 and +5.4 ps
+   * - skew across the levels at SS and FF
+     - 81.1 and 71.0 ps; 1.2 GHz 64.9 and 45.1 ps
+     - 83.3 and 72.9 ps; 1.2 GHz 44.2 and 39.4 ps
+   * - I/O ECO changed instances
+     - 522; 1.2 GHz 496
+     - 516; 1.2 GHz 541
+   * - placed cells without spares
+     - 135,946; 1.2 GHz 136,920
+     - 135,958; 1.2 GHz 134,355
+   * - SLVT share of the 1.2 GHz lane
+     - 5.2%
+     - 5.8%
+   * - power of the whole design at TT, 1.125 and 1.2 GHz
+     - 180.5 and 193.7 mW
+     - 180.3 and 192.9 mW
+
+Still open
+~~~~~~~~~~
+
+* Four full-band carriers at redundancy version 2 or 3 lose symbols when
+  ``tbs_lbrm`` is above the limit that the interface specification gives.
+  The bench's case of it stays in the pending list.
+* ``eco-port-budgets``, a fault of the sign-off command, stands as in
+  release 1.6.
+* The SRAM views are typical-only.
+
 Release 1.6
 -----------
 

@@ -350,7 +350,10 @@ Each partition builds its own clock tree to a shared insertion-delay
 target. The top's tree feeds the partitions' clock pins from the south
 clock port and delays its own flops to match, so that skew across all
 levels stays within 100 ps. SRAM clock pins are balanced with the register
-tree.
+tree. Because the routed tree can differ from the tree builder's estimate
+by tens of picoseconds on a long branch, the top's routed stage gives each
+partition whose registers stand more than 12 ps ahead of the top's mean
+edge at SS a buffer in front of its clock pin.
 
 Power
 -----
@@ -876,8 +879,9 @@ its gain is stated against the starting gap.
 * Clock tree and skew. The insertion target (235 ps), the partitions'
   skew target (25 ps) and the top's clock levels stay. They do not hold
   the skew across the levels, because the top's tree is balanced against
-  the partitions' views on placement estimates and no later stage
-  balances the levels on routed wires. The plan expected the skew to stay
+  the partitions' views on placement estimates, and the routed stage
+  brings only each partition's mean edge back to the top's, not the top's
+  own registers to each other. The plan expected the skew to stay
   near 55 ps. In the grade it is 87.8 ps at SS and 62.5 ps at FF (run 29),
   against 54.0 and 47.7 ps at 1.125 GHz, which leaves 12.2 ps within the
   100 ps limit. The partitions themselves span 49.6 ps at SS (the lanes

@@ -118,9 +118,10 @@ in the saturating counter, as in run 42. ``bank_free``, the test of run
 before its data came still gets its bank back once that symbol has been
 discarded.
 
-The lane's synthesis went from 21,596 to 21,604 cells: the per-bank slot
-and last-symbol registers and their compares are gone, and the slot marks
-and the held drop are added.
+The per-bank slot and last-symbol registers and their compares are gone,
+and the slot marks and the held drop are added. Sign-off's synthesis count
+of the lane stays at 21,596 cells (1.2 GHz: 22,152 to 21,716), and its
+timed endpoints fall from 16,508 to 16,420 (run 44).
 
 What is weak
 ------------

@@ -12,7 +12,8 @@ change of ``rtl/`` needs a reason from a report, a review or a failing
 test, and gets a row here. Release 1.6 changed ``rtl/`` at commits 094bc07
 (the miss counting and counter clears of the metal and counter-clear
 revisions), cfdf763 to d8851f2 and 2fafef2 (six repairs, each with a test
-that failed before it, run 41).
+that failed before it, run 41). Release 1.7 changed it at commit eb8cf8c (two repairs of the
+lane, with tests that failed before them, run 43).
 
 .. list-table::
    :header-rows: 1
@@ -1084,3 +1085,14 @@ that failed before it, run 41).
      - -
      - -
      - 43_lane_repairs
+   * - 44
+     - 19d4f19
+     - all eight configurations
+     - new layout of the lane and both tops with the lane repairs, routed level balance and hold pads on the top, whole sign-off with --record, own checks, hand-off views
+     - lane +22.1, +12.0; encoder +26.0, +9.1; top +26.9, +91.4; ECO +27.2, +61.3
+     - 0
+     - lane +6.6, +6.3; encoder +6.9, +4.4; tops +5.1, +4.9, +5.5, +5.4
+     - 0
+     - 0
+     - lane 3,604; encoder 3,538; top 2,961 (1.125 GHz)
+     - 44_new_layout

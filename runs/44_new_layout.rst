@@ -52,10 +52,11 @@ and both came from the top's clock tree:
 
 The partitions run the same commands as before with the second change of
 ``flow/eco.tcl`` (the hook of ``eco_after_tree``, which their settings do
-not set), so their layouts were kept in the build folder (``make -o``).
-The 1.125 GHz lane's routed stage, built again with it in a scratch
-folder, came out byte for byte the same; the other three partitions were
-not built again with it.
+not set), so the layout runs kept their layouts (``make -o``). The
+1.125 GHz lane's routed stage, built again with it in a scratch folder,
+came out byte for byte the same, and the own checks' ``make`` later redid
+all four partitions' routed stages with it, with the same DEFs and
+netlists (below).
 
 Sign-off
 --------

@@ -289,8 +289,8 @@ stay high after the slot's last segment.
 and you must sample it at least two cycles after the header of the
 carrier's previous weight message. A weight bank is freed once the lane
 has written or discarded every RE of its slot and holds no record of the
-slot, that is once the slot's last symbol has been read out, its record
-dropped, or the symbol discarded as it was written. A slot that is not
+slot, that is once the slot's last symbol with data REs has been read
+out, its record dropped, or the symbol discarded as it was written. A slot that is not
 written to its end, because one of its messages was discarded or not
 sent, has its bank freed once the lane starts writing the carrier's next
 slot and holds no record of it.

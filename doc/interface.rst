@@ -290,10 +290,13 @@ and you must sample it at least two cycles after the header of the
 carrier's previous weight message. A weight bank is freed once the lane
 has written or discarded every RE of its slot and holds no record of the
 slot, that is once the slot's last symbol with data REs has been read
-out, its record dropped, or the symbol discarded as it was written. A slot that is not
-written to its end, because one of its messages was discarded or not
-sent, has its bank freed once the lane starts writing the carrier's next
-slot and holds no record of it.
+out, its record dropped, or the symbol discarded as it was written. A
+slot that is not written to its end, because one of its messages was
+discarded or not sent, has its bank freed once the carrier's next
+descriptor has been taken, every code block of the slot that the lane
+took has been written or discarded, and the lane holds no record of the
+slot. The two banks are freed in the order of their weight messages, so
+a bank waits while the bank of the carrier's previous slot is held.
 
 Discarding
 ~~~~~~~~~~
@@ -697,7 +700,7 @@ Registers
 ======== ================== ===== ==========================================
 address  name               reset meaning
 ======== ================== ===== ==========================================
-0x00     ``ID``             -     0x44535204 (read-only)
+0x00     ``ID``             -     0x44535206 (read-only)
 0x01     ``CONTROL``        0xF   bits ``[3:0]``: sensing on, per carrier,
                                   bits ``[31:4]`` read 0
 0x02     ``MISS_COUNT``     0     ``ref_miss`` answers, 8 bits a carrier

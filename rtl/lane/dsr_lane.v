@@ -27,6 +27,8 @@ module dsr_lane (
     output [63:0]  re_data
 );
 
+    // A header word with address bit 0 set carries no weights: it closes the
+    // carrier's slots, because the ingress has taken the carrier's next descriptor.
     localparam KIND_WEIGHT = 2'd2;
     localparam KIND_HEADER = 2'd3;
 
@@ -193,6 +195,7 @@ module dsr_lane (
     wire        slot_start_bank;
     wire        slot_end;
     wire        slot_end_bank;
+    wire        slot_flush;
     wire        alloc_write;
     wire        alloc_bank;
     wire [8:0]  alloc_start_prb;
@@ -245,6 +248,7 @@ module dsr_lane (
         .slot_start_bank (slot_start_bank),
         .slot_end        (slot_end),
         .slot_end_bank   (slot_end_bank),
+        .slot_flush      (slot_flush),
         .read_enable     (window_read_enable),
         .read_word       (window_read_word),
         .read_data       (window_data)
@@ -283,12 +287,16 @@ module dsr_lane (
         .record_wbank   (record_wbank),
         .record_dmrs    (record_dmrs),
         .record_ptrs    (record_ptrs),
-        .header_valid   (bus_valid & (bus_kind == KIND_HEADER)),
+        .header_valid   (bus_valid & (bus_kind == KIND_HEADER) & ~bus_addr[0]),
         .header_bank    (bus_addr[8]),
+        .slot_close     (bus_valid & (bus_kind == KIND_HEADER) & bus_addr[0]),
+        .block_held     (desc_present),
+        .block_wbank    ({desc0_bank1[83], desc0_bank0[83]}),
         .slot_start     (slot_start),
         .slot_start_bank (slot_start_bank),
         .slot_end       (slot_end),
         .slot_end_bank  (slot_end_bank),
+        .slot_flush     (slot_flush),
         .horizon_valid  (horizon_valid),
         .horizon_slot   (horizon_slot),
         .horizon_symbol (horizon_symbol),

@@ -28,11 +28,15 @@ module lane_records (
 
     input              header_valid,
     input              header_bank,
+    input              slot_close,
+    input      [1:0]   block_held,
+    input      [1:0]   block_wbank,
 
     input              slot_start,
     input              slot_start_bank,
     input              slot_end,
     input              slot_end_bank,
+    input              slot_flush,
 
     output reg         horizon_valid,
     output reg [7:0]   horizon_slot,
@@ -223,12 +227,18 @@ module lane_records (
     end
 
     // Weight banks
-    // A bank is freed once the writer has left its slot and no record of the slot
-    // is held, so a request never frees a bank whose symbols can still be written.
-    // The writer never starts a slot whose blocks were all discarded, so that slot
-    // is left when the writer starts the slot of the newer header.
+    // A bank is freed once its slot can no longer be written and no record of the
+    // slot is held, so a request never frees a bank whose symbols can still be
+    // written. The slot can no longer be written once the writer has left it, or
+    // once its carrier's next descriptor has been taken (slot_close) and no block
+    // of the slot waits in the circular buffer or as a complete symbol in the
+    // writer, so a slot whose blocks were discarded or not sent is freed without
+    // waiting for a later slot to be written. A slot_end comes from the writer's
+    // last slot, which is not the bank's slot once the bank holds a newer header.
+    // The ingress fills the banks in turn, so a bank whose header is the newer one
+    // waits while the other bank is held.
     reg        newest_bank;
-    reg        free_pending;
+    wire [1:0] bank_valid;
     wire [1:0] bank_done;
 
     always @(posedge clk) begin
@@ -241,48 +251,66 @@ module lane_records (
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_bank
             reg  valid;
+            reg  started;
             reg  written;
+            reg  closed;
 
             wire [DEPTH-1:0] bank_records = live & (g ? entry_wbank : ~entry_wbank);
-            wire             skipped      = slot_start & (slot_start_bank != g) & (newest_bank != g);
+            wire             header_here  = header_valid & (header_bank == g);
+            wire [1:0]       held_here    = block_held & (g ? block_wbank : ~block_wbank);
+            wire             blocks_left  = (|held_here) | (slot_flush & (slot_end_bank == g));
+            wire             younger      = bank_valid[1 - g] & (newest_bank == g);
 
-            // Mark the slot written once the writer has left it
+            // Mark the slot started, and written once the writer has left it
             always @(posedge clk) begin
                 if (!rst_n) begin
+                    started <= 1'b0;
                     written <= 1'b0;
-                end else if (header_valid & (header_bank == g)) begin
+                end else if (header_here) begin
+                    started <= 1'b0;
                     written <= 1'b0;
-                end else if ((slot_end & (slot_end_bank == g)) | skipped) begin
-                    written <= 1'b1;
+                end else begin
+                    if (slot_start & (slot_start_bank == g))
+                        started <= 1'b1;
+                    if (slot_end & (slot_end_bank == g) & started)
+                        written <= 1'b1;
                 end
             end
 
-            assign bank_done[g] = valid & written & ~(|bank_records);
+            // Mark the slot closed once the carrier's next descriptor is taken
+            always @(posedge clk) begin
+                if (!rst_n)
+                    closed <= 1'b0;
+                else if (header_here)
+                    closed <= 1'b0;
+                else if (slot_close)
+                    closed <= 1'b1;
+            end
+
+            assign bank_done[g] = valid & (written | (closed & ~blocks_left)) & ~(|bank_records) & ~younger;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     valid <= 1'b0;
-                end else if (header_valid & (header_bank == g)) begin
+                end else if (header_here) begin
                     valid <= 1'b1;
                 end else if (bank_done[g]) begin
                     valid <= 1'b0;
                 end
             end
+
+            assign bank_valid[g] = valid;
         end
     endgenerate
 
-    // Return one weight bank a cycle, bank 1 waits when both go at once
-    wire bank1_free = free_pending | bank_done[1];
-
+    // Return a weight bank, one a cycle since the younger bank waits for the other
     always @(posedge clk) begin
         if (!rst_n) begin
-            free_pending <= 1'b0;
-            weight_free  <= 1'b0;
-            overrun      <= 1'b0;
+            weight_free <= 1'b0;
+            overrun     <= 1'b0;
         end else begin
-            free_pending <= bank_done[0] & bank1_free;
-            weight_free  <= bank_done[0] | bank1_free;
-            overrun      <= request_valid & reader_busy;
+            weight_free <= |bank_done;
+            overrun     <= request_valid & reader_busy;
         end
     end
 

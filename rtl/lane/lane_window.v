@@ -47,6 +47,7 @@ module lane_window (
     output             slot_start_bank,
     output             slot_end,
     output             slot_end_bank,
+    output             slot_flush,
 
     input              read_enable,
     input      [9:0]   read_word,
@@ -318,6 +319,7 @@ module lane_window (
     assign slot_start_bank = head_desc0[83];
     assign slot_end        = ((state == W_SYMBOL) & symbol_past) | ((state == W_RUN) & head_valid & head_new_tb);
     assign slot_end_bank   = tb_wbank;
+    assign slot_flush      = state == W_FLUSH;
 
     // Load the transport block context
     always @(posedge clk) begin

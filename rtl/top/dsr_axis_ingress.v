@@ -177,6 +177,13 @@ module dsr_axis_ingress (
     reg       seen_set;
     reg       seen_clear;
 
+    // Slot closes that wait for the side word register
+    // A taken descriptor tells the carrier's lane that no block of an earlier slot
+    // can follow. The close goes ahead of the carrier's next weight header and
+    // segment, so that it never reaches a slot that came after the descriptor.
+    reg [3:0] close_pending;
+    wire      close_here = close_pending[head_carrier];
+
     // Hold a segment header a cycle in MODE_SEGMENT, so that the queue's selection, which
     // follows the head of the FIFO through two register stages, has settled on it
     reg  segment_settled;
@@ -187,7 +194,7 @@ module dsr_axis_ingress (
     // the slot must not follow a gap.
     wire carrier_open  = sensing_on[head_carrier] && seen[head_carrier];
     wire segment_grant = segment_settled && derived[message_carrier] && (bank_credit[message_carrier] != 2'd0)
-                         && (info_credit != 2'd0) && side_free;
+                         && (info_credit != 2'd0) && side_free && !close_pending[message_carrier];
 
     always @(*) begin
         pop                = 1'b0;
@@ -219,7 +226,7 @@ module dsr_axis_ingress (
                         if (!carrier_open) begin
                             discard    = 1'b1;
                             seen_clear = 1'b1;
-                        end else if (weight_credit[head_carrier] != 2'd0 && side_free) begin
+                        end else if (weight_credit[head_carrier] != 2'd0 && side_free && !close_here) begin
                             take_weight   = 1'b1;
                             latch_message = 1'b1;
                             side_load     = 1'b1;
@@ -346,6 +353,25 @@ module dsr_axis_ingress (
         end
     end
 
+    // Send a waiting slot close when no other side word is loaded, and not between
+    // the words of a segment's descriptor or of a weight message, which it would delay.
+    // A close carries no data, as a header word with address bit 0 set.
+    wire       close_load    = (close_pending != 4'd0) && side_free && !side_load
+                               && (mode != MODE_WORD1) && (mode != MODE_WEIGHT);
+    wire [1:0] close_carrier = close_pending[0] ? 2'd0 :
+                               close_pending[1] ? 2'd1 :
+                               close_pending[2] ? 2'd2 : 2'd3;
+
+    wire [3:0] close_set   = descriptor_header ? (4'd1 << head_carrier) : 4'd0;
+    wire [3:0] close_clear = close_load ? (4'd1 << close_carrier) : 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            close_pending <= 4'd0;
+        else
+            close_pending <= (close_pending & ~close_clear) | close_set;
+    end
+
     // Side word register
     // Select the word by the mode alone, which names the one source that each mode can load,
     // so that the load decision drives only the enables.
@@ -394,6 +420,11 @@ module dsr_axis_ingress (
             side_lane  <= side_lane_next;
             side_kind  <= side_kind_next;
             side_addr  <= side_addr_next;
+        end else if (close_load) begin
+            side_valid <= 1'b1;
+            side_lane  <= close_carrier;
+            side_kind  <= 2'd3;
+            side_addr  <= 9'd1;
         end else if (side_ready) begin
             side_valid <= 1'b0;
         end

@@ -22,7 +22,7 @@ module dsr_ring_node (
     input      [31:0] snap_enc_cycles
 );
 
-    localparam [31:0] ID_VALUE = 32'h44535205;
+    localparam [31:0] ID_VALUE = 32'h44535206;
 
     // Track the byte position in the frame
     reg [2:0] byte_index;

@@ -166,6 +166,30 @@ def bank_order():
                 b.slots, False, notes)
 
 
+# PRBs of the three small slots (tags 20 to 22) on each carrier of the given-up case
+GIVEN_UP_PRBS = [2, 5, 7]
+
+
+def given_up_slots():
+    b = Builder(2011, 20)
+    for carrier, lead in [(1, 0), (2, 1)]:
+        b.tag = 20 - lead
+        for _ in range(lead):
+            b.add(carrier, 4, 500, 0, Allocation(0, 4, 20, 2, 0, prg_shift=1))
+        for num_prb in GIVEN_UP_PRBS:
+            b.add(carrier, 4, 500, 0, Allocation(0, 4, 20, num_prb, 0, prg_shift=1))
+    b.tag = 20
+    b.add(3, 4, 694, 0, Allocation(0, 14, 0, 48, 0, prg_shift=2))
+    for num_prb in GIVEN_UP_PRBS[1:]:
+        b.add(3, 4, 500, 0, Allocation(0, 4, 20, num_prb, 0, prg_shift=1))
+    notes = ("Slots 20 to 22 on carriers 1 to 3, symbols 0 to 3 on 2 to 7 PRBs with one code block each, except "
+             "slot 20 of carrier 3, which has 14 symbols on 48 PRBs in 16QAM (C = 5), so that its block 0 fills "
+             "symbols 0 and 1 and part of symbol 2. Carrier 2 first has a lead-in slot (tag 19), so that its "
+             "slots 20 and 21 start on the other weight bank than those of carriers 1 and 3.")
+    return Case("given_up_slots", "two slots whose segments never reach the lane, then a third slot, on carriers 1 to 3",
+                b.slots, False, notes)
+
+
 def throughput(rv, tbs_lbrm):
     b = Builder(2006, 96)
     alloc = Allocation(0, 14, 0, 264, dmrs(0), cdm_nodata=0, prg_shift=2)
@@ -185,7 +209,7 @@ def small_alloc():
 
 
 NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, bank_reuse, half_discard, sensing_pause, bank_order,
-         lbrm, small_alloc]
+         given_up_slots, lbrm, small_alloc]
 
 
 def make_case(name):

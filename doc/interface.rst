@@ -272,7 +272,9 @@ Flow control
 the ingress holds a segment or weight message whose carrier has no free
 place (see below), while weight words wait for the lane bus, and for up to
 7 cycles after each segment header, while its code-block descriptor goes to
-the lane bus. The sender should never rely on the first kind of hold,
+the lane bus. The hold is up to 8 cycles when the segment header directly
+follows a descriptor, because the descriptor's slot close for the lane
+goes to the lane bus first. The sender should never rely on the first kind of hold,
 because it stops all four carriers.
 
 ``s_axis_carrier_ready[c]`` is high when carrier ``c`` has a descriptor for
@@ -567,7 +569,7 @@ dsr_lane
      - in
      - 2
      - 0 coded word, 1 code-block descriptor word, 2 weight word,
-       3 weight header
+       3 weight header or slot close
    * - ``lw_addr``
      - in
      - 9
@@ -654,11 +656,18 @@ Descriptor word 1 carries the allocation of the slot, bits ``[54:0]`` as in
 the allocation descriptor's payload beat, and the slot tag at
 ``[62:55]``.
 
-Weight headers (kind 3, ``lw_addr[8]`` the bank) carry the slot tag at
-``[7:0]`` and ``last_symbol`` at ``[11:8]``. Weight words (kind 2) are
-written at ``lw_addr[7:0]`` of bank ``lw_addr[8]``. The top assigns the
-banks of each lane in turn, and sends a weight message only with a weight
-bank credit (two after reset; each ``lw_weight_free`` pulse returns one).
+Weight headers (kind 3, ``lw_addr[8]`` the bank, ``lw_addr[0]`` 0) carry
+the slot tag at ``[7:0]`` and ``last_symbol`` at ``[11:8]``. Weight words
+(kind 2) are written at ``lw_addr[7:0]`` of bank ``lw_addr[8]``. The top
+assigns the banks of each lane in turn, and sends a weight message only
+with a weight bank credit (two after reset; each ``lw_weight_free`` pulse
+returns one), so the lane returns the banks in the order of their headers.
+
+A slot close (kind 3 with ``lw_addr`` 1, ``lw_data`` unused) tells the lane
+that the top has taken its carrier's next descriptor, so no code block of
+an earlier slot follows. The top sends it after every code-block
+descriptor of the earlier slots and ahead of the carrier's next weight
+header and code-block descriptor.
 
 The lane bus gives coded words priority; descriptor and weight words take
 the other cycles, so the encoder never waits for the bus.

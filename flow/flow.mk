@@ -163,13 +163,13 @@ views_1200: $(LAYOUT_PARTITIONS:%=views-%_1200)
 # the slack run and the picture for the run records
 TOP_LAYOUT := $(call layout_dir,dsr_top)
 
-$(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/floorplan.odb): $(call stamp,flow/top_central_rows.tcl)
+$(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/floorplan.odb): $(call stamp,flow/top_central_rows.tcl flow/top_clock_room.tcl)
 
 $(TOP_LAYOUT)/cts.odb: $(call stamp,flow/top_clock_levels.tcl flow/top_port_buffers.tcl flow/top_port_clocks.tcl) \
 	$(call top_block_libs,dsr_top,ff) $(call top_block_libs,dsr_top,tt)
 
 $(foreach top,dsr_top dsr_top_1200,$(call layout_dir,$(top))/eco.odb): \
-	$(call stamp,flow/hold_pads.tcl flow/top_clock_balance.tcl flow/top_clock_levels.tcl)
+	$(call stamp,flow/hold_pads.tcl flow/top_clock_balance.tcl flow/top_clock_levels.tcl flow/top_clock_room.tcl)
 
 $(call layout_dir,dsr_top_1200)/cts.odb: $(call stamp,flow/top_clock_levels.tcl flow/top_port_buffers.tcl flow/top_port_clocks.tcl) \
 	$(call top_block_libs,dsr_top_1200,ff) $(call top_block_libs,dsr_top_1200,tt)

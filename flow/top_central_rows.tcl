@@ -70,3 +70,18 @@ puts [format "floorplan: no rows in the central channel from x %.2f to %.2f um (
     [expr {double($cut_west) / $dbu}] [expr {double($cut_east) / $dbu}] $removed_sites]
 puts [format "floorplan: no rows from y %.2f to %.2f um west of there (%d sites)" \
     [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}] $band_sites]
+
+# Keep room at each partition's clock pin for the buffer that the routed
+# stage may put in front of it. The rows along the lanes are full there,
+# and a buffer legalized 55 to 60 um off took its lane 50 to 60 ps late
+# (run 46). The routed stage takes the blockages out again.
+source $flow_dir/top_clock_room.tcl
+set room_halo [expr {round($macro_halo * $dbu)}]
+set room_length [expr {round([lindex $clock_pin_room 0] * $dbu)}]
+set room_depth [expr {round([lindex $clock_pin_room 1] * $dbu)}]
+foreach partition [clocked_partitions $block] {
+    lassign [clock_pin_room $partition $room_halo $room_length $room_depth] x_min y_min x_max y_max
+    odb::dbBlockage_create $block $x_min $y_min $x_max $y_max
+    puts [format "floorplan: room for the level buffer of %s at (%.2f, %.2f) um" [$partition getName] \
+        [expr {double($x_min) / $dbu}] [expr {double($y_min) / $dbu}]]
+}

@@ -154,6 +154,12 @@ set eco_after_tree {top_clock_balance.tcl}
 set clock_balance_tolerance 12
 set clock_balance_rounds 4
 
+# Keep a room of 4 by 0.54 um (two rows) free beside each partition's
+# clock pin for its level buffers, and let the placed cells within 6 um
+# of a buffer shift if the room is not enough
+set clock_pin_room {4.0 0.54}
+set clock_balance_room 6
+
 # Pad each end that the routed repair leaves under its hold margin for want
 # of room beside it. In the channel between the west lanes the rows were
 # full at u_desc_queue.reach[11], which stayed at -1.1 ps at FF (run 44).

@@ -182,11 +182,18 @@ def given_up_slots():
     b.add(3, 4, 694, 0, Allocation(0, 14, 0, 48, 0, prg_shift=2))
     for num_prb in GIVEN_UP_PRBS[1:]:
         b.add(3, 4, 500, 0, Allocation(0, 4, 20, num_prb, 0, prg_shift=1))
-    notes = ("Slots 20 to 22 on carriers 1 to 3, symbols 0 to 3 on 2 to 7 PRBs with one code block each, except "
+    for carrier in range(1, 4):
+        b.tag = 23
+        for _ in range(2):
+            b.add(carrier, 4, 500, 0, Allocation(0, 4, 20, GIVEN_UP_PRBS[-1], 0, prg_shift=1))
+    notes = ("Slots 20 to 24 on carriers 1 to 3, symbols 0 to 3 on 2 to 7 PRBs with one code block each, except "
              "slot 20 of carrier 3, which has 14 symbols on 48 PRBs in 16QAM (C = 5), so that its block 0 fills "
              "symbols 0 and 1 and part of symbol 2. Carrier 2 first has a lead-in slot (tag 19), so that its "
-             "slots 20 and 21 start on the other weight bank than those of carriers 1 and 3.")
-    return Case("given_up_slots", "two slots whose segments never reach the lane, then a third slot, on carriers 1 to 3",
+             "slots 20 and 21 start on the other weight bank than those of carriers 1 and 3. Slots 23 and 24 "
+             "have the PRBs of slot 22, so that slot 24's weights overwrite every weight index of slot 22 if "
+             "they take its bank. Slots 23 and 24 come last in the file, to leave the draws of the other slots as "
+             "they were.")
+    return Case("given_up_slots", "two slots whose segments never reach the lane, then three slots, on carriers 1 to 3",
                 b.slots, False, notes)
 
 

@@ -197,6 +197,35 @@ def given_up_slots():
                 b.slots, False, notes)
 
 
+# Trials of each of the three kinds in the close-contention case, each with one code block of carrier 3
+CONTENTION_TRIALS = 16
+
+# Weight words of carrier 0's slots in the close-contention case
+CONTENTION_WEIGHT_WORDS = 8
+
+
+def close_contention():
+    b = Builder(2012, 100)
+    for _ in range(2):
+        b.add(3, 8, 200, 0, Allocation(0, 14, 0, 264, 0, prg_shift=2))
+    b.tag = 40
+    for _ in range(3 * CONTENTION_TRIALS):
+        b.add(0, 2, 300, 0, Allocation(0, 1, 0, 2 * CONTENTION_WEIGHT_WORDS, 0, prg_shift=1))
+    b.tag = 120
+    for _ in range(6 * CONTENTION_TRIALS):
+        b.add(2, 4, 500, 0, Allocation(0, 2, 20, 2, 0, prg_shift=1))
+    b.tag = 0
+    for _ in range(2 * CONTENTION_TRIALS):
+        b.add(1, 4, 500, 0, Allocation(0, 1, 20, 2, 0, prg_shift=1))
+    notes = (f"Carrier 3 has two slots (tags 100 and 101) of 14 symbols on 264 PRBs in 256QAM at rate 200 (C = 34 "
+             f"each), whose blocks keep the lane bus busy with coded words. Carrier 0 has {3 * CONTENTION_TRIALS} slots "
+             f"(tags 40 on) of one QPSK symbol on {2 * CONTENTION_WEIGHT_WORDS} PRBs, whose weight messages have "
+             f"{CONTENTION_WEIGHT_WORDS} words. Carrier 2 has {6 * CONTENTION_TRIALS} slots (tags 120 on) of two "
+             f"symbols on 2 PRBs, and carrier 1 has {2 * CONTENTION_TRIALS} slots (tags 0 on) of one symbol on 2 PRBs.")
+    return Case("close_contention", "descriptors and weights of carriers 1 and 2 behind weights that wait for a busy lane bus",
+                b.slots, False, notes)
+
+
 def throughput(rv, tbs_lbrm):
     b = Builder(2006, 96)
     alloc = Allocation(0, 14, 0, 264, dmrs(0), cdm_nodata=0, prg_shift=2)
@@ -216,7 +245,7 @@ def small_alloc():
 
 
 NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, bank_reuse, half_discard, sensing_pause, bank_order,
-         given_up_slots, lbrm, small_alloc]
+         given_up_slots, close_contention, lbrm, small_alloc]
 
 
 def make_case(name):

@@ -13,7 +13,9 @@ test, and gets a row here. Release 1.6 changed ``rtl/`` at commits 094bc07
 (the miss counting and counter clears of the metal and counter-clear
 revisions), cfdf763 to d8851f2 and 2fafef2 (six repairs, each with a test
 that failed before it, run 41). Release 1.7 changed it at commit eb8cf8c (two repairs of the
-lane, with tests that failed before them, run 43).
+lane, with tests that failed before them, run 43). Release 1.8 changed it
+at commit 7b6eb29 (the slot close that frees the weight banks of slots
+that never reach the lane, with a test that failed before it, run 45).
 
 .. list-table::
    :header-rows: 1
@@ -1096,3 +1098,25 @@ lane, with tests that failed before them, run 43).
      - 0
      - lane 3,604; encoder 3,538; top 2,961 (1.125 GHz)
      - 44_new_layout
+   * - 45
+     - b3f0fd4
+     - dsr_lane, dsr_top
+     - bench: given_up_slots fails before the slot close and passes after, bank_order on the new rule, close_contention and the slots after a given-up slot against 29 hand-drawn mutants (21 killed, 8 argued equivalent), twelve repair tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 45_given_up_slots
+   * - 46
+     - 484d58b
+     - all
+     - new layout of the lane and both tops with the slot close, room for the level buffers at the partitions' clock pins, whole sign-off with --record, own checks, hand-off views
+     - lane +11.3, +12.3; encoder +26.0, +9.1 (run 44); top +65.2, +52.2; ECO +22.1, +46.5
+     - 0
+     - lane +4.5, +6.5; encoder +6.9, +4.4; tops +10.8, +10.8, +8.6, +8.5
+     - 0
+     - 0
+     - lane 3,622; encoder 3,538; top 2,922 (1.125 GHz)
+     - 46_new_layout

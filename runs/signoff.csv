@@ -26,65 +26,65 @@ dsr_encoder_1200,wire_length_um,258719
 dsr_lane,bench_echo_latency_cycles,10
 dsr_lane,bench_encoder_bits_per_cycle,37.535
 dsr_lane,bench_readout_re_per_cycle,1
-dsr_lane,cell_area_um2,3603.68
+dsr_lane,cell_area_um2,3621.51
 dsr_lane,core_area_um2,14236.6
 dsr_lane,die_area_um2,14502.2
 dsr_lane,excepted_endpoints,0
 dsr_lane,exceptions,4
-dsr_lane,hold_slack_ns,0.006563
+dsr_lane,hold_slack_ns,0.004503
 dsr_lane,period_ns,0.889
-dsr_lane,power_mw,37.2838
-dsr_lane,setup_slack_ns,0.02213
-dsr_lane,synth_cells,21596
-dsr_lane,timed_endpoints,16420
-dsr_lane,wire_length_um,150291
+dsr_lane,power_mw,37.2682
+dsr_lane,setup_slack_ns,0.011338
+dsr_lane,synth_cells,21606
+dsr_lane,timed_endpoints,16432
+dsr_lane,wire_length_um,148222
 dsr_lane_1200,bench_echo_latency_cycles,10
 dsr_lane_1200,bench_encoder_bits_per_cycle,37.535
 dsr_lane_1200,bench_readout_re_per_cycle,1
-dsr_lane_1200,cell_area_um2,3594.92
+dsr_lane_1200,cell_area_um2,3630.67
 dsr_lane_1200,core_area_um2,14236.6
 dsr_lane_1200,die_area_um2,14502.2
 dsr_lane_1200,excepted_endpoints,0
 dsr_lane_1200,exceptions,4
-dsr_lane_1200,hold_slack_ns,0.006342
+dsr_lane_1200,hold_slack_ns,0.006516
 dsr_lane_1200,period_ns,0.833
-dsr_lane_1200,power_mw,39.7425
-dsr_lane_1200,setup_slack_ns,0.012012
-dsr_lane_1200,synth_cells,21716
-dsr_lane_1200,timed_endpoints,16420
-dsr_lane_1200,wire_length_um,150210
+dsr_lane_1200,power_mw,39.7599
+dsr_lane_1200,setup_slack_ns,0.012347
+dsr_lane_1200,synth_cells,22408
+dsr_lane_1200,timed_endpoints,16432
+dsr_lane_1200,wire_length_um,151213
 dsr_top,bench_echo_latency_cycles,10
 dsr_top,bench_encoder_bits_per_cycle,37.535
 dsr_top,bench_readout_re_per_cycle,1
-dsr_top,cell_area_um2,2960.88
+dsr_top,cell_area_um2,2921.63
 dsr_top,core_area_um2,82128.5
 dsr_top,die_area_um2,82784.7
 dsr_top,excepted_endpoints,1340
 dsr_top,exceptions,15
-dsr_top,hold_slack_ns,0.005112
+dsr_top,hold_slack_ns,0.010837
 dsr_top,max_delays_ns,15.889
 dsr_top,period_ns,0.889
-dsr_top,power_mw,180.278
-dsr_top,setup_slack_ns,0.026916
-dsr_top,synth_cells,13055
-dsr_top,timed_endpoints,18436
-dsr_top,wire_length_um,305099
+dsr_top,power_mw,180.21
+dsr_top,setup_slack_ns,0.065184
+dsr_top,synth_cells,13030
+dsr_top,timed_endpoints,18452
+dsr_top,wire_length_um,301262
 dsr_top_1200,bench_echo_latency_cycles,10
 dsr_top_1200,bench_encoder_bits_per_cycle,37.535
 dsr_top_1200,bench_readout_re_per_cycle,1
-dsr_top_1200,cell_area_um2,2819.63
+dsr_top_1200,cell_area_um2,2875.38
 dsr_top_1200,core_area_um2,82128.5
 dsr_top_1200,die_area_um2,82784.7
 dsr_top_1200,excepted_endpoints,1340
 dsr_top_1200,exceptions,15
-dsr_top_1200,hold_slack_ns,0.005456
+dsr_top_1200,hold_slack_ns,0.008569
 dsr_top_1200,max_delays_ns,15.833
 dsr_top_1200,period_ns,0.833
-dsr_top_1200,power_mw,192.852
-dsr_top_1200,setup_slack_ns,0.091372
-dsr_top_1200,synth_cells,12987
-dsr_top_1200,timed_endpoints,18436
-dsr_top_1200,wire_length_um,290828
+dsr_top_1200,power_mw,193.162
+dsr_top_1200,setup_slack_ns,0.052247
+dsr_top_1200,synth_cells,12953
+dsr_top_1200,timed_endpoints,18452
+dsr_top_1200,wire_length_um,292183
 dsr_top_clear,bench_echo_latency_cycles,10
 dsr_top_clear,bench_encoder_bits_per_cycle,37.535
 dsr_top_clear,bench_readout_re_per_cycle,1
@@ -105,37 +105,37 @@ dsr_top_clear,wire_length_um,295619
 dsr_top_eco,bench_echo_latency_cycles,10
 dsr_top_eco,bench_encoder_bits_per_cycle,37.535
 dsr_top_eco,bench_readout_re_per_cycle,1
-dsr_top_eco,cell_area_um2,2970.73
+dsr_top_eco,cell_area_um2,2930.83
 dsr_top_eco,core_area_um2,82128.5
 dsr_top_eco,die_area_um2,82784.7
-dsr_top_eco,eco_changed_cells,516
+dsr_top_eco,eco_changed_cells,606
 dsr_top_eco,excepted_endpoints,1340
 dsr_top_eco,exceptions,15
-dsr_top_eco,hold_slack_ns,0.004939
+dsr_top_eco,hold_slack_ns,0.010837
 dsr_top_eco,max_delays_ns,15.889
 dsr_top_eco,period_ns,0.889
-dsr_top_eco,power_mw,180.176
-dsr_top_eco,setup_slack_ns,0.027238
-dsr_top_eco,synth_cells,13055
-dsr_top_eco,timed_endpoints,18436
-dsr_top_eco,wire_length_um,327004
+dsr_top_eco,power_mw,180.17
+dsr_top_eco,setup_slack_ns,0.022128
+dsr_top_eco,synth_cells,13030
+dsr_top_eco,timed_endpoints,18452
+dsr_top_eco,wire_length_um,330992
 dsr_top_eco_1200,bench_echo_latency_cycles,10
 dsr_top_eco_1200,bench_encoder_bits_per_cycle,37.535
 dsr_top_eco_1200,bench_readout_re_per_cycle,1
-dsr_top_eco_1200,cell_area_um2,2830.58
+dsr_top_eco_1200,cell_area_um2,2883.6
 dsr_top_eco_1200,core_area_um2,82128.5
 dsr_top_eco_1200,die_area_um2,82784.7
-dsr_top_eco_1200,eco_changed_cells,541
+dsr_top_eco_1200,eco_changed_cells,554
 dsr_top_eco_1200,excepted_endpoints,1340
 dsr_top_eco_1200,exceptions,15
-dsr_top_eco_1200,hold_slack_ns,0.005402
+dsr_top_eco_1200,hold_slack_ns,0.008464
 dsr_top_eco_1200,max_delays_ns,15.833
 dsr_top_eco_1200,period_ns,0.833
-dsr_top_eco_1200,power_mw,192.783
-dsr_top_eco_1200,setup_slack_ns,0.061259
-dsr_top_eco_1200,synth_cells,12987
-dsr_top_eco_1200,timed_endpoints,18436
-dsr_top_eco_1200,wire_length_um,316694
+dsr_top_eco_1200,power_mw,193.073
+dsr_top_eco_1200,setup_slack_ns,0.046486
+dsr_top_eco_1200,synth_cells,12953
+dsr_top_eco_1200,timed_endpoints,18452
+dsr_top_eco_1200,wire_length_um,315603
 dsr_top_eco_clear,bench_echo_latency_cycles,10
 dsr_top_eco_clear,bench_encoder_bits_per_cycle,37.535
 dsr_top_eco_clear,bench_readout_re_per_cycle,1

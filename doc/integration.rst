@@ -163,7 +163,7 @@ floorplan puts the echo divider north of the block.
 
 The changed top-level instances of the delivered ECO revision, as the
 sign-off frozen check counts them against the base revision's routed
-layout (run 44):
+layout (run 46):
 
 .. list-table::
    :header-rows: 1
@@ -173,18 +173,18 @@ layout (run 44):
      - 1.2 GHz
    * - buffers behind the 52 moved inputs, moved to the rows under their
        pins
-     - 142
-     - 159
+     - 205
+     - 188
    * - output drivers strengthened for the longer route
+     - 260
      - 272
-     - 271
    * - hold buffers added at the moved inputs' registers
-     - 20
-     - 39
+     - 16
+     - 1
    * - cells added, removed, resized and moved, as the sign-off goal
        counts them (at most 1,500)
-     - 516 (20 added, 272 resized, 224 moved)
-     - 541 (39 added, 271 resized, 231 moved)
+     - 606 (16 added, 260 resized, 330 moved)
+     - 554 (1 added, 272 resized, 281 moved)
 
 No clock buffer, clock gate, register or partition changed, which
 the ECO script and the frozen check both test. Filler cells carry no logic

@@ -353,7 +353,9 @@ levels stays within 100 ps. SRAM clock pins are balanced with the register
 tree. Because the routed tree can differ from the tree builder's estimate
 by tens of picoseconds on a long branch, the top's routed stage gives each
 partition whose registers stand more than 12 ps ahead of the top's mean
-edge at SS a buffer in front of its clock pin.
+edge at SS a buffer in front of its clock pin. The top's floorplan keeps
+two rows of 4 um free outside the halo at each partition's clock pin for
+that buffer, because the channel rows beside the west lanes' pins are full.
 
 Power
 -----

@@ -274,8 +274,8 @@ place (see below), while weight words wait for the lane bus, and for up to
 7 cycles after each segment header, while its code-block descriptor goes to
 the lane bus. The hold is up to 8 cycles when the segment header directly
 follows a descriptor, because the descriptor's slot close for the lane
-goes to the lane bus first. The sender should never rely on the first kind of hold,
-because it stops all four carriers.
+goes to the lane bus first. The sender should never rely on the first
+kind of hold, because it stops all four carriers.
 
 ``s_axis_carrier_ready[c]`` is high when carrier ``c`` has a descriptor for
 the slot, its lane has an unreserved circular-buffer bank and the encoder

@@ -1,6 +1,84 @@
 Secunda-DSR release notes
 =========================
 
+Release 1.8
+-----------
+
+Release 1.8 is a new layout of the lane and both tops, in both grades,
+from the RTL whose ``ID`` reads 0x44535206, which repairs a hang of a
+carrier's weight messages. The block is delivered in the four revisions of
+release 1.7, and every one of them carries the repair. The encoder
+partition's RTL and layouts are unchanged. All eight configurations were
+signed off whole with SIGNOFF PASS in run 46 (layouts of commit 484d58b;
+the encoders' runs are those of run 44).
+
+What changed
+~~~~~~~~~~~~
+
+* Weight bank return: after two slots of a carrier whose weight messages
+  were taken and whose segments never reached the lane (discarded with
+  sensing off, or not sent), ``s_axis_weight_ready`` stayed low for good.
+  The ingress now tells the lane when it takes the carrier's next
+  descriptor, and the lane frees the bank of a slot that can no longer be
+  written once its taken blocks are written and it holds no record of the
+  slot. The two banks are freed in the order of their weight messages.
+* The interface specification states the rule in its section Flow
+  control, with the hold of up to 8 cycles after a segment header that
+  directly follows a descriptor, and the slot close word of the lane bus in
+  the ``dsr_lane`` section. The sentence on a slot's last symbol now names
+  the last symbol with data REs.
+* The top's bench adds two tests (``given_up_slots`` and
+  ``close_contention``), and ``bank_order`` follows the new rule (``make
+  check-repairs`` runs twelve).
+* The top's floorplan keeps room beside each partition's clock pin for the
+  level buffer of the routed stage, so that it lands at the pin.
+
+What moved
+~~~~~~~~~~
+
+The figures of the new layouts (run 46) against release 1.7 (run 44):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7
+     - release 1.8
+   * - setup at SS, 1.125 GHz (lane, encoder, top, ECO)
+     - +22.1, +26.0, +26.9, +27.2 ps
+     - +11.3, +26.0, +65.2, +22.1 ps
+   * - hold at FF, 1.125 GHz (lane, encoder, tops)
+     - +6.6, +6.9, +5.1 and +4.9 ps
+     - +4.5, +6.9, +10.8 and +10.8 ps
+   * - setup at SS, 1.2 GHz (lane, encoder, top, ECO)
+     - +12.0, +9.1, +91.4, +61.3 ps
+     - +12.3, +9.1, +52.2, +46.5 ps
+   * - hold at FF, 1.2 GHz (lane, encoder, tops)
+     - +6.3, +4.4, +5.5 and +5.4 ps
+     - +6.5, +4.4, +8.6 and +8.5 ps
+   * - skew across the levels at SS and FF
+     - 83.3 and 72.9 ps; 1.2 GHz 44.2 and 39.4 ps
+     - 67.8 and 45.2 ps; 1.2 GHz 56.9 and 53.9 ps
+   * - I/O ECO changed instances
+     - 516; 1.2 GHz 541
+     - 606; 1.2 GHz 554
+   * - placed cells without spares
+     - 135,958; 1.2 GHz 134,355
+     - 136,397; 1.2 GHz 137,670
+   * - power of the whole design at TT, 1.125 and 1.2 GHz
+     - 180.3 and 192.9 mW
+     - 180.2 and 193.2 mW
+
+Still open
+~~~~~~~~~~
+
+* Four full-band carriers at redundancy version 2 or 3 lose symbols when
+  ``tbs_lbrm`` is above the limit that the interface specification gives.
+  The bench's case of it stays in the pending list.
+* ``eco-port-budgets``, a fault of the sign-off command, stands as in
+  release 1.7.
+* The SRAM views are typical-only.
+
 Release 1.7
 -----------
 

@@ -226,6 +226,28 @@ def close_contention():
                 b.slots, False, notes)
 
 
+# Rounds of the ready-hold case, each with four header patterns
+HOLD_ROUNDS = 24
+
+
+def ready_hold():
+    b = Builder(2013, 100)
+    for _ in range(2):
+        b.add(3, 8, 948, 0, Allocation(0, 7, 0, 264, 0, prg_shift=2))
+        b.add(3, 8, 200, 0, Allocation(0, 14, 0, 264, 0, prg_shift=2))
+    for carrier, first_tag, slots in [(0, 0, 3), (1, 60, 2), (2, 120, 2)]:
+        b.tag = first_tag
+        for _ in range(slots * HOLD_ROUNDS):
+            b.add(carrier, 4, 500, 0, Allocation(0, 1, 20, 24, 0, prg_shift=1))
+    notes = (f"Carrier 3 has four slots (tags 100 to 103) on 264 PRBs in 256QAM, in turn 7 symbols at rate 948 "
+             f"(C = 39) and 14 at rate 200 (C = 34), whose blocks keep the lane bus busy with coded words. "
+             f"Carriers 0, 1 and 2 have {3 * HOLD_ROUNDS}, {2 * HOLD_ROUNDS} and {2 * HOLD_ROUNDS} slots (tags 0, 60 "
+             f"and 120 on) of one 16QAM symbol on 24 PRBs with one code block of nine payload beats. The bench sends "
+             f"carrier 2's slots without their weight messages.")
+    return Case("ready_hold", "segment headers behind descriptors and weights while coded words keep the lane bus busy",
+                b.slots, False, notes)
+
+
 def throughput(rv, tbs_lbrm):
     b = Builder(2006, 96)
     alloc = Allocation(0, 14, 0, 264, dmrs(0), cdm_nodata=0, prg_shift=2)
@@ -245,7 +267,7 @@ def small_alloc():
 
 
 NAMED = [select_wrap, strobe_edge, sensing_gap, older_tag, bank_free, bank_reuse, half_discard, sensing_pause, bank_order,
-         given_up_slots, close_contention, lbrm, small_alloc]
+         given_up_slots, close_contention, ready_hold, lbrm, small_alloc]
 
 
 def make_case(name):

@@ -6,13 +6,14 @@ REPAIR_BENCH := $(REPAIRS_OUT)/obj/bench
 REPAIR_BENCH_FILES := $(RTL_dsr_top) $(sort $(wildcard sim/*.v)) $(BENCH_SRC)
 REPAIR_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-# Build the bench once for every run, with the options of the sign-off bench
+# Build the bench once for every run, with the options of the sign-off bench and the view of the lane bus
+# at the lanes' ports that the ready_hold test reads
 $(REPAIR_BENCH): $(call stamp,$(RTL_dsr_top) $(wildcard sim/*.v) tb/dsr_top_tb.sv tb/dsr_top_tb.patch) $(BENCH_SRC)
 	@mkdir -p $(@D)
 	@echo "repairs: building the bench in $(@D)"
 	@$(BENCH_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j 4 \
-	    -CFLAGS -O1 --Mdir $(@D) --top-module dsr_top_tb -o bench -Itb $(REPAIR_BENCH_FILES) \
+	    -CFLAGS -O1 --Mdir $(@D) --top-module dsr_top_tb -o bench -Itb +define+LANE_BUS_VIEW $(REPAIR_BENCH_FILES) \
 	    > $(REPAIRS_OUT)/build.log 2>&1 || { tail -30 $(REPAIRS_OUT)/build.log; rm -f $@; exit 1; }
 
 # Cases of the repair tests and of the throughput runs, from the model

@@ -27,7 +27,8 @@ REPAIR_TESTS := select_wrap:$(REPAIR_CASES)/select_wrap strobe_edge:$(REPAIR_CAS
 	sensing_gap:$(REPAIR_CASES)/sensing_gap older_tag:$(REPAIR_CASES)/older_tag bank_free:$(REPAIR_CASES)/bank_free \
 	reset_edge:tests/cases/misc bank_reuse:$(REPAIR_CASES)/bank_reuse half_discard:$(REPAIR_CASES)/half_discard \
 	sensing_pause:$(REPAIR_CASES)/sensing_pause bank_order:$(REPAIR_CASES)/bank_order \
-	given_up_slots:$(REPAIR_CASES)/given_up_slots close_contention:$(REPAIR_CASES)/close_contention
+	given_up_slots:$(REPAIR_CASES)/given_up_slots close_contention:$(REPAIR_CASES)/close_contention \
+	ready_hold:$(REPAIR_CASES)/ready_hold
 REPAIR_CASE_FILES := $(foreach test,$(REPAIR_TESTS),$(lastword $(subst :, ,$(test)))/counts.hex)
 
 .PHONY: check-repairs check-throughput

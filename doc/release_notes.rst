@@ -27,9 +27,9 @@ What changed
   directly follows a descriptor, and the slot close word of the lane bus in
   the ``dsr_lane`` section. The sentence on a slot's last symbol now names
   the last symbol with data REs.
-* The top's bench adds two tests (``given_up_slots`` and
-  ``close_contention``), and ``bank_order`` follows the new rule (``make
-  check-repairs`` runs twelve).
+* The top's bench adds three tests (``given_up_slots``,
+  ``close_contention`` and ``ready_hold``), and ``bank_order`` follows the
+  new rule (``make check-repairs`` runs thirteen).
 * The top's floorplan keeps room beside each partition's clock pin for the
   level buffer of the routed stage, so that it lands at the pin.
 

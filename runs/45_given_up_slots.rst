@@ -193,7 +193,57 @@ a proof:
   can get no more blocks, since the carrier's messages are discarded up to
   its next taken descriptor, whose own close frees the same bank.
 
-``make check-repairs`` passes its twelve tests on the new RTL, and the
+The hold after a segment header
+-------------------------------
+
+``ready_hold`` (commits 5c273a9, 657a77c, f3d31ba) tests the hold of
+``s_axis_tready`` that Flow control gives, 7 cycles after a segment header
+and 8 after one that directly follows a descriptor. Carrier 3's large
+blocks keep the lane bus busy with coded words while carriers 0 to 2 send
+one-block slots whose headers follow their own descriptor with no weight
+message between, another carrier's descriptor, two descriptors, a weight
+message or a segment, released 0 to 149 cycles after a block's first
+coded word, in 96 trials. Every low cycle of ``tready`` is charged to the
+last segment header unless a weight word taken at the stream has not yet
+reached its lane; the test fails on a charge over the bound, on a low
+cycle with no header before it, and on a kind of header or a meeting with
+a coded word that never happens. It runs in the repair build alone, which
+reads the lanes' bus ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header after
+     - headers
+     - longest hold (bound)
+     - holds that met a coded word
+   * - its own descriptor
+     - 24
+     - 5 (8)
+     - 13
+   * - another carrier's descriptor
+     - 72
+     - 5 (8)
+     - 8
+   * - two other carriers' descriptors
+     - 24
+     - 5 (8)
+     - 18
+   * - a weight message
+     - 107
+     - 6 (7)
+     - 17
+   * - a segment
+     - 87
+     - 3 (7)
+     - 5
+
+It failed on a scratch copy of the RTL that holds a segment header 3
+cycles longer before its first descriptor word (``carrier 0 segment header
+of cycle 11270 after a weight message: tready low for 8 cycles ... bound
+7``), and passes on the new RTL.
+
+``make check-repairs`` passes its thirteen tests on the new RTL, and the
 twelve runs of the sign-off bench pass.
 
 What is weak
@@ -211,6 +261,12 @@ What is weak
 * The bench's bank monitor samples ``weight_ready`` after the last weight
   header taken, so a round with a discarded weight header would read a
   false miss; no test has one.
-* The 100-cycle return bound and the tready hold of 8 cycles are the
-  bench's and the interface's derivations; no test drives a segment header
-  straight after a descriptor while coded words hold the lane bus.
+* The 100-cycle return bound is the bench's choice; the interface gives
+  no time for the return.
+* ``ready_hold`` sees at most 3 coded words in a row on the lane bus, not
+  the 4 of the derivation, and a header that follows its own descriptor
+  never meets that descriptor's close, because ``carrier_ready`` holds the
+  segment until the descriptor is derived (about 230 cycles); the 8-cycle
+  case is reached only through other carriers' descriptors. Its excuse for
+  waiting weight words also covers their cycles in the ingress, so it is a
+  few cycles generous beside weight messages.

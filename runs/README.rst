@@ -1099,9 +1099,9 @@ that never reach the lane, with a test that failed before it, run 45).
      - lane 3,604; encoder 3,538; top 2,961 (1.125 GHz)
      - 44_new_layout
    * - 45
-     - b3f0fd4
+     - f3d31ba
      - dsr_lane, dsr_top
-     - bench: given_up_slots fails before the slot close and passes after, bank_order on the new rule, close_contention and the slots after a given-up slot against 29 hand-drawn mutants (21 killed, 8 argued equivalent), twelve repair tests
+     - bench: given_up_slots fails before the slot close and passes after, bank_order on the new rule, close_contention and the slots after a given-up slot against 29 hand-drawn mutants (21 killed, 8 argued equivalent), ready_hold of the tready hold (longest 5 of 8 and 6 of 7 cycles), thirteen repair tests
      - -
      - -
      - -
